@@ -11,8 +11,8 @@ The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second set of cases came later from
 a reading of the plan alone. Each finding is listed below with its
 failing case, its severity, the fix now in the specification, and the
-test or run that covers it. The state column says whether that test has
-run on the design as it stands, and it is kept current with runs/.
+test or run that covers it. Which of these tests have run, and their
+results, are listed in the README and in runs/.
 
 1. First review
 ===============
