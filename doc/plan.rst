@@ -1,0 +1,309 @@
+.. =====================================================================
+.. plan.rst
+.. Horehound-PIT specification, floorplan and clocking
+.. =====================================================================
+
+=================================
+Horehound-PIT block specification
+=================================
+
+1. Design
+=========
+
+Horehound-PIT is the write path of a RAID-on-chip controller for drives
+formatted with T10 Type 1 protection information. The host sends 520-byte
+sectors (512 data bytes and 8 PI bytes). The block checks each host
+sector, gathers eight of them into one 4096-byte drive sector, computes
+the drive sector's guard from the eight chunk CRCs, and writes 4104-byte
+sectors to a striped set of up to six drives. Where a write starts or ends
+inside a drive sector, the old sector is read back, checked and merged.
+
+The block is implemented in ASAP7 at 1.06 GHz (943 ps). It has six
+identical lanes, each a hardened partition ``pit_lane`` with eight
+``fakeram_256x64`` macros, and a top level ``pit_top``. The ports,
+formats, registers and ordering rules are given in the interface
+specification (doc/interface.rst). This document gives the structure,
+the sizes and margins, the floorplan and the clocking.
+
+1.1 Lane
+--------
+
+A lane takes one run at a time in ingress and one in egress, and queues
+four more. The table below lists its units.
+
+.. table:: Lane units
+
+   ======================  ==============================================================
+   Unit                    Function
+   ======================  ==============================================================
+   run queue               four descriptors ahead of ingress, per-run state for ingress
+                           and egress
+   ingress slicer          realigns the packed host stream, splits 512-byte chunks from
+                           their PI, checks guard, reference tag and framing
+   CRC engine, new         CRC-16 over 128 bits a cycle, one result per chunk
+   CRC engine, old         the same over old sectors, with the old guard and reference
+                           tag check
+   combine and adjust      moves each chunk CRC to its place in the 4 KB sector by a
+                           constant GF(2) matrix and XORs the eight into the drive guard
+   reference-tag walk      virtual LBA of each host sector, physical LBA of each drive
+                           sector
+   egress formatter        reads the assembled sector ahead into a short queue, selects
+                           new or old chunks and appends the drive PI
+   buffers                 two assembling and two old-data buffers of 4 KB, two macros
+                           each
+   BIST engine             March C- on the lane's eight macros in parallel
+   completion stage        one register stage of the 544-bit completion bus
+   ======================  ==============================================================
+
+1.2 Top
+-------
+
+The top holds the units that serve all lanes. The table below lists
+them.
+
+.. table:: Top units
+
+   ======================  ==============================================================
+   Unit                    Function
+   ======================  ==============================================================
+   host stream slices      one register slice per lane, placed under that lane
+   dispatcher              command queue, stripe geometry, division of the strip number
+                           by the drive count, run generation, lane choice, hazard table,
+                           completion
+   stream switches         6 x 6 drive write switch and 6 x 6 drive read switch, each
+                           drive channel bound to one lane at a time in issue order
+   registers               APB4 slave, four-phase crossing into the core domain
+   TAP                     IEEE 1149.1 controller with IDCODE, BYPASS and two BIST
+                           instructions
+   BIST control            start, refusal, done and fail collection
+   clock and reset         reset synchronisers and the ``scan_clk`` clock muxes
+   ======================  ==============================================================
+
+2. Sizes and margins
+====================
+
+2.1 Throughput
+--------------
+
+Eight host sectors are 8 x 520 = 4160 bytes, which are 260 beats of 16
+bytes. A drive sector is 256 data beats and one PI beat, 257 beats. A lane
+fed without gaps therefore completes one drive sector every 260 cycles,
+4096 bytes x 1.06 GHz / 260 = 16.7 GB/s, with 3 spare cycles on the drive
+side. A merged sector receives its old sector on its own stream into its
+own buffer, so merged and plain sectors have the same rate.
+
+A lane holds a run in ingress and a run in egress, so a one-sector run
+does not wait for the previous run to leave. Four more descriptors are
+queued ahead of ingress. Their descriptors, and so their old-data reads,
+go to the DMA when they are queued, so a read latency of up to about
+4 x 260 cycles is hidden.
+
+The dispatcher must issue a run at least every 43 cycles (260 / 6) to
+keep six lanes busy with one-sector runs. The strip number has 61 bits at
+the smallest strip (8 sectors). Division by the drive count at four bits
+a cycle takes 16 cycles for each of the command's first and last strips,
+and runs of the previous command are issued meanwhile, so a run leaves at
+least every 30 cycles.
+
+2.2 Buffers
+-----------
+
+Each 4 KB buffer is 256 words of 128 bits, two 256 x 64 macros side by
+side. An assembling buffer written in cycles 0 to 259 must be read out by
+cycle 519, when the sector after next starts to fill it. Egress needs 257
+cycles, so its first read must come at most 4 cycles after the last write.
+The last host sector's guard check ends later than that, so egress reads
+ahead into a short output queue and holds the first beat until the checks
+pass.
+
+2.3 Guard window
+----------------
+
+The drive guard must be valid at most six cycles after the sector's last
+data beat enters the lane. The CRC engine takes one beat a cycle, and a
+chunk CRC is final one stage after its 32nd beat. The combine multiplies
+each chunk CRC by a constant 16 x 16 matrix as soon as the chunk ends, so
+only the last chunk's product and the final XOR remain after the last
+beat.
+
+2.4 Cell count
+--------------
+
+The planned sizes are about 26,000 cells in each lane and 16,000 in the
+top's own logic, about 172,000 placed cells in all. The locked ceilings
+are twice these. The figures of the first synthesis are given in
+runs/ and in the README.
+
+3. Clocking
+===========
+
+3.1 Clocks
+----------
+
+The four clocks are named after their ports and are asynchronous to each
+other. The table below lists them by mode.
+
+.. table:: Clocks
+
+   =============  ========  ===================  ================================================
+   Clock          Period    Modes                Domain
+   =============  ========  ===================  ================================================
+   ``core_clk``   943 ps    func, mbist          lanes, dispatcher, switches, BIST, registers
+   ``apb_pclk``   10 ns     func, mbist          APB side of the register crossing
+   ``jtag_tck``   40 ns     func, shift, mbist   TAP, never in a scan chain
+   ``scan_clk``   10 ns     shift                muxed onto the core and APB roots by
+                                                 ``test_mode``
+   =============  ========  ===================  ================================================
+
+Every clock has 28 ps setup and 8 ps hold uncertainty in every mode, with
+5% derates early and late on cells and nets. The macros have only a
+typical timing view and are derated by 10%. A core path has
+943 - 28 = 915 ps, less the late derate, for clock-to-output, logic and
+setup.
+
+3.2 Crossings
+-------------
+
+Every crossing goes through a synchroniser wrapper. The table below lists
+them.
+
+.. table:: Clock-domain crossings
+
+   ==============================  ==================  =====================================
+   Crossing                        Scheme              Bound
+   ==============================  ==================  =====================================
+   APB request to core             two-flop level      one ``core_clk`` period
+   core acknowledge to APB         two-flop level      one ``core_clk`` period
+   register data, both ways        held by handshake   one ``core_clk`` period
+   BIST start, TCK to core         toggle, two flops   one ``core_clk`` period
+   BIST status, core to TCK        two flops, held     one ``core_clk`` period
+   core reset to APB               two flops           one ``core_clk`` period
+   ==============================  ==================  =====================================
+
+Each is constrained by a maximum delay that ignores clock latency, with
+its hold check removed, so the data reaches the first stage within one
+period of the faster clock.
+
+3.3 Resets
+----------
+
+The core and APB resets pass through two-stage synchronisers of
+asynchronous-reset flops. The output falls with the pin and rises on the
+second clock edge after release. In ``test_mode`` the synchronisers are
+bypassed, so the tester drives the reset directly.
+
+The minimum core reset length follows from the APB crossing. The APB
+side sees the core reset through two ``apb_pclk`` stages (up to 30 ns),
+ends any access and drops its request in the next cycle (10 ns). The core
+side must still be in reset when that request has passed its own two
+stages (2 ns). 50 ns covers the sum with one APB cycle to spare. The APB
+reset is held for the same time, so that the core side sees a dropped
+request and ends its handshake.
+
+4. Test
+=======
+
+4.1 Scan
+--------
+
+Scan uses muxed scan flops (SDFH) with synchronous resets. Each lane has
+eight chains and the top six. Top chain ``j`` runs through a sixth of the
+top's own flops, placed under lane ``j``, then through chains 0 to 7 of
+``u_lane<j>`` in series, so that the six top chains balance when the
+top's segments do. A lockup latch sits at every partition exit and entry
+and at every change of clock domain. The TAP and both stages of each
+reset synchroniser stay out of the chains.
+
+4.2 Memory BIST
+---------------
+
+March C- (10N operations) runs on all 48 macros with the lanes in
+parallel, at core speed, as described in SOC Testing (Hu, Han and Li),
+section 2.2. It is started and read through the TAP and is seen in the
+APB registers. Reading test results over the functional register bus
+follows the first technique of Efficient Design-for-Testability
+Techniques by Reusing SoC Design Resources (Song), Abstract.
+
+5. Floorplan
+============
+
+5.1 Lane
+--------
+
+The lane is a tall rectangle of about 1:2.2 at 50% starting utilisation.
+The plan estimate is 3,800 um2 of cells and 8 x 702 = 5,618 um2 of
+macros, about 18,800 um2 of core, 92 x 203 um. The macros stand in two
+columns of four along the west and east edges with their pins facing the
+centre, the west column mirrored. Below them a band along the south edge
+holds the stream logic and the completion-bus crossing, so the bus has M4
+and M6 tracks that no macro blocks. The lane's stream pins are on its
+south edge. The completion bus enters on the west edge and leaves on the
+east edge at the same height, and its stage register sits near the west
+edge, so each hop to the next partition carries only repeaters.
+
+5.2 Top
+-------
+
+The six partitions stand in one row, ``u_lane0`` in the west to
+``u_lane5`` in the east, with channels of at most 12 um and their south
+edges on a strip of top logic about 60 um tall. The row is about
+6 x 92 + 5 x 12 = 612 um wide and the die about 622 x 270 um. Each lane's
+host slice sits under that lane. The switches, the dispatcher, the
+registers and the TAP are at the centre of the strip, beside the
+``dwr_``, ``drd_``, ``cmd_``, ``apb_``, ``jtag_`` and scan ports.
+``cpl_in`` is on the west edge and ``cpl_out`` on the east edge, level with
+the partitions' completion-bus pins. About 1,350 signals cross the
+strip's centre line, which sets its height.
+
+5.3 Routing layers
+------------------
+
+The partitions route on M1 to M6 and bring their supply pins out on M6.
+The top routes signals to M7. M8 and M9 carry power from bumps on a 50 um
+grid over the whole block, VDD and VSS alternating in a checkerboard.
+
+6. Power
+========
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of
+all six lanes merging at full rate, with 4 mW for each macro. The drop of
+a resistive grid is linear in its current, so the limit at the workload's
+own power is 3% / 1.25 = 2.4%. It is shared as 2.0% for the top grid,
+from the bumps to the partitions' pins, and 0.4% for each partition's grid
+from its M6 pins to its cells, because the two drops add. Power is taken
+at the slow corner (0.63 V, 100 C).
+
+The plan estimate is about 300 mW for the block, 192 mW of it in the
+macros, 1.8 W/mm2 on average and 2.6 W/mm2 over a lane. Each VDD bump of
+the checkerboard feeds about 5,000 um2, about 13 mW over a lane. The top
+grid therefore has M7 straps with via arrays onto every partition M6
+strap, wide M8 and M9 straps, and feed points across each bump's pad.
+Each partition has M5 straps over its macros, whose supply pins are on M4.
+
+Hold repair is planned. The macros' inputs need about 50 ps of hold at
+every corner, so their clock pins are clocked about 40 ps early, where
+the write path has over 600 ps to spare.
+
+7. Targets
+==========
+
+The targets below hold at SS, 0.63 V, 100 C with OCV, and hold also at
+FF. The README compares each with its measured figure.
+
+.. table:: Targets
+
+   ======================================  ===================================
+   Target                                  Value
+   ======================================  ===================================
+   setup and hold uncertainty              28 ps and 8 ps, every mode
+   SLVT cells                              at most 25% at each level
+   starting utilisation                    50% per partition
+   channels between partitions             at most 12 um
+   static IR drop                          2.0% top, 0.4% partition
+   hold buffers                            under 8% of cell area
+   scan chains                             8 per lane, 6 at the top, longest
+                                           within 3% of shortest
+   memory BIST                             March C- on all 48 macros, passing
+                                           on the final netlist
+   drive sector rate                       at most 260 cycles, plain and merged
+   ======================================  ===================================
