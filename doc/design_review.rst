@@ -31,7 +31,7 @@ The table below lists the findings of the first review.
          command, so one-sector commands feed only                  overlapped with the previous command's runs         random 61-bit strip numbers; testbench
          4.3 lanes                                                                                                      assertion of a run at least every 30 cycles
    R3    Command B head-merges sector P that command A    serious   Unacknowledged runs are held in a table and a       Testbench case of back-to-back unaligned writes
-         tail-merges; B's early read writes A's chunks              merged sector that hits one holds the new run        with a DMA that delays acknowledgements and
+         tail-merges; B's early read writes A's chunks              merged sector that hits one holds the new run       with a DMA that delays acknowledgements and
          back with stale data                                       until the acknowledgement                           serves reads early
    R4    A buffer written in cycles 0 to 259 must be      serious   Egress reads ahead into a short queue while the     ``merged_sector_cycles`` at most 260, and a
          drained by 519; waiting for the old guard                  last checks finish and sends nothing until they     lane assertion on buffer reuse
