@@ -1,0 +1,79 @@
+.. =====================================================================
+.. integration.rst
+.. Notes for placing Horehound-PIT in a chip
+.. =====================================================================
+
+=========================
+Horehound-PIT integration
+=========================
+
+1. Hand-off views
+=================
+
+The block is delivered as a hard macro ``pit_top`` with six hardened
+``pit_lane`` partitions inside it. ``make handoff`` builds the views in
+the table below from a clean checkout.
+
+.. table:: Hand-off views
+
+   ====================  ===========================================================
+   View                  Contents
+   ====================  ===========================================================
+   GDS                   ``pit_top`` with the six lanes and 48 macros merged
+   LEF                   abstract of ``pit_top``, and of ``pit_lane`` for reference
+   Liberty               timing views of ``pit_top`` at the SS and FF corners
+   netlist               final Verilog netlists of both levels
+   SPEF                  extracted parasitics of both levels
+   SDC                   constraints of each mode (``func``, ``shift``, ``mbist``)
+   scan definitions      the chain list of each level, in shift order
+   ====================  ===========================================================
+
+Figures that depend on the macros' timing rest on their typical-only view
+with a 10% derate, and are estimates.
+
+2. Clocks and resets
+====================
+
+``core_clk``, ``apb_pclk``, ``jtag_tck`` and ``scan_clk`` are
+asynchronous to each other and need no phase relation. ``scan_clk`` may
+stay stopped in functional use. Each reset may be asserted at any time.
+The minimum reset lengths of the interface specification, section 8.2,
+must be met with the named clocks running, except ``jtag_trst_n``, which
+needs no clock.
+
+The block holds no state across a core reset. The drive and host DMA
+engines must be reset together with ``core_rst_n``, because open
+commands are lost and get no status.
+
+3. DMA obligations
+==================
+
+The block relies on the DMA fabric for the rules below. Each is stated
+in the interface specification with its section.
+
+* The host DMA sends each lane's runs in issue order, packed as in
+  section 2.2.
+* The drive DMA applies writes of one channel in the order it receives
+  them, and sends old sectors of one channel in issue order.
+* ``cmd_ack`` for a run is sent only once its writes are on the drive
+  and its last beat, end of run or abort, has been taken (section 2.5).
+* After an abort beat the drive DMA discards the run's missing sectors
+  and still acknowledges the run (section 5).
+
+4. Test
+=======
+
+In scan shift, ``test_mode`` is 1 and ``scan_clk`` drives every scanned
+domain. The tester times all scan pins against ``scan_clk``. The TAP
+stays on ``jtag_tck`` in every mode and is not scanned. Memory BIST is
+started with the TAP instruction ``BIST_START`` on an idle block and read
+with ``BIST_STATUS`` or over APB. A lane that fails can be fenced off with
+``LANE_EN``, and the block then runs on the other lanes at their rate.
+
+5. Power
+========
+
+The block is fed from bumps on a 50 um grid, VDD and VSS alternating in a
+checkerboard, on M9 over the whole die. The grid was sized for the
+power of all six lanes merging at full rate, with a static drop of at
+most 2.4% at that power (plan section 6).
