@@ -329,7 +329,9 @@ by a four-phase request and acknowledge handshake, so an access takes
 several ``apb_pclk`` cycles of wait states. A new request is raised only
 after the acknowledgement of the previous one has fallen. While the core
 domain is in reset, an access ends at once with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0 and has no effect.
+``apb_prdata`` = 0 and has no effect. The APB side sees the core reset
+through two ``apb_pclk`` stages, so an access that starts within three
+``apb_pclk`` cycles after ``core_rst_n`` rises can still end that way.
 
 2.8 TAP
 -------
@@ -415,7 +417,11 @@ An access to any other address ends with ``apb_pslverr`` = 1 and reads
    0x30    ``ERR_FRAMING``     RC    0            runs aborted for a framing error
    ======  ==================  ====  ===========  ====================================
 
-``STATUS`` reads 0x00003F00 after reset. The error counters are 16 bits
+``STATUS`` reads 0x00003F00 after reset. A command is open from the
+cycle in which its ``cmd_req`` transfer is taken until the cycle in which
+its ``cmd_sts`` transfer is taken. A read returns the state in the core
+cycle in which the core side performs the access. A write to a read-only
+register is ignored and ends without an error. The error counters are 16 bits
 wide in bits ``[15:0]`` and stop at 0xFFFF. Type RC means that any
 write clears the counter. A clear and an increment in the same core
 cycle leave the counter at 0.

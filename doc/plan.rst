@@ -175,7 +175,7 @@ them.
    APB request to core             two-flop level      one ``core_clk`` period
    core acknowledge to APB         two-flop level      one ``core_clk`` period
    register data, both ways        held by handshake   one ``core_clk`` period
-   BIST start, TCK to core         toggle, two flops   one ``core_clk`` period
+   BIST start, TCK to core         level and ack       one ``core_clk`` period
    BIST status, core to TCK        two flops, held     one ``core_clk`` period
    core reset to APB               two flops           one ``core_clk`` period
    ==============================  ==================  =====================================
