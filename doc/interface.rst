@@ -455,6 +455,11 @@ status that each one sets.
 Bits 0 to 3 are not checked for a sector whose application tag is
 0xFFFF. The old sector's chunks are merged in any case.
 
+A framing error on a beat is charged to the drive sector of the beat's
+first byte. The beat that carries the PI of an even host sector and the
+first 8 bytes of the next sector is therefore charged to the even
+sector's drive sector.
+
 A run is aborted at its first failing drive sector, counted in drive
 sector order. Its status is the set of failures found in the host
 sectors and the old sector of that drive sector. The lane sends the
@@ -656,8 +661,13 @@ partition's own timing. All are on ``core_clk``. The lane's
    ``cpl_out``            out   544    ``cpl_in`` one cycle later
    =====================  ====  =====  ========================================
 
-The lane raises ``done_valid`` no later than the cycle in which its run's
-last beat (end of run or abort) is accepted on ``dwr_``. It takes a run
+The lane raises ``done_valid`` in the cycle in which its run's last beat
+(end of run or abort) is accepted on ``dwr_``. ``run_ready`` is high while
+fewer than four runs wait for ingress. ``drd_tready`` is low while no
+held run still expects an old sector. ``lane_idle`` stays low after an
+abort until the run's remaining host beats and old sectors have been
+taken and dropped. While ``bist_busy`` is high the lane also holds
+``hst_tready`` and ``drd_tready`` low. It takes a run
 descriptor only while ``run_ready`` is high and it is not in reset. Its
 virtual LBA walk jumps by ``(D - 1) * S`` where the physical
 host-sector address ``8 * run_plba + run_offset + i`` of the run's
