@@ -71,6 +71,7 @@ module tb_dispatcher;
     pit_dispatcher dut (
         .clk                (clk),
         .rst_n              (rst_n),
+        .test_enable        (1'b0),
         .drive_count        (drive_count),
         .strip_log2         (strip_log2),
         .lane_enable        (lane_enable),
@@ -451,12 +452,25 @@ module tb_dispatcher;
     end
 
     int sts_seen = 0;
+    bit sts_hold = 0;
+    int requests_taken = 0;
+
+    always @(posedge clk)
+        if (req_valid && req_ready)
+            requests_taken++;
+
+    // Never more than eight open commands
+    assert property (@(posedge clk) disable iff (!rst_n) open_count <= 4'd8)
+        else begin
+            failed++;
+            $display("FAIL at cycle %0d: %0d commands open", cycle, open_count);
+        end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             sts_ready <= 1'b0;
         end else begin
-            sts_ready <= ($urandom % 4) != 0;
+            sts_ready <= !sts_hold && ($urandom % 4) != 0;
             if (sts_valid && sts_ready) begin
                 sts_seen++;
                 check(tag_open[sts_tag], $sformatf("status for tag %0d not open", sts_tag));
@@ -643,6 +657,25 @@ module tb_dispatcher;
         for (int s = 0; s < 16; s++)
             slot_hold[s] = 0;
         wait_idle("high slot hazard");
+
+        // Open-command limit: statuses held back, twelve commands offered
+        begin
+            int taken_before;
+            set_geometry(6, 3);
+            sts_hold     = 1;
+            taken_before = requests_taken;
+            for (int n = 0; n < 12; n++)
+                send(64'(n * 8), 16'd7);
+            repeat (800) @(posedge clk);
+            check(open_count == 4'd8, $sformatf("%0d commands open with statuses held, expected 8", open_count));
+            check(requests_taken - taken_before == 8,
+                  $sformatf("%0d commands taken with statuses held, expected 8", requests_taken - taken_before));
+            check(req_valid && !req_ready, "request port ready at eight open commands");
+            check(command_queue.size() == 3, "commands left waiting at the limit");
+            sts_hold = 0;
+            wait_idle("open command limit");
+            check(requests_taken - taken_before == 12, "every command taken after the statuses");
+        end
 
         // Issue interval, back-to-back one-sector commands
         set_geometry(6, 3);

@@ -68,6 +68,7 @@ module tb_switches;
     pit_write_switch u_write (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (1'b0),
         .bind_valid     (bind_valid),
         .bind_drive     (bind_drive),
         .bind_lane      (bind_lane),
@@ -90,6 +91,7 @@ module tb_switches;
     pit_read_switch u_read (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (1'b0),
         .bind_valid     (bind_valid & bind_read),
         .bind_drive     (bind_drive),
         .bind_lane      (bind_lane),
