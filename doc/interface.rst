@@ -486,7 +486,9 @@ All lanes run March C- on their eight macros in parallel, at core
 speed, with solid backgrounds: up or down w0, up (r0, w1), up (r1, w0),
 down (r0, w1), down (r1, w0), up or down r0, with N = 256 words. A macro
 whose read data differs from the expected word at any read sets its
-fail bit. The run takes about 2,600 core cycles. The status is seen in
+fail bit. The run takes about 2,600 core cycles. The outcome of a start
+request, running or refused, is seen in the status registers within
+three ``jtag_tck`` cycles after the TAP leaves Update-DR. The status is seen in
 the ``BIST_STATUS`` data register and the ``STATUS``, ``BIST_FAIL0`` and
 ``BIST_FAIL1`` registers.
 

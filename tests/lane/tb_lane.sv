@@ -385,6 +385,8 @@ module tb;
     // ------------------------------------------------------------------
 
     int host_gap = 0;
+    bit host_early = 0;
+    int issue_limit = 1 << 30;
     int old_gap = 0;
     int sink_stall = 0;
 
@@ -395,7 +397,7 @@ module tb;
             issue_cycle[issued] = cycle;
             issued++;
         end
-        if (rst_n && pending.size() > 0) begin
+        if (rst_n && pending.size() > 0 && issued < issue_limit) begin
             run_valid       <= 1'b1;
             run_id          <= pending[0].id;
             run_vlba        <= pending[0].vlba;
@@ -411,11 +413,28 @@ module tb;
         if (run_valid && run_ready && pending.size() == 0) run_valid <= 1'b0;
     end
 
-    // Host stream, sent once the run is issued
+    // Host stream, sent once the run is issued, or at once while
+    // host_early is set, as the top's DMA follows the run descriptor
+    // before the lane holds it.
+    int host_last_run = -1;
+    int host_last_cycle = 0;
+    int host_joins = 0;
+
+    function automatic bit host_sendable();
+        if (host_q.size() == 0) return 0;
+        return host_early || host_q[0].run < issued;
+    endfunction
+
     always @(posedge clk) begin
-        if (hst_tvalid && hst_tready) void'(host_q.pop_front());
+        if (hst_tvalid && hst_tready) begin
+            if (host_q[0].run != host_last_run && host_last_run >= 0 && host_last_cycle == cycle - 1)
+                host_joins++;
+            host_last_run = host_q[0].run;
+            host_last_cycle = cycle;
+            void'(host_q.pop_front());
+        end
         if (hst_tvalid && !hst_tready) begin
-        end else if (host_q.size() > 0 && host_q[0].run < issued && $urandom_range(99) >= host_gap) begin
+        end else if (host_sendable() && $urandom_range(99) >= host_gap) begin
             hst_tvalid <= 1'b1;
             hst_tdata  <= host_q[0].data;
             hst_tkeep  <= host_q[0].keep;
@@ -423,7 +442,7 @@ module tb;
         end else begin
             hst_tvalid <= 1'b0;
         end
-        if (hst_tvalid && hst_tready && !(host_q.size() > 0 && host_q[0].run < issued)) hst_tvalid <= 1'b0;
+        if (hst_tvalid && hst_tready && !host_sendable()) hst_tvalid <= 1'b0;
         if (!rst_n) hst_tvalid <= 1'b0;
     end
 
@@ -606,6 +625,28 @@ module tb;
         add_run(3, 3, 1, 2300, 16, -1, -1, -1, -1, 0, 40, 9);
         add_run(3, 3, 2, 2400 + 4, 4);
         wait_drained("errors", 40000);
+
+        // Back-to-back runs on the host stream. The first two runs are
+        // offered before the lane holds their descriptors, and each later
+        // run follows the last beat of the one before in the next cycle.
+        host_early = 1;
+        issue_limit = issued;
+        host_joins = 0;
+        add_run(3, 3, 0, 2600, 8);
+        add_run(3, 3, 1, 2600, 16);
+        add_run(3, 3, 2, 2600, 8);
+        add_run(4, 3, 3, 2600, 24);
+        add_run(3, 3, 0, 2700, 13);
+        add_run(3, 3, 1, 2700 + 5, 3);
+        repeat (20) @(posedge clk);
+        check("back-to-back: no beat taken before its run", hst_tvalid === 1'b1 && hst_tready === 1'b0);
+        issue_limit = issued + 1;
+        while (host_q.size() > 0 && host_q[0].run < issue_limit) @(posedge clk);
+        repeat (3) @(posedge clk);
+        issue_limit = 1 << 30;
+        wait_drained("back-to-back", 20000);
+        check("back-to-back: runs joined without a gap", host_joins >= 3);
+        host_early = 0;
 
         // Throughput on one-sector plain runs
         measure_gap = 1;
