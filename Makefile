@@ -1,0 +1,287 @@
+# =====================================================================
+# Makefile
+# Build of Horehound-PIT, from RTL to placed layouts
+# =====================================================================
+
+include tools/tools.mk
+
+SHELL   := /bin/bash
+THREADS ?= 8
+BUILD   ?= build
+
+# ---------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR   ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIBS  := $(KIT_DIR)/lib/NLDM
+
+# $(call kit_libs,CORNER): standard cells of all three thresholds
+kit_libs = $(foreach vt,LVT RVT SLVT, \
+             $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+             $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+LIB_SLOW  := $(call kit_libs,SS)
+LIB_FAST  := $(call kit_libs,FF)
+LIB_TYP   := $(call kit_libs,TT)
+TECH_LEF  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF  := $(KIT_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB  := $(KIT_LIBS)/fakeram_256x64.lib
+
+export KIT_DIR LIB_SLOW LIB_FAST LIB_TYP TECH_LEF CELL_LEFS THREADS
+
+# ---------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------
+# The RTL lists stand in the design files, one module a file.
+design_files = $(shell python3 scripts/design_files.py $(1))
+
+LANE_SOURCES ?= $(call design_files,designs/pit_lane.json)
+TOP_SOURCES  ?= $(call design_files,design.json)
+
+# ---------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------
+# Each stage of a level is redone when the content of its inputs
+# changes. Its .sha file holds one sum over those inputs and is written
+# only when that sum changes, so make's dates follow the content.
+LAYOUT_STAGES := floorplan taps grid scan global_place detail_place
+
+define hash_inputs
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,INPUTS[,SCRIPT]): the script
+# is flow/STAGE.tcl unless named.
+define layout_stage
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).done FORCE
+	$$(call hash_inputs,$$@,$(BUILD)/$(1)/$(3).odb $(or $(5),flow/$(2).tcl) $(4),$(THREADS))
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha
+	@echo "== $(1) $(2)"
+	@rm -f $$@
+	@FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_FROM=$(3) FLOW_BUILD=$(BUILD)/$(1) \
+	    $$(call layout,$(or $(5),flow/$(2).tcl),$(BUILD)/$(1)/$(2).log)
+	@touch $$@
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------
+# pit_lane
+# ---------------------------------------------------------------------
+LANE   := $(BUILD)/pit_lane
+LANE_SDC := constraints/pit_lane_flow.sdc constraints/pit_lane_ports.sdc
+
+LANE_FLOW_INPUTS := flow/open.tcl flow/pit_lane_settings.tcl $(LANE_SDC)
+
+$(LANE)/synth.sha: FORCE
+	$(call hash_inputs,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE_LANE))
+
+$(LANE)/synth.done: export SYNTH_TOP        := pit_lane
+$(LANE)/synth.done: export SYNTH_OUT        := $(LANE)/synth
+$(LANE)/synth.done: export SYNTH_SOURCES    := $(LANE_SOURCES)
+$(LANE)/synth.done: export SYNTH_SDC        := constraints/pit_lane_flow.sdc
+$(LANE)/synth.done: export SYNTH_MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/synth.done: export SYNTH_BLACKBOXES :=
+$(LANE)/synth.done: export SYNTH_KEEP       :=
+$(LANE)/synth.done: export MACRO_LEFS       := $(SRAM_LEF)
+$(LANE)/synth.done: export DONT_USE         := $(DONT_USE_LANE)
+$(LANE)/synth.done: $(LANE)/synth.sha
+	@echo "== pit_lane synth"
+	@rm -f $@
+	@mkdir -p $(LANE)/synth
+	@$(call synthesize,$(LANE)/synth)
+	@cp $(LANE)/synth/pit_lane.v $(LANE)/synth.v
+	@touch $@
+
+$(LANE)/floorplan.sha: $(LANE)/synth.done FORCE
+	$(call hash_inputs,$@,$(LANE)/synth.v flow/floorplan.tcl $(LANE_FLOW_INPUTS),$(THREADS))
+
+$(LANE)/floorplan.done: $(LANE)/floorplan.sha
+	@echo "== pit_lane floorplan"
+	@rm -f $@
+	@FLOW_LEVEL=pit_lane FLOW_STAGE=floorplan FLOW_FROM=synth FLOW_BUILD=$(LANE) \
+	    $(call layout,flow/floorplan.tcl,$(LANE)/floorplan.log)
+	@touch $@
+
+$(eval $(call layout_stage,pit_lane,taps,floorplan,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,grid,taps,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,scan,grid,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,global_place,scan,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,detail_place,global_place,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,check,detail_place,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,views_slow,detail_place,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,views_typical,detail_place,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,views_fast,detail_place,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+
+export MACRO_LEFS MACRO_LIBS FLOW_SDC DONT_USE
+$(LANE)/%.done: MACRO_LEFS := $(SRAM_LEF)
+$(LANE)/%.done: MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/%.done: FLOW_SDC   := constraints/pit_lane_flow.sdc
+$(LANE)/%.done: DONT_USE   := $(DONT_USE_LANE)
+$(LANE)/views_%.done: FLOW_SDC := constraints/pit_lane_views.sdc
+$(LANE)/views_slow.done:    export FLOW_CORNER := slow
+$(LANE)/views_slow.done:    export FLOW_LIBS   := $(LIB_SLOW)
+$(LANE)/views_typical.done: export FLOW_CORNER := typical
+$(LANE)/views_typical.done: export FLOW_LIBS   := $(LIB_TYP)
+$(LANE)/views_fast.done:    export FLOW_CORNER := fast
+$(LANE)/views_fast.done:    export FLOW_LIBS   := $(LIB_FAST)
+
+$(LANE)/equivalence.sha: $(LANE)/check.done FORCE
+	$(call hash_inputs,$@,$(LANE)/check.v $(LANE_SOURCES) $(EQ_JOB),$(LIB_SLOW))
+
+$(LANE)/equivalence.done: export SYNTH_SOURCES    := $(LANE_SOURCES)
+$(LANE)/equivalence.done: export SYNTH_MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/equivalence.done: export SYNTH_BLACKBOXES :=
+$(LANE)/equivalence.done: $(LANE)/equivalence.sha
+	@echo "== pit_lane equivalence"
+	@rm -rf $@ $(LANE)/equivalence
+	@mkdir -p $(LANE)/equivalence/in
+	@cp $(LANE)/check.v $(LANE)/equivalence/in/net.v
+	@cp -r $(LANE)/synth/stages $(LANE)/equivalence/in/stages
+	$(call equivalence,$(LANE)/equivalence,pit_lane,core_clk)
+	@touch $@
+
+# Floorplan and scan targets, on the scan stage and the placed layout
+lane-layout-check: $(LANE)/scan.done $(LANE)/detail_place.done
+	@for stage in scan detail_place; do \
+	    CHECK_LEVEL=pit_lane CHECK_STAGE=$$stage CHECK_DEF=$(LANE)/$$stage.def MACRO_LEFS="$(SRAM_LEF)" \
+	        openroad -exit -no_splash scripts/check_layout.tcl > $(LANE)/layout_check.$$stage.log 2>&1 \
+	        || { grep "^layout:" $(LANE)/layout_check.$$stage.log; tail -3 $(LANE)/layout_check.$$stage.log; exit 1; }; \
+	    grep "^layout:" $(LANE)/layout_check.$$stage.log; \
+	done
+
+.PHONY: lane-synth lane-place lane-check lane-equivalence lane-layout-check lane-views $(addprefix lane-,$(LAYOUT_STAGES))
+lane-synth: $(LANE)/synth.done
+$(foreach s,$(LAYOUT_STAGES),$(eval lane-$(s): $(LANE)/$(s).done))
+lane-place: $(LANE)/detail_place.done
+lane-check: $(LANE)/check.done
+lane-equivalence: $(LANE)/equivalence.done
+lane-views: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done
+
+# ---------------------------------------------------------------------
+# pit_top
+# ---------------------------------------------------------------------
+# The lanes are hardened: synthesis and layout take their abstract and
+# timing views, never their logic.
+TOP       := $(BUILD)/pit_top
+TOP_SDC   := constraints/pit_top_flow.sdc constraints/pit_top_ports.sdc
+LANE_LEF  := $(LANE)/views/pit_lane.lef
+LANE_LIB  := $(LANE)/views/pit_lane_slow.lib
+
+TOP_FLOW_INPUTS := flow/open.tcl flow/pit_top_settings.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB)
+
+$(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
+	$(call hash_inputs,$@,$(TOP_SOURCES) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
+
+$(TOP)/synth.done: export SYNTH_TOP        := pit_top
+$(TOP)/synth.done: export SYNTH_OUT        := $(TOP)/synth
+$(TOP)/synth.done: export SYNTH_SOURCES    := $(TOP_SOURCES)
+$(TOP)/synth.done: export SYNTH_SDC        := constraints/pit_top_flow.sdc
+$(TOP)/synth.done: export SYNTH_MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(TOP)/synth.done: export SYNTH_BLACKBOXES := pit_lane
+$(TOP)/synth.done: export SYNTH_KEEP       := pit_clock_mux
+$(TOP)/synth.done: export MACRO_LEFS       := $(SRAM_LEF) $(LANE_LEF)
+$(TOP)/synth.done: export DONT_USE         := $(DONT_USE_TOP)
+$(TOP)/synth.done: $(TOP)/synth.sha
+	@echo "== pit_top synth"
+	@rm -f $@
+	@mkdir -p $(TOP)/synth
+	@$(call synthesize,$(TOP)/synth)
+	@cp $(TOP)/synth/pit_top.v $(TOP)/synth.v
+	@touch $@
+
+$(TOP)/floorplan.sha: $(TOP)/synth.done FORCE
+	$(call hash_inputs,$@,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_FLOW_INPUTS),$(THREADS))
+
+$(TOP)/floorplan.done: $(TOP)/floorplan.sha
+	@echo "== pit_top floorplan"
+	@rm -f $@
+	@FLOW_LEVEL=pit_top FLOW_STAGE=floorplan FLOW_FROM=synth FLOW_BUILD=$(TOP) \
+	    $(call layout,flow/floorplan_top.tcl,$(TOP)/floorplan.log)
+	@touch $@
+
+$(eval $(call layout_stage,pit_top,taps,floorplan,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_top,grid,taps,$(TOP_FLOW_INPUTS),flow/grid_top.tcl))
+$(eval $(call layout_stage,pit_top,scan,grid,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_top,global_place,scan,$(TOP_FLOW_INPUTS),flow/global_place_top.tcl))
+$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS)))
+
+$(TOP)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
+$(TOP)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(TOP)/%.done: FLOW_SDC   := constraints/pit_top_flow.sdc
+$(TOP)/%.done: DONT_USE   := $(DONT_USE_TOP)
+
+.PHONY: top-synth top-place $(addprefix top-,$(LAYOUT_STAGES))
+top-synth: $(TOP)/synth.done
+$(foreach s,$(LAYOUT_STAGES),$(eval top-$(s): $(TOP)/$(s).done))
+top-place: $(TOP)/detail_place.done
+
+# ---------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------
+# A small picture of each placed level for runs/.
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+          MACRO_LEFS="$(4)" openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
+          || { tail -5 $(BUILD)/$(notdir $(2)).log; exit 1; }
+
+runs/pit_lane_placed.png: $(LANE)/detail_place.done
+	@$(call picture,$(LANE)/detail_place.def,$@,400,$(SRAM_LEF))
+
+runs/pit_top_placed.png: $(TOP)/detail_place.done
+	@$(call picture,$(TOP)/detail_place.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
+
+pictures: runs/pit_lane_placed.png runs/pit_top_placed.png
+.PHONY: pictures
+
+# ---------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------
+# Each step runs even if an earlier one failed; the summary line counts
+# them, and the target fails if any did.
+SIGNOFF := signoff run -j $(THREADS)
+CI_LOG  := $(BUILD)/ci
+
+CI_STEPS := ci-design-top ci-design-lane ci-lane-flow ci-lane-equivalence \
+            ci-lane-layout ci-lane-early ci-top-early
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
+	        echo "pass  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step"; tail -15 $(CI_LOG)/$$step.log | sed 's/^/      /'; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-design-top:
+	$(SIGNOFF) signoff/pit_top.toml --only lock,design,bench --out $(BUILD)/signoff/pit_top.design
+
+ci-design-lane:
+	$(SIGNOFF) signoff/pit_lane.toml --only lock,design,bench --out $(BUILD)/signoff/pit_lane.design
+
+ci-lane-flow: lane-check
+
+ci-lane-equivalence: lane-equivalence
+
+ci-lane-layout: lane-layout-check
+
+ci-lane-early: lane-place
+	$(SIGNOFF) signoff/pit_lane.toml --early $(LANE)/detail_place.def --out $(BUILD)/signoff/pit_lane.early
+
+ci-top-early: top-synth
+	$(SIGNOFF) signoff/pit_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/pit_top.early
+
+.PHONY: ci $(CI_STEPS)

@@ -1,0 +1,33 @@
+# =====================================================================
+# detail_place.tcl
+# Port buffers, repair and legal placement
+# =====================================================================
+
+source flow/open.tcl
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end > $build/$stage.setup.txt
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $build/$stage.setup.txt
+report_failing_paths -format tsv -file $build/$stage.failing.tsv
+report_design_area
+
+save_stage

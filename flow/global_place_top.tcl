@@ -1,0 +1,152 @@
+# =====================================================================
+# global_place_top.tcl
+# Top global placement and scan stitching through the lanes
+# =====================================================================
+
+source flow/open.tcl
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+# The top's scan flops are cut west to east into as many segments of
+# equal count as there are lanes, so that segment j lies under lane j.
+# Chain j runs up and down its segment, then through the eight chains of
+# lane j in series, and leaves on scan_out[j]. A lockup latch on the
+# falling edge of the launching clock sits wherever the chain changes
+# clock root and before each lane's entry.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc fresh_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# Drops the RTL's tie cell from an input pin or port net and returns
+# the pin free.
+proc untie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    $iterm disconnect
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+set latch_master [[ord::get_db] findMaster $lockup_master]
+set latches 0
+proc lockup {block from clock} {
+    global latch_master latches
+    set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
+    incr latches
+    [$latch findITerm D]   connect $from
+    [$latch findITerm CLK] connect $clock
+    set out [odb::dbNet_create $block [$latch getName]_q]
+    [$latch findITerm Q] connect $out
+    return [list $latch $out]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [centre $inst] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set strip [lrange $flops $first $last]
+
+    # One run up and down the segment for each clock root, so that the
+    # chain changes root as seldom as it can.
+    set roots {}
+    foreach entry $strip {
+        dict lappend roots [[[[lindex $entry 0] findITerm CLK] getNet] getName] $entry
+    }
+    set order {}
+    foreach root [lsort [dict keys $roots]] {
+        set part [dict get $roots $root]
+        set half [expr {[llength $part] / 2}]
+        lappend order {*}[lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]]
+        lappend order {*}[lsort -integer -decreasing -index 2 [lrange $part $half end]]
+    }
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set from  [$input getNet]
+    if {$from eq "NULL"} {
+        set from [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $input connect $from
+    }
+    set clock ""
+    set count 0
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        set root [[$inst findITerm CLK] getNet]
+        if {$clock ne "" && $root ne $clock} {
+            lassign [lockup $block $from $clock] latch from
+            lassign [centre $inst] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+        }
+        [$inst findITerm SI] connect $from
+        set from  [[$inst findITerm QN] getNet]
+        set clock [[$inst findITerm CLK] getNet]
+        incr count
+    }
+
+    # Into the lane, through its chains in series, and out.
+    set lane [$block findInst [lindex $lane_names $chain]]
+    lassign [lockup $block $from $clock] latch from
+    lassign [centre [lindex [lindex $order end] 0]] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    for {set part 0} {$part < 8} {incr part} {
+        set pin [$lane findITerm "scan_in\[$part\]"]
+        untie $pin
+        $pin connect $from
+        set pin [$lane findITerm "scan_out\[$part\]"]
+        set from [$pin getNet]
+        if {$from eq "NULL"} {
+            set from [fresh_net $block "[$lane getName]_scan_out_$part"]
+            $pin connect $from
+        }
+    }
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            set used 0
+            foreach other [$tie getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
+            }
+            if {!$used} { odb::dbInst_destroy $tie }
+        }
+    }
+    $output disconnect
+    $output connect $from
+    odb::dbNet_destroy $net
+    puts "scan: chain $chain has $count top flops, then [$lane getName]"
+}
+puts "scan: $latches lockup latches"
+global_connect
+
+save_stage

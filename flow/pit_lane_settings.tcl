@@ -1,0 +1,90 @@
+# =====================================================================
+# pit_lane_settings.tcl
+# Layout settings of the lane partition
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+# Core of 1596 sites by 754 rows, so that cells, taps and macros fill
+# half of it at the first synthesis (see the plan's floorplan section).
+# The height is set by the SRAM columns and the band under them.
+set site_name     asap7sc7p5t
+set core_sites    1596
+set core_rows     754
+set core_margin   1.08
+set start_utilisation 50
+set top_layer     M6
+
+# Eight SRAMs in two columns of four against the west and east core
+# edges, with the stream band below them. The west column is mirrored
+# so that both columns face their pins to the centre.
+set macro_master  fakeram_256x64
+set macro_gap     0.54
+set macro_halo    {2.0 2.0 2.0 2.0}
+set pin_keepout   3.0
+set west_macros   {*buf_a0_lo* *buf_a0_hi* *buf_a1_lo* *buf_a1_hi*}
+set east_macros   {*buf_o0_lo* *buf_o0_hi* *buf_o1_lo* *buf_o1_hi*}
+
+# Completion-bus pins on the west and east edges at equal heights,
+# alternating M4 and M6 from this height in the band upwards.
+set bus_in        cpl_in
+set bus_out       cpl_out
+set bus_bottom    1.0
+set bus_layers    {M4 M6}
+set bus_pitch     {0.096 0.128}
+
+# The completion stage register sits in a region at the west end of the
+# band, so that the hop to the next lane carries only repeaters.
+set stage_width   16.0
+
+# South-edge pin groups, west to east, as shares of the die width.
+set south_groups {
+    {0.03 0.27 hst_*}
+    {0.27 0.45 {run_* bist_* done_* lane_idle core_rst_n}}
+    {0.45 0.69 dwr_*}
+    {0.69 0.74 {scan_* test_mode}}
+    {0.74 0.97 drd_*}
+}
+set clock_port    core_clk
+set south_layer   M5
+
+# ---------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25
+set tap_halo_x    $pin_keepout
+set tap_halo_y    [lindex $macro_halo 1]
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+# M1 and M2 rails under the rows, M5 straps over cells and macros (the
+# SRAMs' supply pins run on M4), and M6 straps that are the pins for the
+# top's M7 straps. The M5 offset keeps every strap pair clear of the
+# SRAM column edges, 16.72 and 69.46 um into the core.
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_width      0.12
+set m5_spacing    0.072
+set m5_pitch      5.4
+set m5_offset     1.000
+set m6_width      0.288
+set m6_spacing    0.096
+set m6_pitch      5.4
+set m6_offset     0.513
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+set scan_chains   8
+set scan_exclude  {}
+set scan_band     10.0
+set lockup_master DLLx1_ASAP7_75t_R
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+set place_density 0.60
+set routing_layers M2-M6

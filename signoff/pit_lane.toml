@@ -1,0 +1,88 @@
+# =====================================================================
+# pit_lane.toml
+# Sign-off configuration of the lane partition
+# =====================================================================
+include = "signoff/pit_lane.limits.toml"
+design  = "designs/pit_lane.json"
+
+[files]
+synth = "build/pit_lane/synth.v"
+def   = "build/pit_lane/detail_place.def"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pit_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pit_lane_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/pit_lane_mbist.sdc"]
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+# Shares of the core period spent outside the lane, derived in the plan
+# so that each top budget and the completion-bus hop close flat.
+[[timing.port]]
+name       = ["hst_*"]
+modes      = ["func", "mbist"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["dwr_*", "drd_*", "run_*", "done_*", "lane_idle", "bist_*"]
+modes      = ["func", "mbist"]
+input_pct  = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+
+# The reset gates the ready and valid outputs in the lane, in every mode.
+[[timing.port]]
+name       = ["core_rst_n"]
+input_pct  = [0.0, 25.0]
+
+[[timing.port]]
+name       = ["cpl_in*"]
+modes      = ["func", "mbist"]
+input_pct  = [0.0, 55.0]
+
+[[timing.port]]
+name       = ["cpl_out*"]
+modes      = ["func", "mbist"]
+output_pct = [0.0, 50.0]
+
+# Scan pins in every mode, and every port in shift, where the tester
+# times all pins against the shift clock.
+# Outside shift nothing samples the scan outputs.
+[[timing.port]]
+name       = ["scan_out*"]
+modes      = ["func", "mbist"]
+output_pct = [0.0, 5.0]
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 2.0
