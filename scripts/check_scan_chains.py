@@ -11,7 +11,7 @@ from check_reader import MISS, CannotRun, run
 BALANCE = 1.03
 SCAN_FLOP = re.compile(r"SDFH")
 LOCKUP = re.compile(r"DLLx")
-BUFFER = re.compile(r"(BUFx|HB\dx)")
+BUFFER = re.compile(r"(BUFx|HB\dx|INVx)")
 
 KEYWORDS = ("module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1")
 
