@@ -32,13 +32,13 @@ after all runs had been issued. The table below gives the results.
 
 .. table:: Testbench results
 
-   ==========================  ===========  ===========================
-   Run set                     Runs passed  Figures
-   ==========================  ===========  ===========================
-   first RTL, bench as written 0 of 11      sector_cycles 0, merged 0
-   after the bench fixes       10 of 11     sector_cycles 260, merged 262
-   steady state from sector 9  11 of 11     sector_cycles 260, merged 260
-   ==========================  ===========  ===========================
+   ============================  ===========  ===============================
+   Run set                       Runs passed  Figures
+   ============================  ===========  ===============================
+   first RTL, bench as written   0 of 11      sector_cycles 0, merged 0
+   after the bench fixes         10 of 11     sector_cycles 260, merged 262
+   steady state from sector 9    11 of 11     sector_cycles 260, merged 260
+   ============================  ===========  ===============================
 
 The merged figure of 262 came from single intervals of 316 and 377
 cycles while the lanes filled at the start of the phase, when the limit
