@@ -518,13 +518,15 @@ module tb;
         end
     end
 
-    // Reset gating of ready and valid outputs
+    // Ready and valid outputs low from the cycle after reset is sampled
     int gate_errors = 0;
+    logic reset_sampled = 1'b0;
 
     always @(posedge clk) begin
-        if (!rst_n && (run_ready || hst_tready || drd_tready || dwr_tvalid || done_valid)) begin
+        if (reset_sampled && (run_ready || hst_tready || drd_tready || dwr_tvalid || done_valid)) begin
             gate_errors++;
         end
+        reset_sampled <= !rst_n;
     end
 
     // Gap from a buffer's last write to its first egress read
@@ -711,7 +713,8 @@ module tb;
         repeat (150) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b0;
-        #0.1;
+        @(posedge clk);
+        @(negedge clk);
         check("ready outputs low in reset", !run_ready && !hst_tready && !drd_tready && !dwr_tvalid && !done_valid);
         pending.delete();
         host_q.delete();
@@ -721,7 +724,7 @@ module tb;
         issue_cycle.delete();
         run_count = 0;
         issued = 0;
-        repeat (4) @(posedge clk);
+        repeat (3) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
         @(posedge clk);

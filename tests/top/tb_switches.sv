@@ -53,6 +53,7 @@ module tb_switches;
     logic [5:0][1:0]   channel_dwr_tuser;
     logic [5:0]        channel_dwr_tvalid;
     logic [5:0]        channel_dwr_tready;
+    logic [5:0]        channel_dwr_tready_next;
 
     logic [5:0][127:0] channel_drd_tdata;
     logic [5:0][15:0]  channel_drd_tkeep;
@@ -66,26 +67,27 @@ module tb_switches;
     logic [5:0]        lane_drd_tready;
 
     pit_write_switch u_write (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .test_enable    (1'b0),
-        .bind_valid     (bind_valid),
-        .bind_drive     (bind_drive),
-        .bind_lane      (bind_lane),
-        .channel_full   (write_channel_full),
-        .lane_full      (write_lane_full),
-        .lane_tdata     (lane_dwr_tdata),
-        .lane_tkeep     (lane_dwr_tkeep),
-        .lane_tlast     (lane_dwr_tlast),
-        .lane_tuser     (lane_dwr_tuser),
-        .lane_tvalid    (lane_dwr_tvalid),
-        .lane_tready    (lane_dwr_tready),
-        .channel_tdata  (channel_dwr_tdata),
-        .channel_tkeep  (channel_dwr_tkeep),
-        .channel_tlast  (channel_dwr_tlast),
-        .channel_tuser  (channel_dwr_tuser),
-        .channel_tvalid (channel_dwr_tvalid),
-        .channel_tready (channel_dwr_tready)
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .test_enable         (1'b0),
+        .bind_valid          (bind_valid),
+        .bind_drive          (bind_drive),
+        .bind_lane           (bind_lane),
+        .channel_full        (write_channel_full),
+        .lane_full           (write_lane_full),
+        .lane_tdata          (lane_dwr_tdata),
+        .lane_tkeep          (lane_dwr_tkeep),
+        .lane_tlast          (lane_dwr_tlast),
+        .lane_tuser          (lane_dwr_tuser),
+        .lane_tvalid         (lane_dwr_tvalid),
+        .lane_tready         (lane_dwr_tready),
+        .channel_tdata       (channel_dwr_tdata),
+        .channel_tkeep       (channel_dwr_tkeep),
+        .channel_tlast       (channel_dwr_tlast),
+        .channel_tuser       (channel_dwr_tuser),
+        .channel_tvalid      (channel_dwr_tvalid),
+        .channel_tready      (channel_dwr_tready),
+        .channel_tready_next (channel_dwr_tready_next)
     );
 
     pit_read_switch u_read (
@@ -195,7 +197,8 @@ module tb_switches;
                 channel_write_run[d]  = next_run(0, -1, d, 0);
                 channel_write_beat[d] = 0;
             end
-            channel_dwr_tready <= '0;
+            channel_dwr_tready      <= '0;
+            channel_dwr_tready_next <= '0;
         end else begin
             for (int d = 0; d < 6; d++) begin
                 if (channel_dwr_tvalid[d] && channel_dwr_tready[d]) begin
@@ -211,7 +214,22 @@ module tb_switches;
                         writes_done++;
                     end
                 end
-                channel_dwr_tready[d] <= ($urandom % 3) != 0;
+                channel_dwr_tready[d]      <= channel_dwr_tready_next[d];
+                channel_dwr_tready_next[d] <= ($urandom % 3) != 0;
+            end
+        end
+    end
+
+    // The registered lane ready must equal the ready of the routed channel
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int l = 0; l < 6; l++) begin
+                logic routed_ready;
+                routed_ready = 1'b0;
+                for (int d = 0; d < 6; d++)
+                    if (u_write.route[d] && u_write.route_lane[d] == 3'(l) && channel_dwr_tready[d])
+                        routed_ready = 1'b1;
+                check(lane_dwr_tready[l] == routed_ready, $sformatf("lane %0d ready differs from its channel", l));
             end
         end
     end
