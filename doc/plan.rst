@@ -161,8 +161,38 @@ typical timing view and are derated by 10%. A core path has
 943 - 28 = 915 ps, less the late derate, for clock-to-output, logic and
 setup.
 
-3.2 Crossings
--------------
+3.2 Lane port budgets
+---------------------
+
+The top's port budgets are the specification's. The lane's are derived
+so that every top path and every completion-bus hop closes when the two
+levels are timed flat. Each figure below is the share of the 943 ps
+period spent outside the lane.
+
+.. table:: Lane port budgets
+
+   =====================================  ==========  =========================================
+   Ports                                  Outside     Reason
+   =====================================  ==========  =========================================
+   ``hst_``                               40%         the host slice sits just below the lane
+   ``dwr_``, ``drd_``, ``run_``,          55%         up to 330 um to the switches and the
+   ``done_``, ``bist_``, ``lane_idle``                dispatcher at the centre of the strip
+   ``cpl_in``                             55%         the previous lane's stage to its east
+                                                      pin, and the channel
+   ``cpl_out``                            50%         the channel and the next lane's west pin
+                                                      to its stage
+   ``scan_``                              40%         shift clock only, timed against it
+   =====================================  ==========  =========================================
+
+A completion-bus hop runs from one lane's stage register to its east pin
+(at most 0.50P - 28 = 443 ps), across a channel of 10.8 um (about 5 ps)
+and from the next lane's west pin to its stage (at most
+0.45P - 28 = 396 ps), 844 ps in all against 915 ps. At the block's east
+edge the last lane's 443 ps, about 1 um of wire and the 45% outside
+budget fit in the period as well.
+
+3.3 Crossings
+--------------
 
 Every crossing goes through a synchroniser wrapper. The table below lists
 them.
@@ -184,7 +214,7 @@ Each is constrained by a maximum delay that ignores clock latency, with
 its hold check removed, so the data reaches the first stage within one
 period of the faster clock.
 
-3.3 Resets
+3.4 Resets
 ----------
 
 The core and APB resets pass through two-stage synchronisers of
@@ -230,30 +260,44 @@ Techniques by Reusing SoC Design Resources (Song), Abstract.
 5.1 Lane
 --------
 
-The lane is a tall rectangle of about 1:2.2 at 50% starting utilisation.
-The plan estimate is 3,800 um2 of cells and 8 x 702 = 5,618 um2 of
-macros, about 18,800 um2 of core, 92 x 203 um. The macros stand in two
-columns of four along the west and east edges with their pins facing the
-centre, the west column mirrored. Below them a band along the south edge
-holds the stream logic and the completion-bus crossing, so the bus has M4
-and M6 tracks that no macro blocks. The lane's stream pins are on its
-south edge. The completion bus enters on the west edge and leaves on the
-east edge at the same height, and its stage register sits near the west
-edge, so each hop to the next partition carries only repeaters.
+The lane is a tall rectangle at 50% starting utilisation. The first
+synthesis gives 2,743 um2 of cells. The swap to scan flops adds about
+350 um2 (4,803 flops at 0.073 um2 each), the taps 59 um2 and the macros
+8 x 702.24 = 5,618 um2, about 8,770 um2 in all, so the core is about
+17,540 um2.
+
+The height is set by the macro columns and the completion bus. Four
+macros with three gaps of 0.54 um take 169.6 um, and a band of about
+32 um along the south edge holds the stream logic and the 544 pins of the
+completion bus (312 on M4 at a pitch of 0.096 um and 232 on M6 at
+0.128 um). That gives 754 rows, 203.58 um. The width is then
+17,540 / 203.58 = 86.18 um, and the die is 88.34 x 205.74 um with a
+1.08 um margin. The shape is 1:2.33, a little taller than the plan's
+1:2.2, because the height is fixed by the macros and the bus.
+
+The macros stand in two columns of four along the west and east edges,
+the west column mirrored so that every pin row faces the centre. Each has
+a keep-out of 3 um on its pin side and 2 um elsewhere. The stream pins
+are on the south edge. The completion bus enters on the west edge and
+leaves on the east edge at the same height, and its stage register is
+kept in a 16 um region at the west end of the band, so each hop to the
+next partition carries only repeaters. M5 straps run over the macros,
+whose supply pins are on M4.
 
 5.2 Top
 -------
 
 The six partitions stand in one row, ``u_lane0`` in the west to
-``u_lane5`` in the east, with channels of at most 12 um and their south
-edges on a strip of top logic about 60 um tall. The row is about
-6 x 92 + 5 x 12 = 612 um wide and the die about 622 x 270 um. Each lane's
-host slice sits under that lane. The switches, the dispatcher, the
-registers and the TAP are at the centre of the strip, beside the
-``dwr_``, ``drd_``, ``cmd_``, ``apb_``, ``jtag_`` and scan ports.
-``cpl_in`` is on the west edge and ``cpl_out`` on the east edge, level with
-the partitions' completion-bus pins. About 1,350 signals cross the
-strip's centre line, which sets its height.
+``u_lane5`` in the east, with channels of 10.8 um. The row is
+6 x 88.34 + 5 x 10.8 = 584 um wide, and the strip of top logic along
+the south edge is 224 rows (60.5 um) tall, so the die is
+586.3 x 268.7 um. The channels and the space above the lanes are kept
+free of top cells. Each lane's host pins sit under the west part of that
+lane, beside its host slice. The switches, the dispatcher, the registers
+and the TAP are at the centre of the strip, beside the ``dwr_``,
+``drd_``, ``cmd_``, ``apb_``, ``jtag_`` and scan ports. ``cpl_in`` is on
+the west edge and ``cpl_out`` on the east edge, at the heights of the
+lanes' own completion-bus pins.
 
 5.3 Routing layers
 ------------------
