@@ -129,10 +129,14 @@ beat.
 2.4 Cell count
 --------------
 
-The planned sizes are about 26,000 cells in each lane and 16,000 in the
-top's own logic, about 172,000 placed cells in all. The locked ceilings
-are twice these. The figures of the first synthesis are given in
-runs/ and in the README.
+The plan estimated about 26,000 cells in each lane and 16,000 in the
+top's own logic, about 172,000 placed cells in all. The first synthesis
+(runs/first_synthesis.rst) gives 18,183 cells a lane and 35,726 at the
+top. Placed with scan flops, repair buffers and lockup latches, they are
+21,560 a lane and 48,011 at the top, 177,371 in all (runs/first_placement.rst),
+so the lane count stays at six. The top's own logic is over its ceiling
+of 32,000, mostly in the two-entry register slices that the drive-side
+streams need between the switches at the centre and the farthest lanes.
 
 3. Clocking
 ===========
