@@ -284,6 +284,13 @@ Commands complete in any order, so the order of ``cmd_sts`` transfers is
 free. The block holds at most 8 open commands and 16 unacknowledged
 runs.
 
+While ``cmd_run_ready`` is high, a lane has a free run slot and no hazard
+holds the next run, a descriptor follows the previous one within 30
+cycles as long as runs are waiting to be issued. A command that reaches
+an idle dispatcher, with no run waiting, gets its first descriptor within
+40 cycles of its ``cmd_req`` transfer, the time to divide its strip
+numbers and check its hazards.
+
 2.6 Completion bus
 ------------------
 

@@ -103,7 +103,9 @@ keep six lanes busy with one-sector runs. The strip number has 61 bits at
 the smallest strip (8 sectors). Division by the drive count at four bits
 a cycle takes 16 cycles for each of the command's first and last strips,
 and runs of the previous command are issued meanwhile, so a run leaves at
-least every 30 cycles.
+least every 30 cycles while runs are waiting. A command that finds the
+dispatcher idle waits for its own division and hazard check, up to 40
+cycles, before its first run.
 
 2.2 Buffers
 -----------
