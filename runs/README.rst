@@ -31,4 +31,5 @@ The records below each cover a run that decided something.
    ``first_synthesis.rst``     cell counts of both levels and the top's cut
    ``first_bench.rst``         the testbench against the first RTL
    ``first_placement.rst``     placement of both levels, the top's long paths
+   ``bench_mutants.rst``       coverage, mutants and each survivor
    ==========================  ================================================
