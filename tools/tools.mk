@@ -63,3 +63,7 @@ space := $(empty) $(empty)
 # ---------------------------------------------------------------------
 # $(call simulate,FILELIST,TOP,SEED)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# The four-state check after reset takes the command line with @FILES@
+# in place of its file list.
+XCHECK_SIMULATE := $(SIMULATOR) sim -f @FILES@ --top pit_top_xcheck_tb --seed 1
