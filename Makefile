@@ -118,9 +118,14 @@ $(eval $(call layout_stage,pit_lane,scan,grid,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,global_place,scan,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,detail_place,global_place,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,check,detail_place,$(LANE_FLOW_INPUTS)))
-$(eval $(call layout_stage,pit_lane,views_slow,detail_place,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
-$(eval $(call layout_stage,pit_lane,views_typical,detail_place,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
-$(eval $(call layout_stage,pit_lane,views_fast,detail_place,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,cts,detail_place,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,global_route,cts,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,detail_route,global_route,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,eco,detail_route,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,final,eco,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,views_slow,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,views_typical,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,views_fast,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
 
 export MACRO_LEFS MACRO_LIBS FLOW_SDC DONT_USE
 $(LANE)/%.done: MACRO_LEFS := $(SRAM_LEF)
@@ -159,13 +164,34 @@ lane-layout-check: $(LANE)/scan.done $(LANE)/detail_place.done
 	    grep "^layout:" $(LANE)/layout_check.$$stage.log; \
 	done
 
-.PHONY: lane-synth lane-place lane-check lane-equivalence lane-layout-check lane-views $(addprefix lane-,$(LAYOUT_STAGES))
+# GDS: the layout streamed by KLayout with the kit's cell layouts. The
+# platform ships no layout of the SRAM, which stays an empty cell. The
+# technology file is copied with absolute LEF paths, since KLayout reads
+# them from the DEF's folder and would otherwise drop the vias.
+GDS_CELLS := $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds)
+
+$(LANE)/final.gds: $(LANE)/final.done
+	@echo "== pit_lane gds"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF),<lef-files>$(lef)</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(LANE)/final.lyt
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pit_lane -rd in_def=$(LANE)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE)/final.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/gds.log 2>&1 \
+	    || { tail -20 $(LANE)/gds.log; exit 1; }
+	@mkdir -p $(LANE)/views
+	@cp $@ $(LANE)/views/pit_lane.gds
+
+LANE_STAGES := $(LAYOUT_STAGES) cts global_route detail_route eco final
+
+.PHONY: lane-synth lane-place lane-route lane-gds lane-check lane-equivalence lane-layout-check lane-views $(addprefix lane-,$(LANE_STAGES))
 lane-synth: $(LANE)/synth.done
-$(foreach s,$(LAYOUT_STAGES),$(eval lane-$(s): $(LANE)/$(s).done))
+$(foreach s,$(LANE_STAGES),$(eval lane-$(s): $(LANE)/$(s).done))
 lane-place: $(LANE)/detail_place.done
+lane-route: $(LANE)/final.done
+lane-gds: $(LANE)/final.gds
 lane-check: $(LANE)/check.done
 lane-equivalence: $(LANE)/equivalence.done
-lane-views: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done
+lane-views: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done $(LANE)/final.gds
 
 # ---------------------------------------------------------------------
 # pit_top
@@ -236,11 +262,80 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WI
 runs/pit_lane_placed.png: $(LANE)/detail_place.done
 	@$(call picture,$(LANE)/detail_place.def,$@,400,$(SRAM_LEF))
 
+runs/pit_lane_routed.png: $(LANE)/final.done
+	@$(call picture,$(LANE)/final.def,$@,400,$(SRAM_LEF))
+
 runs/pit_top_placed.png: $(TOP)/detail_place.done
 	@$(call picture,$(TOP)/detail_place.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
-pictures: runs/pit_lane_placed.png runs/pit_top_placed.png
+pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.png
 .PHONY: pictures
+
+# ---------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------
+# The targets that sign-off does not measure, one script each, on the
+# last layout of each level (tests/checks.rst).
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
+              checks-channels checks-scan checks-bad-cases
+
+checks-xprop:
+	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck
+
+checks-xprop-netlists: $(LANE)/final.done $(TOP)/detail_place.done
+	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck_netlists \
+	    $(LANE)/final.v $(TOP)/detail_place.v
+
+checks-slvt: $(LANE)/final.done $(TOP)/detail_place.done
+	python3 scripts/check_slvt.py $(LANE)/final.def $(CHECK_LEFS)
+	python3 scripts/check_slvt.py $(TOP)/detail_place.def $(CHECK_LEFS) $(LANE_LEF)
+
+checks-hold: $(LANE)/final.done $(TOP)/detail_place.done
+	python3 scripts/check_hold_area.py $(LANE)/final.def $(CHECK_LEFS)
+	python3 scripts/check_hold_area.py $(TOP)/detail_place.def $(CHECK_LEFS) $(LANE_LEF)
+
+checks-utilisation: $(LANE)/taps.done
+	python3 scripts/check_utilisation.py $(LANE)/taps.def $(CHECK_LEFS)
+
+checks-channels: $(TOP)/detail_place.done
+	python3 scripts/check_channels.py $(TOP)/detail_place.def $(CHECK_LEFS) $(LANE_LEF)
+
+checks-scan: $(LANE)/final.done $(TOP)/detail_place.done
+	python3 scripts/check_scan_chains.py --chains 8 $(LANE)/final.v
+	python3 scripts/check_scan_chains.py --chains 6 --lane pit_lane $(TOP)/detail_place.v
+
+checks-bad-cases:
+	CELL_LEFS="$(CHECK_LEFS)" SIMULATE="$(XCHECK_SIMULATE)" scripts/check_bad_cases.sh
+
+# Each check runs even if an earlier one failed.
+checks:
+	@failed=0; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: checks $(CHECKS)
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+# Both levels from scratch, the sign-off command on each, then the
+# project's checks. Every part runs; the target fails if any did.
+signoff:
+	rm -rf $(LANE) $(TOP)
+	@failed=0; \
+	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory top-place || failed=$$((failed + 1)); \
+	$(SIGNOFF) signoff/pit_lane.toml --out $(BUILD)/signoff/pit_lane || failed=$$((failed + 1)); \
+	$(SIGNOFF) signoff/pit_top.toml --out $(BUILD)/signoff/pit_top || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed parts failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff
 
 # ---------------------------------------------------------------------
 # Continuous integration
@@ -267,7 +362,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-design-top:
-	$(SIGNOFF) signoff/pit_top.toml --only lock,design,bench --out $(BUILD)/signoff/pit_top.design
+	$(SIGNOFF) signoff/pit_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pit_top.design
 
 ci-design-lane:
 	$(SIGNOFF) signoff/pit_lane.toml --only lock,design,bench --out $(BUILD)/signoff/pit_lane.design

@@ -30,4 +30,5 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $build/$sta
 report_failing_paths -format tsv -file $build/$stage.failing.tsv
 report_design_area
 
+source flow/scan_chains.tcl
 save_stage

@@ -18,7 +18,9 @@ global_placement -timing_driven -density $place_density
 # Chain j runs up and down its segment, then through the eight chains of
 # lane j in series, and leaves on scan_out[j]. A lockup latch on the
 # falling edge of the launching clock sits wherever the chain changes
-# clock root and before each lane's entry.
+# clock root and before each lane's entry. Flops behind a clock gate
+# belong to the gate's root, since in shift the gates are open and one
+# root is one domain.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -59,6 +61,46 @@ proc lockup {block from clock} {
     return [list $latch $out]
 }
 
+# Root of a clock net: back through clock gates and buffers to the
+# clock mux or port that drives it.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} { return $net }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+}
+
+# A synchroniser's first stage never opens or closes a run of its root,
+# so that no chain hops into or out of one across domains.
+proc keep_inside {part} {
+    global sync_first
+    set count [llength $part]
+    if {$count < 3} { return $part }
+    foreach end [list 0 [expr {$count - 1}]] step {1 -1} {
+        if {[string match $sync_first [[lindex $part $end 0] getName]]} {
+            set other [expr {$end + $step}]
+            set held [lindex $part $end]
+            lset part $end [lindex $part $other]
+            lset part $other $held
+        }
+    }
+    return $part
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -78,14 +120,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # chain changes root as seldom as it can.
     set roots {}
     foreach entry $strip {
-        dict lappend roots [[[[lindex $entry 0] findITerm CLK] getNet] getName] $entry
+        set root [clock_root [[[lindex $entry 0] findITerm CLK] getNet]]
+        dict lappend roots [$root getName] [linsert $entry end $root]
     }
     set order {}
     foreach root [lsort [dict keys $roots]] {
         set part [dict get $roots $root]
         set half [expr {[llength $part] / 2}]
-        lappend order {*}[lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]]
-        lappend order {*}[lsort -integer -decreasing -index 2 [lrange $part $half end]]
+        set part [concat [lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]] \
+                         [lsort -integer -decreasing -index 2 [lrange $part $half end]]]
+        lappend order {*}[keep_inside $part]
     }
 
     set input [$block findBTerm "scan_in\[$chain\]"]
@@ -95,11 +139,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $input connect $from
     }
     set clock ""
+    set last_root ""
     set count 0
     foreach entry $order {
         set inst [lindex $entry 0]
-        set root [[$inst findITerm CLK] getNet]
-        if {$clock ne "" && $root ne $clock} {
+        set root [lindex $entry 3]
+        if {$last_root ne "" && $root ne $last_root} {
             lassign [lockup $block $from $clock] latch from
             lassign [centre $inst] x y
             $latch setLocation $x $y
@@ -108,6 +153,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [$inst findITerm SI] connect $from
         set from  [[$inst findITerm QN] getNet]
         set clock [[$inst findITerm CLK] getNet]
+        set last_root $root
         incr count
     }
 

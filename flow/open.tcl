@@ -11,13 +11,28 @@ source flow/${level}_settings.tcl
 # ---------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------
-# The slow corner, unless a stage names another.
-set corner_libs $::env(LIB_SLOW)
+# The slow corner up to placement. From the clock tree on, hold is
+# repaired at the fast corner as well, so both are loaded. A stage that
+# names its own corner gets that one alone.
+set tree_stages {cts global_route detail_route eco final}
+set flow_corners {}
 if {[info exists ::env(FLOW_LIBS)]} {
-    set corner_libs $::env(FLOW_LIBS)
-}
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
+    foreach lib [concat $::env(FLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+} elseif {$stage in $tree_stages} {
+    set flow_corners {slow fast}
+    define_corners {*}$flow_corners
+    foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # ---------------------------------------------------------------------
@@ -37,10 +52,22 @@ if {$stage eq "floorplan"} {
 # Layout repairs take the cells that synthesis takes.
 set_dont_use $::env(DONT_USE)
 
+# Behind a built tree the port budgets count from the registers' mean
+# clock arrival, which the constraints find when clock_tree_built is set.
+set built_stages [lrange $tree_stages 1 end]
+set ::clock_tree_built [expr {$stage in $built_stages || [string match views_* $stage]}]
+
 # The constraints' warnings are kept for the check after placement.
 tee -file $build/$stage.sdc.log [list read_sdc $::env(FLOW_SDC)]
 source $::env(KIT_DIR)/setRC.tcl
 set block [ord::get_db_block]
+
+# The platform's clock wire values are those of a thin layer; the tree
+# is routed on M5.
+set_wire_rc -clock -layer $clock_layer
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # ---------------------------------------------------------------------
 # Checkpoint
@@ -52,4 +79,25 @@ proc save_stage {} {
     write_db      $build/$stage.odb
     write_def     $build/$stage.def
     write_verilog $build/$stage.v
+}
+
+# ---------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------
+# Slack at each corner, the worst paths and the area, for runs/.
+proc report_stage {} {
+    global build stage flow_corners
+    foreach corner $flow_corners {
+        puts [format "stage %s corner %s: setup %.1f ps, hold %.1f ps" $stage $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_tns -min
+    report_checks -path_delay max -group_path_count 10 -format end > $build/$stage.setup.txt
+    report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $build/$stage.setup.txt
+    report_checks -path_delay min -group_path_count 10 -format end > $build/$stage.hold.txt
+    report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $build/$stage.hold.txt
+    report_design_area
 }

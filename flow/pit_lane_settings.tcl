@@ -63,7 +63,9 @@ set tap_halo_y    [lindex $macro_halo 1]
 # M1 and M2 rails under the rows, M5 straps over cells and macros (the
 # SRAMs' supply pins run on M4), and M6 straps that are the pins for the
 # top's M7 straps. The M5 offset keeps every strap pair clear of the
-# SRAM column edges, 16.72 and 69.46 um into the core.
+# SRAM column edges, 16.72 and 69.46 um into the core. At a 5.4 um M5
+# pitch the SRAMs' own drop is 0.50% against the lane's 0.4% share; a
+# 2.7 um pitch left the router 46 violations it could not clear.
 set rail_width    0.018
 set rail_pitch    0.54
 set m5_width      0.12
@@ -82,9 +84,42 @@ set scan_chains   8
 set scan_exclude  {}
 set scan_band     10.0
 set lockup_master DLLx1_ASAP7_75t_R
+# Flops known after reset: those with a reset, and the completion stage,
+# which runs through reset.
+set known_flops   {*$_SDFF* u_cpl_stage.*}
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+# LVT buffers on M5. The SRAMs hang on the finished tree about 40 ps
+# ahead of the registers, which covers the 50 ps of hold that their
+# inputs need while their write paths keep over 600 ps in hand.
+set clock_layer   M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root    BUFx16f_ASAP7_75t_L
+set clock_skew    20.0
+set macro_early   40.0
+set macro_buffer  BUFx12f_ASAP7_75t_L
+set macro_candidates 6
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+# Hold inside the lane reads 4 to 6 ps worse in flat timing of the top
+# than here, so repair keeps that much and a little more in hand.
+set hold_margin   10.0
+set setup_margin  5.0
 
 # ---------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------
 set place_density 0.60
 set routing_layers M2-M6
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+set clock_routing_layers M5-M6
+set route_time_limit     2400
+set eco_rounds           6
+set fill_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

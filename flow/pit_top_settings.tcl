@@ -74,8 +74,14 @@ set m8_m9_cut     0.114
 # The TAP stays on TCK and out of the chains in every mode.
 set scan_chains   6
 set scan_exclude  {u_tap.*}
+set sync_first    {*_sync.meta*}
 set lockup_master DLLx1_ASAP7_75t_R
 set clock_port    core_clk
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+set clock_layer   M5
 
 # ---------------------------------------------------------------------
 # Placement

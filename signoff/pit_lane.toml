@@ -7,7 +7,8 @@ design  = "designs/pit_lane.json"
 
 [files]
 synth = "build/pit_lane/synth.v"
-def   = "build/pit_lane/detail_place.def"
+def   = "build/pit_lane/final.def"
+gds   = "build/pit_lane/final.gds"
 
 # ---------------------------------------------------------------------
 # Modes
@@ -39,6 +40,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# Lockup latches, transparent while the clock is low, where a chain
+# leaves the level or changes clock root; each holds its data for half
+# a shift period against the next flop's clock.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches inserted with the chains"
 
 # ---------------------------------------------------------------------
 # Port budgets

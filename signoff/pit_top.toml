@@ -51,6 +51,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
 
+# Lockup latches, transparent while the clock is low, where a chain
+# leaves the level or changes clock root; each holds its data for half
+# a shift period against the next flop's clock.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches inserted with the chains"
+
 # ---------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------

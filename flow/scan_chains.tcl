@@ -1,0 +1,85 @@
+# =====================================================================
+# scan_chains.tcl
+# Scan chain definitions of the loaded layout
+# =====================================================================
+
+# Traces every chain from its scan input and writes one line a chain
+# element to $build/$level.scan: chain, position, instance, scan-in and
+# scan-out pin, element kind and its clock net. Buffers on the way are
+# passed through. Sourced at the end of a level's last stage.
+proc scan_successor {net} {
+    global lockup_master
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        set master [$inst getMaster]
+        if {$pin eq "SI" || ($pin eq "D" && [$master getName] eq $lockup_master)} {
+            return $iterm
+        }
+        if {[$master isBlock] && [string match scan_in* $pin]} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set found [scan_successor [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+proc scan_port {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set found [scan_port [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+set scan_file [open $build/$level.scan w]
+puts $scan_file "# chain position instance scan_in scan_out kind clock"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set position 0
+    set flops 0
+    while {1} {
+        set iterm [scan_successor $net]
+        if {$iterm eq ""} break
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set in [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            set out [string map {scan_in scan_out} $in]
+            set kind partition
+            set clock [[[$inst findITerm core_clk] getNet] getName]
+        } elseif {$in eq "D"} {
+            set out Q
+            set kind lockup
+            set clock [[[$inst findITerm CLK] getNet] getName]
+        } else {
+            set out QN
+            set kind flop
+            set clock [[[$inst findITerm CLK] getNet] getName]
+            incr flops
+        }
+        puts $scan_file "$chain $position [$inst getName] $in $out $kind $clock"
+        incr position
+        set net [[$inst findITerm $out] getNet]
+    }
+    set port [scan_port $net]
+    puts $scan_file "$chain $position $port - - port -"
+    puts "scan: chain $chain has $flops flops of its own, ends at $port"
+    if {$port ne "scan_out\[$chain\]"} {
+        error "chain $chain ends at net [$net getName], not at scan_out\[$chain\]"
+    }
+}
+close $scan_file
