@@ -58,3 +58,8 @@ The reasoning for the four outcomes that change no output was not
 checked by a proof, because the sign-off's prover could not model the
 design's macros. The TAP case stays open until the specification states
 what start requests during a core reset do.
+
+The bench's bound on a command's first run at an idle dispatcher (40
+cycles) was seen to fail on a copy of the RTL whose run generator waits
+31 extra cycles after each division: the ``dispatch`` run reported
+``first_run_40`` at 41 cycles and ``run_interval_30`` at 31.
