@@ -1,0 +1,57 @@
+.. =====================================================================
+.. lane_signoff.rst
+.. First whole sign-off of the routed lane
+.. =====================================================================
+
+====================
+Lane sign-off, first
+====================
+
+The routed lane (commit ``372fab5``, lane RTL of ``ede0284``) was taken
+through the whole sign-off with
+``signoff run signoff/pit_lane.toml --out build/so_lane_full -j 8``.
+It ran for 13 minutes. Twenty-six checks passed, among them equivalence,
+the RTL match, gate-level simulation, mutants, coverage, DRC, LVS,
+routing and timing in the three modes. Three failed, as the lines below
+show (full excerpt in ``pit_lane_signoff.txt``).
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+         fail latch: 8 latches not listed under [[allow]] what = "latch": scan_lockup_0, ...
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 0.49683 % (at most 0.4), 3.13 mV at u_buf_a0_hi.u_macro (9.44, 98.736)
+         fail drop/VSS: 0.5046 % (at most 0.4), 3.18 mV at u_buf_a0_hi.u_macro (9.44, 98.352)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for pit_lane
+
+The eight latches are the lockup latches at the chain ends. They are now
+listed under ``[[allow]]`` with their reason, and ``--only structure``
+passes. The IR drop misses the lane's 0.4% share at about 0.50%, worst at
+the middle of the west macro column, where the macros' M4 supply pins
+are fed by M5 straps every 5.4 um. Halving that pitch left 46 routing
+violations and was undone; the grid is being redesigned. The record
+figures are written once the lane's figures stop moving.
+
+The table below gives the main figures of the run.
+
+.. table:: Lane sign-off figures
+
+   ========================  ==============
+   Figure                    Value
+   ========================  ==============
+   setup slack, worst mode   +32.9 ps
+   hold slack, worst mode    +7.5 ps
+   power, workload           68.8 mW
+   synthesized cells         18,656
+   cell area                 3,574.6 um2
+   core area                 17,545 um2
+   wire length               272,520 um
+   ========================  ==============
+
+A later partial run on the rebuilt lane (setup +46.8 ps, hold +10.7 ps,
+routing, DRC, LVS, electrical, clocks and structure passing) is in the
+same excerpt. The macros' timing rests on their typical-only view with a
+10% derate, so the slack on paths that touch them is an estimate. The
+kit ships no layout of the macro, so DRC and LVS took it as a black box
+with its LEF pins.
