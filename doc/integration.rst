@@ -29,7 +29,11 @@ the table below from a clean checkout.
    ====================  ===========================================================
 
 Figures that depend on the macros' timing rest on their typical-only view
-with a 10% derate, and are estimates.
+with a 10% derate, and are estimates. The kit has no layout of the
+``fakeram_256x64`` macro, so it stands in the GDS as an empty cell with
+its abstract's pins, and the chip's own macro layout must replace it.
+The scan definitions are written by the flow as ``pit_lane.scan`` and
+``pit_top.scan`` beside each level's final database.
 
 2. Clocks and resets
 ====================

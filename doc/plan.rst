@@ -250,6 +250,15 @@ top's segments do. A lockup latch sits at every partition exit and entry
 and at every change of clock domain. The TAP and both stages of each
 reset synchroniser stay out of the chains.
 
+Chains are stitched after the clock tree, one clock leaf at a time, so
+that neighbours in a chain share a leaf and shift hold needs few
+buffers. Registers behind a clock gate belong to the domain of the
+gate's root clock, because every gate is open in shift. At the top this
+leaves seven lockup latches: one at each lane entry and one where a
+chain passes from the core domain to the APB domain. No chain ends on a
+synchroniser's first stage. Each level writes its chain definitions in
+shift order as a hand-off file.
+
 4.2 Memory BIST
 ---------------
 
@@ -332,9 +341,30 @@ Each partition has M5 straps over its macros, whose supply pins are on M4.
 
 Hold repair is planned. The macros' inputs need about 50 ps of hold at
 every corner, so their clock pins are clocked about 40 ps early, where
-the write path has over 600 ps to spare.
+the write path has over 600 ps to spare. In the routed lane the four
+lower macros are 16 to 46 ps early. The four upper ones range from 5 ps
+early to 48 ps late, because no tree buffer stands near them, and hold
+repair covers their inputs.
 
-7. Targets
+7. Flow
+=======
+
+Each level is built by make, one Tcl script a stage, and each stage
+saves its database. The stages are synthesis, floorplan with macro and
+pin placement, taps, power grid, scan flop swap, global and detailed
+placement, clock tree with timing and hold repair, global route,
+detailed route, an ECO stage of repair on the routed database, and
+fill with the GDS merge. A stage is redone when the content of its
+inputs changes. From the clock tree on, repair sees the slow and the
+fast corner, and the constraints are read again with the tree built.
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so
+shift paths and the capture paths between the core and APB domains get
+hold repair. Because ``scan_en`` changes only between shift and capture,
+at the shift clock's pace, its paths into core-clock registers get a
+setup multicycle of 10 in the flow's constraints. The sign-off modes hold
+``scan_en`` by case analysis and carry no such exception.
+
+8. Targets
 ==========
 
 The targets below hold at SS, 0.63 V, 100 C with OCV, and hold also at
