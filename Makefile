@@ -241,15 +241,41 @@ $(eval $(call layout_stage,pit_top,scan,grid,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_top,global_place,scan,$(TOP_FLOW_INPUTS),flow/global_place_top.tcl))
 $(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS)))
 
+# From the clock tree on, each stage opens both corners and both modes.
+TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl constraints/pit_top_shift.sdc \
+                   $(LANE)/views/pit_lane_fast.lib
+
+$(eval $(call layout_stage,pit_top,cts,detail_place,$(TOP_TREE_INPUTS),flow/cts_top.tcl))
+$(eval $(call layout_stage,pit_top,global_route,cts,$(TOP_TREE_INPUTS),flow/global_route_top.tcl))
+$(eval $(call layout_stage,pit_top,detail_route,global_route,$(TOP_TREE_INPUTS),flow/detail_route_top.tcl))
+$(eval $(call layout_stage,pit_top,eco,detail_route,$(TOP_TREE_INPUTS),flow/eco_top.tcl))
+$(eval $(call layout_stage,pit_top,final,eco,$(TOP_TREE_INPUTS),flow/final_top.tcl))
+
 $(TOP)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
 $(TOP)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
 $(TOP)/%.done: FLOW_SDC   := constraints/pit_top_flow.sdc
 $(TOP)/%.done: DONT_USE   := $(DONT_USE_TOP)
+$(TOP)/%.done: export SHIFT_SDC := constraints/pit_top_shift.sdc
 
-.PHONY: top-synth top-place $(addprefix top-,$(LAYOUT_STAGES))
+# GDS: the top streamed with the kit's cells and the routed lane's GDS,
+# whose cell stands in for each lane's abstract.
+$(TOP)/final.gds: $(TOP)/final.done $(LANE)/final.gds
+	@echo "== pit_top gds"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(TOP)/final.lyt
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pit_top -rd in_def=$(TOP)/final.def \
+	    -rd in_files="$(GDS_CELLS) $(LANE)/final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/final.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1 \
+	    || { tail -20 $(TOP)/gds.log; exit 1; }
+
+TOP_STAGES := $(LAYOUT_STAGES) cts global_route detail_route eco final
+
+.PHONY: top-synth top-place top-route top-gds $(addprefix top-,$(TOP_STAGES))
 top-synth: $(TOP)/synth.done
-$(foreach s,$(LAYOUT_STAGES),$(eval top-$(s): $(TOP)/$(s).done))
+$(foreach s,$(TOP_STAGES),$(eval top-$(s): $(TOP)/$(s).done))
 top-place: $(TOP)/detail_place.done
+top-route: $(TOP)/final.done
+top-gds: $(TOP)/final.gds
 
 # ---------------------------------------------------------------------
 # Pictures

@@ -1,0 +1,32 @@
+# =====================================================================
+# global_route_top.tcl
+# Top global routes and repair in both modes
+# =====================================================================
+
+source flow/open_top.tcl
+set ::clock_tree_built 1
+read_modes
+
+# ---------------------------------------------------------------------
+# Routes
+# ---------------------------------------------------------------------
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+global_route -congestion_report_file $build/$stage.congestion.rpt
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# The repairs moved and added cells, so their nets are routed again.
+global_route -congestion_report_file $build/$stage.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage
+report_clock_skew
+save_stage
