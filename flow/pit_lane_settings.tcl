@@ -63,12 +63,15 @@ set tap_halo_y    [lindex $macro_halo 1]
 # M1 and M2 rails under the rows, M5 straps over cells and macros (the
 # SRAMs' supply pins run on M4), and M6 straps that are the pins for the
 # top's M7 straps. The M5 offset keeps every strap pair clear of the
-# SRAM column edges, 16.72 and 69.46 um into the core. At a 5.4 um M5
-# pitch the SRAMs' own drop is 0.50% against the lane's 0.4% share; a
-# 2.7 um pitch left the router 46 violations it could not clear.
+# SRAM column edges, 16.72 and 69.46 um into the core. Below the M6 pins
+# the drop sits in the M5 straps, their vias and the rails, so the straps
+# are 0.216 um wide, the width of the kit's wide M4-M5 power via, and
+# their via stacks reach each rail with six cuts. At 0.12 um the lane
+# dropped 0.50%, against its 0.4% share. A 2.7 um pitch instead left the
+# router 46 violations that it could not clear.
 set rail_width    0.018
 set rail_pitch    0.54
-set m5_width      0.12
+set m5_width      0.216
 set m5_spacing    0.072
 set m5_pitch      5.4
 set m5_offset     1.000
