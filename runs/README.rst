@@ -12,7 +12,11 @@ The table below lists the layout runs. Timing is at the slow corner
 the clock tree the clocks are ideal. Overflow is the placer's final
 density overflow, and after routing the global router's. Area is
 standard-cell area without macros and taps; after placement it is the
-layout's design area less the macros' 5,618 um2.
+layout's design area less the macros' 5,618 um2. The top's global
+route at 66bae82 failed on congestion (GRT-0116): 1,088 completion-bus
+nets had to cross the 1.1 um gap between the west die edge and
+``u_lane0``. The last lane row is the rebuild with wider M5 straps,
+timed by the sign-off.
 
 .. table:: Runs
 
@@ -26,6 +30,9 @@ layout's design area less the macros' 5,618 um2.
    372fab5    pit_lane   global route    -120.0      <0           -1.2        0          --    3,622
    372fab5    pit_lane   routed, ECO     +53.9       0            +10.1       0          0     3,627
    372fab5    pit_top    detail place    +24.7       0            +20.2       0.098      --    --
+   66bae82    pit_top    clock tree      -63.3       -3,130       +6.8        --         --    9,677
+   66bae82    pit_top    global route    --          --           --          failed     --    --
+   31cc797    pit_lane   routed, ECO     +24.2       0            +7.4        0          0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -39,5 +46,5 @@ The records below each cover a run that decided something.
    ``first_bench.rst``         the testbench against the first RTL
    ``first_placement.rst``     placement of both levels, the top's long paths
    ``bench_mutants.rst``       coverage, mutants and each survivor
-   ``lane_signoff.rst``        first whole sign-off of the routed lane
+   ``lane_signoff.rst``        whole sign-offs of the routed lane, IR drop fix
    ==========================  ================================================

@@ -55,3 +55,38 @@ same excerpt. The macros' timing rests on their typical-only view with a
 10% derate, so the slack on paths that touch them is an estimate. The
 kit ships no layout of the macro, so DRC and LVS took it as a black box
 with its LEF pins.
+
+IR drop fix
+===========
+
+The drop was traced by re-running the sign-off's IR analysis on the
+routed database with one layer's resistance set to zero at a time. M6
+added nothing, since every M6 strap is already a pin shape that the
+sign-off feeds. Over the macros, the three 0.12 um M5 straps on each
+macro's M4 pins carried most of it (3.13 mV fell to 2.18 mV with M5 at
+zero). The cells drew 2.75 mV on VDD and 3.12 mV on VSS, mostly in the
+clock and hold buffers at the west end of the south band, through the
+thin rails and the narrow M2 to M5 via stacks. Widening the M5 straps to
+0.216 um, the width of the kit's wide M4 to M5 via, mends both: each
+macro pin gets two cuts and each rail stack six. Each candidate was
+checked on the grid before rerouting, as the table below shows.
+
+.. table:: Grid candidates, worst drop in mV (VDD / VSS)
+
+   ==================================  ===============  ===============
+   Candidate                           Macros           Cells
+   ==================================  ===============  ===============
+   0.12 um straps (before)             3.13 / 3.18      2.75 / 3.12
+   0.216 um straps (chosen)            2.11 / 2.18      2.18 / 2.10
+   0.216 um, rail stacks of 3 cuts     2.11 / 2.18      2.36 / 2.26
+   0.312 um, rail stacks of 3 cuts     2.02 / 2.12      2.22 / 2.23
+   0.408 um straps                     1.79 / 1.93      1.83 / 1.62
+   ==================================  ===============  ===============
+
+The rebuilt lane (commit ``31cc797``) measured 0.334% on VDD and 0.347%
+on VSS, against the 0.4% share, with no routing violation, setup slack
++24.2 ps and hold +7.4 ps. A whole sign-off of it passed every measured
+check; it failed only on the two pending rows that no longer had a
+failure under them, which were then removed. Markers in rules that stock
+blocks also break, which the sign-off does not judge, rose from 21,014 to
+23,595, mostly V2.M3.AUX.2 at the wider rail stacks.
