@@ -239,11 +239,11 @@ $(eval $(call layout_stage,pit_top,taps,floorplan,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_top,grid,taps,$(TOP_FLOW_INPUTS),flow/grid_top.tcl))
 $(eval $(call layout_stage,pit_top,scan,grid,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_top,global_place,scan,$(TOP_FLOW_INPUTS),flow/global_place_top.tcl))
-$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS) flow/pass_through_top.tcl,flow/detail_place_top.tcl))
 
 # From the clock tree on, each stage opens both corners and both modes.
-TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl constraints/pit_top_shift.sdc \
-                   $(LANE)/views/pit_lane_fast.lib
+TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl flow/pass_through_top.tcl \
+                   constraints/pit_top_shift.sdc $(LANE)/views/pit_lane_fast.lib
 
 $(eval $(call layout_stage,pit_top,cts,detail_place,$(TOP_TREE_INPUTS),flow/cts_top.tcl))
 $(eval $(call layout_stage,pit_top,global_route,cts,$(TOP_TREE_INPUTS),flow/global_route_top.tcl))
@@ -354,7 +354,7 @@ signoff:
 	rm -rf $(LANE) $(TOP)
 	@failed=0; \
 	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory top-place || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory top-gds || failed=$$((failed + 1)); \
 	$(SIGNOFF) signoff/pit_lane.toml --out $(BUILD)/signoff/pit_lane || failed=$$((failed + 1)); \
 	$(SIGNOFF) signoff/pit_top.toml --out $(BUILD)/signoff/pit_top || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \

@@ -46,11 +46,15 @@ read_modes
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_delay_cells {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+remove_pass_through_buffers
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_stage
 report_clock_skew
+check_pass_through
 save_stage

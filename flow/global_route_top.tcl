@@ -19,7 +19,13 @@ global_route -congestion_report_file $build/$stage.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only real misses are mended here. A margin at this stage bought
+# thousands of cells for endpoints that the routes had moved by a few
+# picoseconds, which the extracted repair after routing judges better.
+with_delay_cells {
+    repair_timing -hold -hold_margin 0.0 -hold_missed_only
+}
+remove_pass_through_buffers
 detailed_placement
 check_placement
 
@@ -29,4 +35,5 @@ global_route -congestion_report_file $build/$stage.congestion.rpt
 estimate_parasitics -global_routing
 report_stage
 report_clock_skew
+check_pass_through
 save_stage

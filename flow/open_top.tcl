@@ -21,6 +21,7 @@ set clock_routing_layers M5-M7
 
 set setup_margin  5.0
 set hold_margin   5.0
+set delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set route_time_limit 2400
 set eco_rounds       4
@@ -50,6 +51,10 @@ source $::env(KIT_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_layer
 
+# The completion bus stays free of top cells in every repair.
+source flow/pass_through_top.tcl
+hold_pass_through
+
 # ---------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------
@@ -61,6 +66,7 @@ proc read_modes {} {
     set_mode func
     tee -file $build/$stage.sdc.log [list read_sdc $::env(FLOW_SDC)]
     set_propagated_clock [all_clocks]
+    skip_pass_through_hold
 
     # The port budgets measure the tree in the mode's own scenes, so
     # these come before its constraints.
@@ -69,7 +75,23 @@ proc read_modes {} {
     define_scene shift_fast -mode shift -liberty $fast_libs
     read_sdc $::env(SHIFT_SDC)
     set_propagated_clock [all_clocks]
+    skip_pass_through_hold
     set_mode func
+}
+
+# ---------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------
+# Most hold misses are at the input ports, whose budgets start at the
+# registers' mean clock arrival, so the 5% OCV on the tree's latency
+# stands against them. The delay cells give that time in a fraction of
+# the buffers' area, so they are freed for hold repair alone.
+proc with_delay_cells {body} {
+    global delay_cells
+    set cells [get_lib_cells [lmap name $delay_cells { string cat */ $name }]]
+    unset_dont_use $cells
+    uplevel 1 $body
+    set_dont_use $cells
 }
 
 # ---------------------------------------------------------------------

@@ -57,13 +57,14 @@ set m7_width      0.544
 set m7_spacing    0.192
 set m7_pitch      5.4
 set m7_offset     0.800
-set m8_width      1.6
-set m8_spacing    0.9
+set m8_width      1.5
+set m8_spacing    1.0
 set m8_pitch      5.0
-set m9_width      1.6
-set m9_spacing    0.9
+set m9_width      1.5
+set m9_spacing    1.0
 set m9_pitch      5.0
 
+# Straps over 1 um wide need 1 um to their neighbours on M8 and M9.
 # Via cut pitches that keep the deck's V6 and V8 spacing.
 set m6_m7_cut     0.078
 set m8_m9_cut     0.114

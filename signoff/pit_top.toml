@@ -10,7 +10,8 @@ lane = "build/pit_lane/views"
 
 [files]
 synth = "build/pit_top/synth.v"
-def   = "build/pit_top/detail_place.def"
+def   = "build/pit_top/final.def"
+gds   = "build/pit_top/final.gds"
 
 # ---------------------------------------------------------------------
 # Modes
