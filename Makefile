@@ -371,7 +371,7 @@ signoff:
 SIGNOFF := signoff run -j $(THREADS)
 CI_LOG  := $(BUILD)/ci
 
-CI_STEPS := ci-design-top ci-design-lane ci-lane-flow ci-lane-equivalence \
+CI_STEPS := ci-model ci-design-top ci-design-lane ci-lane-flow ci-lane-equivalence \
             ci-lane-layout ci-lane-early ci-top-early
 
 ci:
@@ -386,6 +386,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+ci-model:
+	cd model && python3 -m pytest -q -p no:cacheprovider
 
 ci-design-top:
 	$(SIGNOFF) signoff/pit_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pit_top.design
