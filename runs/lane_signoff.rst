@@ -90,3 +90,12 @@ check; it failed only on the two pending rows that no longer had a
 failure under them, which were then removed. Markers in rules that stock
 blocks also break, which the sign-off does not judge, rose from 21,014 to
 23,595, mostly V2.M3.AUX.2 at the wider rail stacks.
+
+Sign-off pass
+=============
+
+A whole sign-off of the rebuilt lane with ``--record`` gave SIGNOFF PASS:
+28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
+had nothing to judge (the record run writes ``runs/signoff.csv`` instead
+of comparing it). Setup slack is +24.2 ps, hold +7.4 ps, power 68.8 mW
+and IR drop 0.33% and 0.35%. The excerpt is in ``pit_lane_signoff.txt``.

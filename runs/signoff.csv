@@ -1,0 +1,15 @@
+name,figure,value
+pit_lane,bench_merged_sector_cycles,260
+pit_lane,bench_sector_cycles,260
+pit_lane,cell_area_um2,3569.1
+pit_lane,core_area_um2,17545.3
+pit_lane,die_area_um2,18175.9
+pit_lane,excepted_endpoints,0
+pit_lane,exceptions,5
+pit_lane,hold_slack_ns,0.007436
+pit_lane,period_ns,0.943
+pit_lane,power_mw,68.8334
+pit_lane,setup_slack_ns,0.024179
+pit_lane,synth_cells,18656
+pit_lane,timed_endpoints,37592
+pit_lane,wire_length_um,273935
