@@ -11,22 +11,24 @@ Horehound-PIT integration
 =================
 
 The block is delivered as a hard macro ``pit_top`` with six hardened
-``pit_lane`` partitions inside it. ``make handoff`` builds the views in
-the table below from a clean checkout.
+``pit_lane`` partitions inside it. The table below lists the hand-off
+views and the make target that builds each from a clean checkout. The
+views of ``pit_top`` itself (its LEF and Liberty) are not built yet.
 
 .. table:: Hand-off views
 
-   ====================  ===========================================================
-   View                  Contents
-   ====================  ===========================================================
-   GDS                   ``pit_top`` with the six lanes and 48 macros merged
-   LEF                   abstract of ``pit_top``, and of ``pit_lane`` for reference
-   Liberty               timing views of ``pit_top`` at the SS and FF corners
-   netlist               final Verilog netlists of both levels
-   SPEF                  extracted parasitics of both levels
-   SDC                   constraints of each mode (``func``, ``shift``, ``mbist``)
-   scan definitions      the chain list of each level, in shift order
-   ====================  ===========================================================
+   ====================  ======================  ==============================================
+   View                  Target                  Contents
+   ====================  ======================  ==============================================
+   GDS                   ``make top-gds``        ``pit_top`` with the six lanes merged
+   LEF, Liberty          ``make lane-route``     abstract and SS, TT and FF timing views of
+                                                 ``pit_lane``
+   netlist               both targets            final Verilog netlists of both levels
+   SPEF                  sign-off runs           extracted parasitics of both levels
+   SDC                   in ``constraints/``     constraints of each mode (``func``,
+                                                 ``shift``, ``mbist``) and level
+   scan definitions      both targets            the chain list of each level, in shift order
+   ====================  ======================  ==============================================
 
 Figures that depend on the macros' timing rest on their typical-only view
 with a 10% derate, and are estimates. The kit has no layout of the
