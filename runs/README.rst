@@ -32,6 +32,8 @@ timed by the sign-off.
    372fab5    pit_top    detail place    +24.7       0            +20.2       0.098      --    --
    66bae82    pit_top    clock tree      -63.3       -3,130       +6.8        --         --    9,677
    66bae82    pit_top    global route    --          --           --          failed     --    --
+   977d2fd    pit_top    detail place    +18.2       0            +17.3       --         --    --
+   977d2fd    pit_top    routed, ECO     -12.8       -12.8        +2.2        0          0     --
    31cc797    pit_lane   routed, ECO     +24.2       0            +7.4        0          0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
@@ -47,4 +49,5 @@ The records below each cover a run that decided something.
    ``first_placement.rst``     placement of both levels, the top's long paths
    ``bench_mutants.rst``       coverage, mutants and each survivor
    ``lane_signoff.rst``        whole sign-offs of the routed lane, IR drop fix
+   ``top_route.rst``           the top's clock tree, route and partial sign-off
    ==========================  ================================================
