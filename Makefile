@@ -85,15 +85,15 @@ LANE_FLOW_INPUTS := flow/open.tcl flow/pit_lane_settings.tcl $(LANE_SDC)
 $(LANE)/synth.sha: FORCE
 	$(call hash_inputs,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE_LANE))
 
-$(LANE)/synth.done: export SYNTH_TOP        := pit_lane
-$(LANE)/synth.done: export SYNTH_OUT        := $(LANE)/synth
-$(LANE)/synth.done: export SYNTH_SOURCES    := $(LANE_SOURCES)
-$(LANE)/synth.done: export SYNTH_SDC        := constraints/pit_lane_flow.sdc
-$(LANE)/synth.done: export SYNTH_MACRO_LIBS := $(SRAM_LIB)
-$(LANE)/synth.done: export SYNTH_BLACKBOXES :=
-$(LANE)/synth.done: export SYNTH_KEEP       :=
-$(LANE)/synth.done: export MACRO_LEFS       := $(SRAM_LEF)
-$(LANE)/synth.done: export DONT_USE         := $(DONT_USE_LANE)
+$(LANE)/synth.done: private export SYNTH_TOP        := pit_lane
+$(LANE)/synth.done: private export SYNTH_OUT        := $(LANE)/synth
+$(LANE)/synth.done: private export SYNTH_SOURCES    := $(LANE_SOURCES)
+$(LANE)/synth.done: private export SYNTH_SDC        := constraints/pit_lane_flow.sdc
+$(LANE)/synth.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/synth.done: private export SYNTH_BLACKBOXES :=
+$(LANE)/synth.done: private export SYNTH_KEEP       :=
+$(LANE)/synth.done: private export MACRO_LEFS       := $(SRAM_LEF)
+$(LANE)/synth.done: private export DONT_USE         := $(DONT_USE_LANE)
 $(LANE)/synth.done: $(LANE)/synth.sha
 	@echo "== pit_lane synth"
 	@rm -f $@
@@ -128,24 +128,27 @@ $(eval $(call layout_stage,pit_lane,views_typical,final,$(LANE_FLOW_INPUTS) cons
 $(eval $(call layout_stage,pit_lane,views_fast,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
 
 export MACRO_LEFS MACRO_LIBS FLOW_SDC DONT_USE
-$(LANE)/%.done: MACRO_LEFS := $(SRAM_LEF)
-$(LANE)/%.done: MACRO_LIBS := $(SRAM_LIB)
-$(LANE)/%.done: FLOW_SDC   := constraints/pit_lane_flow.sdc
-$(LANE)/%.done: DONT_USE   := $(DONT_USE_LANE)
-$(LANE)/views_%.done: FLOW_SDC := constraints/pit_lane_views.sdc
-$(LANE)/views_slow.done:    export FLOW_CORNER := slow
-$(LANE)/views_slow.done:    export FLOW_LIBS   := $(LIB_SLOW)
-$(LANE)/views_typical.done: export FLOW_CORNER := typical
-$(LANE)/views_typical.done: export FLOW_LIBS   := $(LIB_TYP)
-$(LANE)/views_fast.done:    export FLOW_CORNER := fast
-$(LANE)/views_fast.done:    export FLOW_LIBS   := $(LIB_FAST)
+$(LANE)/%.done: private MACRO_LEFS := $(SRAM_LEF)
+$(LANE)/%.done: private MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/%.done: private FLOW_SDC   := constraints/pit_lane_flow.sdc
+$(LANE)/%.done: private DONT_USE   := $(DONT_USE_LANE)
+# The view settings are private, so that the stages a view depends on,
+# when make builds them on its way, keep their own constraints and both
+# corners.
+$(LANE)/views_%.done: private FLOW_SDC := constraints/pit_lane_views.sdc
+$(LANE)/views_slow.done:    private export FLOW_CORNER := slow
+$(LANE)/views_slow.done:    private export FLOW_LIBS   := $(LIB_SLOW)
+$(LANE)/views_typical.done: private export FLOW_CORNER := typical
+$(LANE)/views_typical.done: private export FLOW_LIBS   := $(LIB_TYP)
+$(LANE)/views_fast.done:    private export FLOW_CORNER := fast
+$(LANE)/views_fast.done:    private export FLOW_LIBS   := $(LIB_FAST)
 
 $(LANE)/equivalence.sha: $(LANE)/check.done FORCE
 	$(call hash_inputs,$@,$(LANE)/check.v $(LANE_SOURCES) $(EQ_JOB),$(LIB_SLOW))
 
-$(LANE)/equivalence.done: export SYNTH_SOURCES    := $(LANE_SOURCES)
-$(LANE)/equivalence.done: export SYNTH_MACRO_LIBS := $(SRAM_LIB)
-$(LANE)/equivalence.done: export SYNTH_BLACKBOXES :=
+$(LANE)/equivalence.done: private export SYNTH_SOURCES    := $(LANE_SOURCES)
+$(LANE)/equivalence.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/equivalence.done: private export SYNTH_BLACKBOXES :=
 $(LANE)/equivalence.done: $(LANE)/equivalence.sha
 	@echo "== pit_lane equivalence"
 	@rm -rf $@ $(LANE)/equivalence
@@ -208,15 +211,15 @@ TOP_FLOW_INPUTS := flow/open.tcl flow/pit_top_settings.tcl $(TOP_SDC) $(LANE_LEF
 $(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
 	$(call hash_inputs,$@,$(TOP_SOURCES) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
 
-$(TOP)/synth.done: export SYNTH_TOP        := pit_top
-$(TOP)/synth.done: export SYNTH_OUT        := $(TOP)/synth
-$(TOP)/synth.done: export SYNTH_SOURCES    := $(TOP_SOURCES)
-$(TOP)/synth.done: export SYNTH_SDC        := constraints/pit_top_flow.sdc
-$(TOP)/synth.done: export SYNTH_MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
-$(TOP)/synth.done: export SYNTH_BLACKBOXES := pit_lane
-$(TOP)/synth.done: export SYNTH_KEEP       := pit_clock_mux
-$(TOP)/synth.done: export MACRO_LEFS       := $(SRAM_LEF) $(LANE_LEF)
-$(TOP)/synth.done: export DONT_USE         := $(DONT_USE_TOP)
+$(TOP)/synth.done: private export SYNTH_TOP        := pit_top
+$(TOP)/synth.done: private export SYNTH_OUT        := $(TOP)/synth
+$(TOP)/synth.done: private export SYNTH_SOURCES    := $(TOP_SOURCES)
+$(TOP)/synth.done: private export SYNTH_SDC        := constraints/pit_top_flow.sdc
+$(TOP)/synth.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(TOP)/synth.done: private export SYNTH_BLACKBOXES := pit_lane
+$(TOP)/synth.done: private export SYNTH_KEEP       := pit_clock_mux
+$(TOP)/synth.done: private export MACRO_LEFS       := $(SRAM_LEF) $(LANE_LEF)
+$(TOP)/synth.done: private export DONT_USE         := $(DONT_USE_TOP)
 $(TOP)/synth.done: $(TOP)/synth.sha
 	@echo "== pit_top synth"
 	@rm -f $@
@@ -251,11 +254,11 @@ $(eval $(call layout_stage,pit_top,detail_route,global_route,$(TOP_TREE_INPUTS),
 $(eval $(call layout_stage,pit_top,eco,detail_route,$(TOP_TREE_INPUTS),flow/eco_top.tcl))
 $(eval $(call layout_stage,pit_top,final,eco,$(TOP_TREE_INPUTS),flow/final_top.tcl))
 
-$(TOP)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
-$(TOP)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
-$(TOP)/%.done: FLOW_SDC   := constraints/pit_top_flow.sdc
-$(TOP)/%.done: DONT_USE   := $(DONT_USE_TOP)
-$(TOP)/%.done: export SHIFT_SDC := constraints/pit_top_shift.sdc
+$(TOP)/%.done: private MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
+$(TOP)/%.done: private MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(TOP)/%.done: private FLOW_SDC   := constraints/pit_top_flow.sdc
+$(TOP)/%.done: private DONT_USE   := $(DONT_USE_TOP)
+$(TOP)/%.done: private export SHIFT_SDC := constraints/pit_top_shift.sdc
 
 # GDS: the top streamed with the kit's cells and the routed lane's GDS,
 # whose cell stands in for each lane's abstract.
