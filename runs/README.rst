@@ -50,4 +50,5 @@ The records below each cover a run that decided something.
    ``bench_mutants.rst``       coverage, mutants and each survivor
    ``lane_signoff.rst``        whole sign-offs of the routed lane, IR drop fix
    ``top_route.rst``           the top's clock tree, route and partial sign-off
+   ``ci_clean_build.rst``      a clean build that routed the lane differently
    ==========================  ================================================
