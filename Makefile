@@ -128,14 +128,14 @@ $(eval $(call layout_stage,pit_lane,views_typical,final,$(LANE_FLOW_INPUTS) cons
 $(eval $(call layout_stage,pit_lane,views_fast,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
 
 export MACRO_LEFS MACRO_LIBS FLOW_SDC DONT_USE
-$(LANE)/%.done: private MACRO_LEFS := $(SRAM_LEF)
-$(LANE)/%.done: private MACRO_LIBS := $(SRAM_LIB)
-$(LANE)/%.done: private FLOW_SDC   := constraints/pit_lane_flow.sdc
-$(LANE)/%.done: private DONT_USE   := $(DONT_USE_LANE)
-# The view settings are private, so that the stages a view depends on,
-# when make builds them on its way, keep their own constraints and both
-# corners.
-$(LANE)/views_%.done: private FLOW_SDC := constraints/pit_lane_views.sdc
+$(LANE)/%.done: MACRO_LEFS := $(SRAM_LEF)
+$(LANE)/%.done: MACRO_LIBS := $(SRAM_LIB)
+$(LANE)/%.done: FLOW_SDC   := constraints/pit_lane_flow.sdc
+$(LANE)/%.done: DONT_USE   := $(DONT_USE_LANE)
+# The settings of single targets are private, so that the stages that a
+# target depends on, when make builds them on its way, keep their own
+# constraints, libraries and corners.
+$(LANE)/views_%.done: FLOW_SDC := constraints/pit_lane_views.sdc
 $(LANE)/views_slow.done:    private export FLOW_CORNER := slow
 $(LANE)/views_slow.done:    private export FLOW_LIBS   := $(LIB_SLOW)
 $(LANE)/views_typical.done: private export FLOW_CORNER := typical
@@ -254,11 +254,11 @@ $(eval $(call layout_stage,pit_top,detail_route,global_route,$(TOP_TREE_INPUTS),
 $(eval $(call layout_stage,pit_top,eco,detail_route,$(TOP_TREE_INPUTS),flow/eco_top.tcl))
 $(eval $(call layout_stage,pit_top,final,eco,$(TOP_TREE_INPUTS),flow/final_top.tcl))
 
-$(TOP)/%.done: private MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
-$(TOP)/%.done: private MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
-$(TOP)/%.done: private FLOW_SDC   := constraints/pit_top_flow.sdc
-$(TOP)/%.done: private DONT_USE   := $(DONT_USE_TOP)
-$(TOP)/%.done: private export SHIFT_SDC := constraints/pit_top_shift.sdc
+$(TOP)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
+$(TOP)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(TOP)/%.done: FLOW_SDC   := constraints/pit_top_flow.sdc
+$(TOP)/%.done: DONT_USE   := $(DONT_USE_TOP)
+$(TOP)/%.done: export SHIFT_SDC := constraints/pit_top_shift.sdc
 
 # GDS: the top streamed with the kit's cells and the routed lane's GDS,
 # whose cell stands in for each lane's abstract.
