@@ -21,3 +21,8 @@ corner and view constraints, and the top synthesis' settings, reached
 the lane's clock tree, route and ECO stages. The signed-off lane had
 been built stage by stage and never met this. Every stage setting in the
 Makefile is now private to its own target.
+
+After the fix the CI command passed in a fresh clone with an empty home
+folder, 8 passed and 0 failed in 17 minutes, and the clean build's lane
+clock tree, routed ECO and final DEF were byte for byte those of the
+signed-off lane.
