@@ -31,7 +31,12 @@ DONT_USE_TOP    := $(DONT_USE_COMMON)
 # ---------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------
-# $(call layout,SCRIPT,LOG): one stage of the flow in flow/.
+# $(call layout,SCRIPT,LOG): one stage of the flow in flow/. The stage
+# scripts call the steps that need the router's own commands from the
+# hooks.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) $(1) \
          > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
@@ -67,3 +72,15 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 # The four-state check after reset takes the command line with @FILES@
 # in place of its file list.
 XCHECK_SIMULATE := $(SIMULATOR) sim -f @FILES@ --top pit_top_xcheck_tb --seed 1
+
+# The gate-level checks take the command line with @FILES@ in place of
+# their file list and @TOP@ in place of the bench. Recursive, since
+# THREADS is set after this file is included.
+GATE_SIMULATE = $(SIMULATOR) sim -f @FILES@ --top @TOP@ --seed 1 --threads $(THREADS)
+
+# ---------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------
+# The router's timer, one session for each mode and corner, with the
+# script's name appended.
+FLAT_TIMER := $(LAYOUT) -exit -no_splash -threads 4
