@@ -80,7 +80,7 @@ FORCE:
 LANE   := $(BUILD)/pit_lane
 LANE_SDC := constraints/pit_lane_flow.sdc constraints/pit_lane_ports.sdc
 
-LANE_FLOW_INPUTS := flow/open.tcl flow/pit_lane_settings.tcl $(LANE_SDC)
+LANE_FLOW_INPUTS := flow/open.tcl flow/pit_lane_settings.tcl $(LANE_SDC) $(LAYOUT_HOOKS)
 
 $(LANE)/synth.sha: FORCE
 	$(call hash_inputs,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE_LANE))
@@ -206,7 +206,7 @@ TOP_SDC   := constraints/pit_top_flow.sdc constraints/pit_top_ports.sdc
 LANE_LEF  := $(LANE)/views/pit_lane.lef
 LANE_LIB  := $(LANE)/views/pit_lane_slow.lib
 
-TOP_FLOW_INPUTS := flow/open.tcl flow/pit_top_settings.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB)
+TOP_FLOW_INPUTS := flow/open.tcl flow/pit_top_settings.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LAYOUT_HOOKS)
 
 $(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
 	$(call hash_inputs,$@,$(TOP_SOURCES) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
@@ -238,14 +238,14 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sha
 	    $(call layout,flow/floorplan_top.tcl,$(TOP)/floorplan.log)
 	@touch $@
 
-$(eval $(call layout_stage,pit_top,taps,floorplan,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_top,taps,floorplan,$(TOP_FLOW_INPUTS),flow/taps_top.tcl))
 $(eval $(call layout_stage,pit_top,grid,taps,$(TOP_FLOW_INPUTS),flow/grid_top.tcl))
 $(eval $(call layout_stage,pit_top,scan,grid,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_top,global_place,scan,$(TOP_FLOW_INPUTS),flow/global_place_top.tcl))
-$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS) flow/pass_through_top.tcl,flow/detail_place_top.tcl))
+$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS) flow/bus_column_top.tcl,flow/detail_place_top.tcl))
 
 # From the clock tree on, each stage opens both corners and both modes.
-TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl flow/pass_through_top.tcl \
+TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl flow/bus_column_top.tcl \
                    constraints/pit_top_shift.sdc $(LANE)/views/pit_lane_fast.lib
 
 $(eval $(call layout_stage,pit_top,cts,detail_place,$(TOP_TREE_INPUTS),flow/cts_top.tcl))
@@ -307,35 +307,109 @@ pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.
 # last layout of each level (tests/checks.rst).
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
-              checks-channels checks-scan checks-bad-cases
+              checks-channels checks-scan checks-bad-cases checks-scan-shift checks-bist-netlists \
+              checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad
 
 checks-xprop:
 	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck
 
-checks-xprop-netlists: $(LANE)/final.done $(TOP)/detail_place.done
+checks-xprop-netlists: $(LANE)/final.done $(TOP)/final.done
 	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck_netlists \
-	    $(LANE)/final.v $(TOP)/detail_place.v
+	    $(LANE)/final.v $(TOP)/final.v
 
-checks-slvt: $(LANE)/final.done $(TOP)/detail_place.done
+checks-slvt: $(LANE)/final.done $(TOP)/final.done
 	python3 scripts/check_slvt.py $(LANE)/final.def $(CHECK_LEFS)
-	python3 scripts/check_slvt.py $(TOP)/detail_place.def $(CHECK_LEFS) $(LANE_LEF)
+	python3 scripts/check_slvt.py $(TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
 
-checks-hold: $(LANE)/final.done $(TOP)/detail_place.done
+checks-hold: $(LANE)/final.done $(TOP)/final.done
 	python3 scripts/check_hold_area.py $(LANE)/final.def $(CHECK_LEFS)
-	python3 scripts/check_hold_area.py $(TOP)/detail_place.def $(CHECK_LEFS) $(LANE_LEF)
+	python3 scripts/check_hold_area.py $(TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
 
 checks-utilisation: $(LANE)/taps.done
 	python3 scripts/check_utilisation.py $(LANE)/taps.def $(CHECK_LEFS)
 
-checks-channels: $(TOP)/detail_place.done
-	python3 scripts/check_channels.py $(TOP)/detail_place.def $(CHECK_LEFS) $(LANE_LEF)
+checks-channels: $(TOP)/final.done
+	python3 scripts/check_channels.py $(TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
 
-checks-scan: $(LANE)/final.done $(TOP)/detail_place.done
+checks-scan: $(LANE)/final.done $(TOP)/final.done
 	python3 scripts/check_scan_chains.py --chains 8 $(LANE)/final.v
-	python3 scripts/check_scan_chains.py --chains 6 --lane pit_lane $(TOP)/detail_place.v
+	python3 scripts/check_scan_chains.py --chains 6 --lane pit_lane $(TOP)/final.v
 
 checks-bad-cases:
 	CELL_LEFS="$(CHECK_LEFS)" SIMULATE="$(XCHECK_SIMULATE)" scripts/check_bad_cases.sh
+
+# Scan shift through every chain, and the memory BIST started over the
+# TAP, on the final netlists of both levels together.
+GATE := $(BUILD)/gate
+
+checks-scan-shift: $(LANE)/final.done $(TOP)/final.done
+	SIMULATE="$(GATE_SIMULATE)" python3 scripts/check_scan_shift.py --out $(GATE)/scan_lane \
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan
+	SIMULATE="$(GATE_SIMULATE)" python3 scripts/check_scan_shift.py --out $(GATE)/scan_top \
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --top $(TOP)/final.v $(TOP)/pit_top.scan
+
+checks-bist-netlists: $(LANE)/final.done $(TOP)/final.done
+	SIMULATE="$(GATE_SIMULATE)" scripts/check_bist_netlists.sh --out $(GATE)/bist \
+	    $(TOP)/final.v $(LANE)/final.v
+
+# $(call expect_miss,FOLDER,NAME,STATUS,REASON,COMMAND): the check must
+# end with STATUS and print a line that matches REASON.
+define expect_miss
+@mkdir -p $(1)
+@$(5) > $(1)/bad_$(2).log 2>&1; status=$$?; \
+if [ $$status -eq $(3) ] && grep -Eq -- '$(4)' $(1)/bad_$(2).log; then \
+    echo "seen to fail  $(2): $$(grep -Em1 -- '$(4)' $(1)/bad_$(2).log | cut -c1-100)"; \
+else \
+    echo "NOT SEEN      $(2) ended with $$status"; tail -5 $(1)/bad_$(2).log; exit 1; \
+fi
+endef
+
+checks-gate-bad-cases: $(LANE)/final.done $(TOP)/final.done
+	$(call expect_miss,$(GATE),scan_si_retied,1,SI of u_bist.address\[1\],SIMULATE="$(GATE_SIMULATE)" \
+	    python3 scripts/check_scan_shift.py --out $(GATE)/scan_si_retied \
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --netlist-edit tests/cases/bad/scan_si_retied.sed)
+	$(call expect_miss,$(GATE),scan_chain_short,1,chain 5 FAIL length,SIMULATE="$(GATE_SIMULATE)" \
+	    python3 scripts/check_scan_shift.py --out $(GATE)/scan_chain_short \
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --scan-edit tests/cases/bad/scan_chain_short.sed)
+	$(call expect_miss,$(GATE),bist_stuck_bit,1,BIST FAIL 1 of 48 macros failed: lane 3 macro 5$$,SIMULATE="$(GATE_SIMULATE)" \
+	    scripts/check_bist_netlists.sh --out $(GATE)/bist_stuck_bit \
+	    --sram-model tests/cases/bad/bist_fakeram_stuck_bit.sv $(TOP)/final.v $(LANE)/final.v)
+
+# Both levels' final netlists timed flat in every mode, at the slow
+# corner on sign-off's slow extraction and at the fast corner on its fast
+# one, so the figures are those of the parasitics that sign-off judged.
+# LIB_SLOW and LIB_FAST reach the script through the environment.
+FLAT          := $(BUILD)/flat
+LANE_SIGNOFF  := $(BUILD)/signoff/pit_lane
+TOP_SIGNOFF   := $(BUILD)/signoff/pit_top
+flat_timing    = FLAT_TIMER="$(FLAT_TIMER)" python3 scripts/check_flat_timing.py \
+                 --top $(TOP) --lane $(LANE) --macro-lib $(SRAM_LIB)
+
+checks-flat-timing: $(LANE)/final.done $(TOP)/final.done
+	@failed=0; \
+	$(flat_timing) --out $(FLAT)/slow --corner slow \
+	    --top-spef $(TOP_SIGNOFF)/parasitics/SS.spef --lane-spef $(LANE_SIGNOFF)/parasitics/SS.spef \
+	    || failed=1; \
+	$(flat_timing) --out $(FLAT)/fast --corner fast \
+	    --top-spef $(TOP_SIGNOFF)/parasitics/FF.spef --lane-spef $(LANE_SIGNOFF)/parasitics/FF.spef \
+	    || failed=1; \
+	[ $$failed -eq 0 ]
+
+# The failing cases, at the slow corner in func on the flow's SPEF: a
+# clock 200 ps tighter must miss (exit 1), and an exception on RTL names,
+# a lane SPEF cut in half and a missing lane SPEF must stop it (exit 2).
+checks-flat-timing-bad: $(LANE)/final.done $(TOP)/final.done
+	@rm -rf $(FLAT)/bad
+	@mkdir -p $(FLAT)/bad
+	@awk '/^\*D_NET/ { nets++ } nets <= 12000' $(LANE)/final.spef > $(FLAT)/bad/half.spef
+	$(call expect_miss,$(FLAT)/bad,flat_tight,1,func +slow +setup +-[1-9][0-9]{2}\.,$(flat_timing) \
+	    --out $(FLAT)/bad/tight --corner slow --mode func=tests/cases/bad/flat_func_tight.sdc)
+	$(call expect_miss,$(FLAT)/bad,flat_rtl_names,2,warned while reading the constraints.*address_reg,$(flat_timing) \
+	    --out $(FLAT)/bad/rtl_names --corner slow --mode func=tests/cases/bad/flat_func_rtl_names.sdc)
+	$(call expect_miss,$(FLAT)/bad,flat_half_spef,2,no parasitics,$(flat_timing) \
+	    --out $(FLAT)/bad/half_spef --corner slow --mode func --lane-spef $(FLAT)/bad/half.spef)
+	$(call expect_miss,$(FLAT)/bad,flat_no_spef,2,missing .*absent.spef,$(flat_timing) \
+	    --out $(FLAT)/bad/no_spef --corner slow --mode func --lane-spef $(FLAT)/bad/absent.spef)
 
 # Each check runs even if an earlier one failed.
 checks:
@@ -351,6 +425,13 @@ checks:
 # ---------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------
+# The IR-drop feed points of the top follow its grid, so they are
+# written from the routed layout and committed with the configuration.
+bumps: $(TOP)/final.done
+	python3 scripts/bump_sources.py $(TOP)/final.def signoff/pit_top.bumps.toml
+
+.PHONY: bumps
+
 # Both levels from scratch, the sign-off command on each, then the
 # project's checks. Every part runs; the target fails if any did.
 signoff:
@@ -394,7 +475,7 @@ ci-model:
 	cd model && python3 -m pytest -q -p no:cacheprovider
 
 ci-design-top:
-	$(SIGNOFF) signoff/pit_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pit_top.design
+	$(SIGNOFF) signoff/pit_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pit_top.design
 
 ci-design-lane:
 	$(SIGNOFF) signoff/pit_lane.toml --only lock,design,bench --out $(BUILD)/signoff/pit_lane.design

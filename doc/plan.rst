@@ -305,14 +305,19 @@ whose supply pins are on M4.
 The six partitions stand in one row, ``u_lane0`` in the west to
 ``u_lane5`` in the east, with channels of 10.8 um. The row is
 6 x 88.34 + 5 x 10.8 = 584 um wide, and the strip of top logic along
-the south edge is 224 rows (60.5 um) tall, so the die is
-586.3 x 268.7 um. The channels and the space above the lanes are kept
-free of top cells. Each lane's host pins sit under the west part of that
-lane, beside its host slice. The switches, the dispatcher, the registers
-and the TAP are at the centre of the strip, beside the ``dwr_``,
-``drd_``, ``cmd_``, ``apb_``, ``jtag_`` and scan ports. ``cpl_in`` is on
-the west edge and ``cpl_out`` on the east edge, at the heights of the
-lanes' own completion-bus pins.
+the south edge is 224 rows (60.5 um) tall. A column of rows at each end
+of the row of lanes holds the completion bus's port buffers and their
+hold buffers. Each is 3.24 um wide, the lane's 1.08 um halo included,
+and holds one pair of M5 straps, which join its rows to the grid. The
+east column is widened when the strap pitch would leave it without a
+pair. The die is therefore 592.8 x 268.7 um. The channels and
+the space above the lanes are kept free of top cells. Each lane's host
+pins sit under the west part of that lane, beside its host slice. The
+switches, the dispatcher, the registers and the TAP are at the centre
+of the strip, beside the ``dwr_``, ``drd_``, ``cmd_``, ``apb_``,
+``jtag_`` and scan ports. ``cpl_in`` is on the west edge and ``cpl_out``
+on the east edge, at the heights of the lanes' own completion-bus pins,
+so that each bit runs straight through its buffer in the column.
 
 5.3 Routing layers
 ------------------
@@ -337,6 +342,10 @@ macros, 1.8 W/mm2 on average and 2.6 W/mm2 over a lane. Each VDD bump of
 the checkerboard feeds about 5,000 um2, about 13 mW over a lane. The top
 grid therefore has M7 straps with via arrays onto every partition M6
 strap, wide M8 and M9 straps, and feed points across each bump's pad.
+The bump array is taken as 11 x 5 bumps on the 50 um grid, centred on
+the die, each with a 20 um pad. The IR analysis feeds each rail at
+points 2 um apart along every M9 strap of its net under each of its
+pads, written from the routed grid into the sign-off configuration.
 Each partition has M5 straps over its macros, whose supply pins are on M4.
 
 Hold repair is planned. The macros' inputs need about 50 ps of hold at

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
+build_clock_tree $clock_skew -buf_list $clock_buffers -root_buf $clock_root
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------

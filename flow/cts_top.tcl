@@ -17,7 +17,7 @@ source flow/open_top.tcl
 # get wide rules, to spare the strip's tracks.
 set ::clock_tree_built 0
 read_sdc $::env(SHIFT_SDC)
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew \
+build_clock_tree $clock_skew -buf_list $clock_buffers -root_buf $clock_root \
     -apply_ndr root_only
 estimate_parasitics -placement
 report_clock_skew
@@ -47,14 +47,13 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 with_delay_cells {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold_misses $hold_margin
 }
-remove_pass_through_buffers
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_stage
 report_clock_skew
-check_pass_through
+check_bus_columns
 save_stage

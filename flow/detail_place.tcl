@@ -27,7 +27,7 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end > $build/$stage.setup.txt
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $build/$stage.setup.txt
-report_failing_paths -format tsv -file $build/$stage.failing.tsv
+report_failing $build/$stage.failing.tsv
 report_design_area
 
 source flow/scan_chains.tcl

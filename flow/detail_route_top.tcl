@@ -7,7 +7,7 @@ source flow/open_top.tcl
 
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route
-detailed_route -output_drc $build/$stage.drc.rpt -droute_time_limit $route_time_limit
+route_in_detail $build/$stage.drc.rpt $route_time_limit
 
-check_wiring
+check_routes
 save_stage

@@ -9,15 +9,13 @@ source flow/open.tcl
 # and keeps the round only if it gained. Extraction is exact, as in the
 # final stage: the quick one read the input ports' hold 15 ps better.
 set rules $::env(KIT_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds $eco_rounds -setup_margin 0.0 -hold_margin $hold_margin \
-    -extract_args [list -exact -ext_model_file $rules] \
-    -route_args [list -droute_time_limit $route_time_limit]
+repair_routed $eco_rounds $hold_margin $rules $route_time_limit
 
-extract_parasitics -exact -ext_model_file $rules
+extract_exact $rules
 write_spef $build/$stage.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $build/$stage.spef
 }
 report_stage
-check_wiring
+check_routes
 save_stage

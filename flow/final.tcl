@@ -17,15 +17,15 @@ check_placement
 # ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
-detailed_route -check_only -output_drc $build/$stage.drc.rpt
-check_wiring
+check_route_rules $build/$stage.drc.rpt
+check_routes
 
 # ---------------------------------------------------------------------
 # Parasitics and timing
 # ---------------------------------------------------------------------
 # The timer reads the extracted SPEF once for each corner, or the fast
 # corner's hold comes out a few ps off.
-extract_parasitics -exact -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+extract_exact $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $build/$stage.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $build/$stage.spef

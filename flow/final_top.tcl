@@ -19,13 +19,13 @@ check_placement
 # ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
-detailed_route -check_only -output_drc $build/$stage.drc.rpt
-check_wiring
+check_route_rules $build/$stage.drc.rpt
+check_routes
 
 # ---------------------------------------------------------------------
 # Parasitics and timing
 # ---------------------------------------------------------------------
-extract_parasitics -exact -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+extract_exact $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $build/$stage.spef
 foreach scene {slow fast shift_slow shift_fast} {
     read_spef -corner $scene $build/$stage.spef

@@ -11,10 +11,9 @@ proc to_um {value} { expr {[ord::dbu_to_microns $value]} }
 # ---------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------
-initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites \
-    -core_space $core_margin
+initialize_core $site_name $core_rows $core_sites $core_margin
 source $::env(KIT_DIR)/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 set_routing_layers -signal $routing_layers
 
 set core    [$block getCoreArea]

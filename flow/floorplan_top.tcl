@@ -25,15 +25,23 @@ set site_width  [to_um [$site getWidth]]
 set row_height  [to_um [$site getHeight]]
 
 set step       [expr {$lane_width + $channel}]
-set core_width [expr {$count * $lane_width + ($count - 1) * $channel}]
+set row_width  [expr {$count * $lane_width + ($count - 1) * $channel}]
+
+# A column at each end of the lane row holds the completion bus's port
+# buffers. The east one reaches past the next pair of M5 straps, so that
+# its rows join the grid as the west one's do.
+set east_start  [expr {$bus_column + $row_width + $lane_halo}]
+set strap_pair  [expr {2 * $m5_width + $m5_spacing}]
+set first_strap [expr {$m5_offset + ceil(($east_start + $tap_width - $m5_offset) / $m5_pitch) * $m5_pitch}]
+set east_column [expr {max($bus_column, $first_strap + $strap_pair + $tap_width - $east_start + $lane_halo)}]
+set core_width  [expr {$bus_column + $row_width + $east_column}]
 # One spare site and row, since the lanes are put on the tracks of
 # their pins.
 set core_sites [expr {int(ceil($core_width / $site_width)) + 1}]
 set core_rows  [expr {$strip_rows + int(ceil($lane_height / $row_height)) + 1}]
-initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites \
-    -core_space $core_margin
+initialize_core $site_name $core_rows $core_sites $core_margin
 source $::env(KIT_DIR)/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 set_routing_layers -signal $routing_layers
 
 set core    [$block getCoreArea]
@@ -51,7 +59,7 @@ set strip_top [expr {$core_ly + $strip_rows * $row_height}]
 # West to east, each standing on the strip, all in one orientation so
 # that every lane's completion output faces the next lane's input.
 set lanes {}
-set x $core_lx
+set x [expr {$core_lx + $bus_column}]
 foreach name $lane_names {
     set inst [$block findInst $name]
     place_macro -macro_name $name -location [list $x $strip_top] -orientation R0

@@ -23,9 +23,8 @@ repair_timing -setup -setup_margin $setup_margin
 # thousands of cells for endpoints that the routes had moved by a few
 # picoseconds, which the extracted repair after routing judges better.
 with_delay_cells {
-    repair_timing -hold -hold_margin 0.0 -hold_missed_only
+    repair_hold_misses 0.0
 }
-remove_pass_through_buffers
 detailed_placement
 check_placement
 
@@ -35,5 +34,5 @@ global_route -congestion_report_file $build/$stage.congestion.rpt
 estimate_parasitics -global_routing
 report_stage
 report_clock_skew
-check_pass_through
+check_bus_columns
 save_stage

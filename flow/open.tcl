@@ -7,6 +7,7 @@ set level   $::env(FLOW_LEVEL)
 set stage   $::env(FLOW_STAGE)
 set build   $::env(FLOW_BUILD)
 source flow/${level}_settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------------
 # Libraries
@@ -67,6 +68,23 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_layer
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------
+# A core of whole rows and sites, with the margin to the die all round.
+proc initialize_core {site_name rows sites margin} {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[$lib findSite $site_name] ne "NULL"} {
+            set site [$lib findSite $site_name]
+        }
+    }
+    set width  [expr {$sites * [ord::dbu_to_microns [$site getWidth]]}]
+    set height [expr {$rows * [ord::dbu_to_microns [$site getHeight]]}]
+    initialize_floorplan -site $site_name \
+        -die_area  [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+        -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 }
 
 # ---------------------------------------------------------------------

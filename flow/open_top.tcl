@@ -7,6 +7,7 @@ set level   $::env(FLOW_LEVEL)
 set stage   $::env(FLOW_STAGE)
 set build   $::env(FLOW_BUILD)
 source flow/${level}_settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------------
 # Settings from the clock tree on
@@ -51,9 +52,7 @@ source $::env(KIT_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_layer
 
-# The completion bus stays free of top cells in every repair.
-source flow/pass_through_top.tcl
-hold_pass_through
+source flow/bus_column_top.tcl
 
 # ---------------------------------------------------------------------
 # Modes
@@ -66,7 +65,6 @@ proc read_modes {} {
     set_mode func
     tee -file $build/$stage.sdc.log [list read_sdc $::env(FLOW_SDC)]
     set_propagated_clock [all_clocks]
-    skip_pass_through_hold
 
     # The port budgets measure the tree in the mode's own scenes, so
     # these come before its constraints.
@@ -75,7 +73,6 @@ proc read_modes {} {
     define_scene shift_fast -mode shift -liberty $fast_libs
     read_sdc $::env(SHIFT_SDC)
     set_propagated_clock [all_clocks]
-    skip_pass_through_hold
     set_mode func
 }
 

@@ -18,9 +18,12 @@ set lane_names    {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5}
 set lane_halo     1.08
 set top_layer     M7
 
-# Completion bus pins level with the lanes' own.
+# Completion bus pins level with the lanes' own, and a column of rows
+# between each edge and its lane for the bus's port buffers and their
+# hold repair. The column is the lane's halo wider than the rows in it.
 set bus_in        cpl_in
 set bus_out       cpl_out
+set bus_column    3.24
 
 # South-edge pins: each lane's host stream under the west part of its
 # lane, where the lane takes it; everything else between the host
@@ -34,6 +37,7 @@ set south_layers  {M5 M7}
 # Rows in the channels and above the lanes are removed by the halo, so
 # that no row narrower than a tap step is left beside a lane.
 set tap_master    TAPCELL_ASAP7_75t_R
+set tap_width     0.108
 set tap_distance  25
 set tap_halo_x    $channel
 set tap_halo_y    $lane_halo

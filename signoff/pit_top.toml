@@ -2,8 +2,12 @@
 # pit_top.toml
 # Sign-off configuration of the top level
 # =====================================================================
-include = "signoff/pit_top.limits.toml"
+include = ["signoff/pit_top.limits.toml", "signoff/pit_top.bumps.toml"]
 design  = "design.json"
+
+# The top is timed and checked flat with its six lanes, which takes the
+# tools several times as long as a lane.
+patience = 3
 
 [vars]
 lane = "build/pit_lane/views"
@@ -59,6 +63,19 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches inserted with the chains"
+
+# No register field lies in these bits (interface section 4): the
+# writable fields take apb_pwdata bits 0 to 5 and 8 to 12, so bytes 2
+# and 3 carry none and their strobes go unread, and the two low address
+# bits are ignored by the register map.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[6]",
+          "apb_pwdata[7]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB bits that carry no register field"
 
 # ---------------------------------------------------------------------
 # Port budgets

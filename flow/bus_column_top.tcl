@@ -1,0 +1,71 @@
+# =====================================================================
+# bus_column_top.tcl
+# Completion-bus buffers kept in the edge columns
+# =====================================================================
+
+# Every bit of cpl_in and cpl_out passes one port buffer, and any hold
+# buffers behind it, on its way between the edge pin and the end lane.
+# All of them must stand in the bus column beside that lane, since a
+# cell in the strip would pull the bit down and back across the lane's
+# height.
+proc check_bus_columns {} {
+    global block lane_names bus_in bus_out
+    set west [[[$block findInst [lindex $lane_names 0]] getBBox] xMin]
+    set east [[[$block findInst [lindex $lane_names end]] getBBox] xMax]
+    set bad 0
+    set bits 0
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        if {[string match "${bus_in}\\\[*" $name]} {
+            set forward 1
+        } elseif {[string match "${bus_out}\\\[*" $name]} {
+            set forward 0
+        } else {
+            continue
+        }
+        incr bits
+        set net [$term getNet]
+        set cells 0
+        set reached 0
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set pins [$net getITerms]
+            if {[llength $pins] != 2 - ($depth == 0)} {
+                break
+            }
+            set next {}
+            foreach pin $pins {
+                set inst [$pin getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    set reached 1
+                } elseif {$forward == [$pin isInputSignal]} {
+                    set next $inst
+                }
+            }
+            if {$reached || $next eq ""} {
+                break
+            }
+            incr cells
+            set box [$next getBBox]
+            if {[$box xMax] > $west && [$box xMin] < $east} {
+                break
+            }
+            set net ""
+            foreach pin [$next getITerms] {
+                if {[$pin getSigType] eq "SIGNAL" && $forward == [$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    set net [$pin getNet]
+                }
+            }
+            if {$net eq ""} {
+                break
+            }
+        }
+        if {!$reached || $cells < 1} {
+            puts "bus column: $name reaches its lane through $cells column cells, or leaves the column"
+            incr bad
+        }
+    }
+    puts "bus column: $bad of $bits bus bits off their column"
+    if {$bad > 0} {
+        error "completion bus cells outside the bus columns"
+    }
+}
