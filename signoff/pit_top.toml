@@ -52,9 +52,9 @@ lib  = { slow = "$lane/pit_lane_slow.lib", typical = "$lane/pit_lane_typical.lib
 # ---------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement, through the lanes' own chains"
 
 # Lockup latches, transparent while the clock is low, where a chain
 # leaves the level or changes clock root; each holds its data for half
@@ -76,6 +76,74 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_p
           "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
           "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB bits that carry no register field"
+
+# ---------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------
+# core_clk, apb_pclk and jtag_tck are asynchronous to each other, and in
+# shift the TAP stays on jtag_tck while the core runs on scan_clk.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_registers.acknowledge", "u_tap.bist_request",
+          "u_bist_control.acknowledge", "u_bist_control.done", "u_bist_control.refused",
+          "u_bist_control.running"]
+reason = "four-phase request and acknowledge of the register and BIST handshakes, and the BIST status levels, each through a two-stage synchroniser"
+
+# The APB request's address, data and strobes are held from before the
+# request rises until its acknowledgement returns, and the register
+# file's response until the bridge has taken it.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.request_word", "u_apb_bridge.request_write", "u_apb_bridge.request_strb",
+          "u_apb_bridge.request_wdata", "u_registers.response_rdata", "u_registers.response_error"]
+reason = "held handshake data, taken on the synchronised request or acknowledgement"
+
+# The pass and fail bits change only as done rises and hold until the
+# next start. The TAP captures them raw beside the synchronised done bit,
+# so a capture that may catch them changing also reads done at 0.
+[[crossing]]
+scheme = "other"
+from   = ["u_bist_control.pass", "u_bist_control.fail"]
+to     = ["u_tap.dr_shift"]
+reason = "BIST result held from done to the next start; read as valid only with the synchronised done bit"
+
+# Each core and APB reset pin clears its two-stage synchronisers at once
+# and is released through them. In shift, test_mode bypasses them and
+# both pins are timed on scan_clk.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+to     = ["*_reset_sync.stage*", "*_reset_apb_sync.stage*"]
+modes  = ["func", "mbist"]
+reason = "asynchronous assertion, release through two-stage reset synchronisers"
+
+# Every other register resets synchronously on a synchroniser's output,
+# which falls with the pin, so an assertion reaches their reset logic
+# without a clock. The minimum reset lengths (interface section 8.2)
+# hold it for many cycles of every domain, so each register settles in
+# reset before the synchronised release; the testbench's resets run
+# covers them. The lanes take the synchronised core reset.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func", "mbist"]
+reason = "reset assertion into synchronous resets, held for the minimum reset length"
+
+# TRST clears the TAP and its synchronisers asynchronously, as IEEE
+# 1149.1 requires. The TAP leaves Test-Logic-Reset only on TMS low, so
+# no TAP register is loaded at the first TCK edges after the release.
+[[crossing]]
+scheme = "other"
+from   = ["jtag_trst_n"]
+reason = "asynchronous test reset of the TAP, released in Test-Logic-Reset"
+
+# The lockup latch ahead of lane 3's chains is on the APB clock root, and
+# the lane reads scan_in only while scan_en is high.
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_4"]
+to     = ["u_lane3.scan_in"]
+reason = "scan path, not used in functional or BIST mode"
 
 # ---------------------------------------------------------------------
 # Port budgets
