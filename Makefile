@@ -297,7 +297,10 @@ runs/pit_lane_routed.png: $(LANE)/final.done
 runs/pit_top_placed.png: $(TOP)/detail_place.done
 	@$(call picture,$(TOP)/detail_place.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
-pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.png
+runs/pit_top_routed.png: $(TOP)/final.done
+	@$(call picture,$(TOP)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
+
+pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.png runs/pit_top_routed.png
 .PHONY: pictures
 
 # ---------------------------------------------------------------------

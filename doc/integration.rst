@@ -70,7 +70,12 @@ in the interface specification with its section.
 =======
 
 In scan shift, ``test_mode`` is 1 and ``scan_clk`` drives every scanned
-domain. The tester times all scan pins against ``scan_clk``. The TAP
+domain. The tester times all scan pins against ``scan_clk``. Every
+scan flop drives its chain from its inverting output, so each flop of a
+chain inverts, and the lockup latches do not. A chain with an odd number
+of flops therefore delivers its input inverted. The scan definitions
+list the flops in shift order and leave the inverters out, so the
+pattern tool takes each chain's polarity from that count. The TAP
 stays on ``jtag_tck`` in every mode and is not scanned. Memory BIST is
 started with the TAP instruction ``BIST_START`` on an idle block and read
 with ``BIST_STATUS`` or over APB. A lane that fails can be fenced off with
