@@ -311,7 +311,7 @@ pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
               checks-channels checks-scan checks-bad-cases checks-scan-shift checks-bist-netlists \
-              checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad
+              checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad checks-sram-pins
 
 checks-xprop:
 	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck
@@ -339,7 +339,14 @@ checks-scan: $(LANE)/final.done $(TOP)/final.done
 	python3 scripts/check_scan_chains.py --chains 6 --lane pit_lane $(TOP)/final.v
 
 checks-bad-cases:
-	CELL_LEFS="$(CHECK_LEFS)" SIMULATE="$(XCHECK_SIMULATE)" scripts/check_bad_cases.sh
+	CELL_LEFS="$(CHECK_LEFS)" SRAM_LEF="$(SRAM_LEF)" SIMULATE="$(XCHECK_SIMULATE)" scripts/check_bad_cases.sh
+
+# The SRAMs inside the lanes have no layout, so at the top sign-off's
+# deck sees the via enclosures on their M4 supply pins without the pins
+# and marks them under M4.W.3. This holds every such marker to a pin.
+checks-sram-pins: $(LANE)/final.done $(TOP)/final.done
+	python3 scripts/check_sram_pins.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt \
+	    $(TOP)/final.def $(LANE)/final.def $(SRAM_LEF)
 
 # Scan shift through every chain, and the memory BIST started over the
 # TAP, on the final netlists of both levels together.
@@ -436,14 +443,16 @@ bumps: $(TOP)/final.done
 .PHONY: bumps
 
 # Both levels from scratch, the sign-off command on each, then the
-# project's checks. Every part runs; the target fails if any did.
+# project's checks. Every part runs; the target fails if any did. The
+# sign-off figures are recorded in runs/signoff.csv, to be committed
+# with the layout that made them.
 signoff:
 	rm -rf $(LANE) $(TOP)
 	@failed=0; \
 	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory top-gds || failed=$$((failed + 1)); \
-	$(SIGNOFF) signoff/pit_lane.toml --out $(BUILD)/signoff/pit_lane || failed=$$((failed + 1)); \
-	$(SIGNOFF) signoff/pit_top.toml --out $(BUILD)/signoff/pit_top || failed=$$((failed + 1)); \
+	$(SIGNOFF) signoff/pit_lane.toml --record --out $(BUILD)/signoff/pit_lane || failed=$$((failed + 1)); \
+	$(SIGNOFF) signoff/pit_top.toml --record --out $(BUILD)/signoff/pit_top || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed parts failed"; \
 	[ $$failed -eq 0 ]

@@ -47,6 +47,13 @@ lef  = "$lane/pit_lane.lef"
 gds  = "$lane/pit_lane.gds"
 lib  = { slow = "$lane/pit_lane_slow.lib", typical = "$lane/pit_lane_typical.lib", fast = "$lane/pit_lane_fast.lib" }
 
+# The lane's timing view carries no power, so each lane counts with the
+# power of its own sign-off on the workload (commit 31cc797, 68.8 mW at
+# SS, its eight macros included), which the top grid must carry to its
+# pins.
+[power]
+macro_mw.pit_lane = 68.8
+
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
