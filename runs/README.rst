@@ -15,8 +15,12 @@ standard-cell area without macros and taps; after placement it is the
 layout's design area less the macros' 5,618 um2. The top's global
 route at 66bae82 failed on congestion (GRT-0116): 1,088 completion-bus
 nets had to cross the 1.1 um gap between the west die edge and
-``u_lane0``. The last lane row is the rebuild with wider M5 straps,
-timed by the sign-off.
+``u_lane0``. The lane row at 31cc797 is the rebuild with wider M5
+straps, timed by the sign-off. From c514ab1 the top has its bus columns;
+the rows at d19ed8f are the clean build of ``make signoff``, with the
+FIFO change of 92f6bb0. The top's timing before the last row is the
+flow's own; its area after routing is the standard-cell area that the
+sign-off reports.
 
 .. table:: Runs
 
@@ -35,6 +39,14 @@ timed by the sign-off.
    977d2fd    pit_top    detail place    +18.2       0            +17.3       --         --    --
    977d2fd    pit_top    routed, ECO     -12.8       -12.8        +2.2        0          0     --
    31cc797    pit_lane   routed, ECO     +24.2       0            +7.4        0          0     --
+   c514ab1    pit_top    detail place    +20.2       0            +20.6       --         --    --
+   c514ab1    pit_top    clock tree      -75.4       <0           +5.2        --         --    --
+   c514ab1    pit_top    global route    +4.3        0            +0.2        --         --    --
+   c514ab1    pit_top    routed, ECO     +9.3        0            +8.0        --         0     9,313
+   d19ed8f    pit_top    detail place    +35.9       0            +20.9       0.099      --    --
+   d19ed8f    pit_top    clock tree      -9.7        <0           +5.2        --         --    --
+   d19ed8f    pit_top    global route    +10.9       0            -0.7        --         --    --
+   d19ed8f    pit_top    routed, ECO     +16.1       0            +8.4        --         0     9,680
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -51,4 +63,5 @@ The records below each cover a run that decided something.
    ``lane_signoff.rst``        whole sign-offs of the routed lane, IR drop fix
    ``top_route.rst``           the top's clock tree, route and partial sign-off
    ``ci_clean_build.rst``      a clean build that routed the lane differently
+   ``top_signoff.rst``         the top's bus columns and its whole sign-offs
    ==========================  ================================================

@@ -13,3 +13,18 @@ pit_lane,setup_slack_ns,0.024179
 pit_lane,synth_cells,18656
 pit_lane,timed_endpoints,37592
 pit_lane,wire_length_um,273935
+pit_top,bench_merged_sector_cycles,260
+pit_top,bench_sector_cycles,260
+pit_top,cell_area_um2,9679.56
+pit_top,core_area_um2,157388
+pit_top,die_area_um2,159244
+pit_top,excepted_endpoints,5200
+pit_top,exceptions,34
+pit_top,hold_slack_ns,0.007605
+pit_top,max_delays_ns,10.943
+pit_top,period_ns,0.943
+pit_top,power_mw,435.271
+pit_top,setup_slack_ns,0.016642
+pit_top,synth_cells,40715
+pit_top,timed_endpoints,114317
+pit_top,wire_length_um,943609

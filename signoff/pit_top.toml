@@ -58,10 +58,10 @@ macro_mw.pit_lane = 68.8
 # Scan
 # ---------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold   = { scan_en = 0, "pit_lane/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the chains after placement, through the lanes' own chains"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement, through the lanes, which read scan_in only in shift"
 
 # Lockup latches, transparent while the clock is low, where a chain
 # leaves the level or changes clock root; each holds its data for half
