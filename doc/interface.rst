@@ -229,6 +229,19 @@ An old sector has the 257-beat format of a drive sector, with the PI
 read from the drive. The drive DMA may send it at any time after the
 run's descriptor has been issued.
 
+The rate of one drive sector per 260 cycles per lane (section 2.2)
+holds for plain and merged sectors while every command has at least two
+runs and the drive DMA's read latency and acknowledgement latency add up
+to at most 110 core cycles (104 ns). The read latency is counted from a
+run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
+sector. The acknowledgement latency is counted from the acceptance of
+the run's last beat on ``dwr_`` to its ``cmd_ack_valid``. Commands of two
+runs of one merged drive sector each set this limit, because the block
+holds at most 8 open commands and 16 unacknowledged runs (section 2.5).
+With longer latencies the next command waits for a free entry and the
+rate falls. Commands of one run each are held back by the same limit at
+any latency, so their rate is lower.
+
 2.5 Command port
 ----------------
 
@@ -484,10 +497,14 @@ runs' statuses.
 
 A start request comes from the TAP instruction ``BIST_START``. It is
 accepted only when no command is open, the command queue is empty and
-every lane is idle. From then until BIST is done the block takes no
-command, and ``hst_tready`` and ``drd_tready`` stay low. A request at
-any other time is refused. It sets the refused bit and has no other
-effect. An accepted start clears done, refused, pass and every fail bit.
+every lane is idle. A request at any other time is refused. It sets the
+refused bit and has no other effect. An accepted start clears done,
+refused, pass and every fail bit. From then until BIST is done
+``hst_tready`` and ``drd_tready`` stay low. ``cmd_req_ready`` falls one
+cycle after the start is accepted, so a command can still be taken in
+the first cycle of the run. That command's runs are issued, and their
+streams wait until BIST is done. The block takes no other command until
+then.
 
 All lanes run March C- on their eight macros in parallel, at core
 speed, with solid backgrounds: up or down w0, up (r0, w1), up (r1, w0),
@@ -501,6 +518,36 @@ the ``BIST_STATUS`` data register and the ``STATUS``, ``BIST_FAIL0`` and
 
 A lane that fails BIST is fenced off by clearing its bit in
 ``LANE_EN``. The block then keeps working on the other lanes.
+
+The TAP holds a start request until it sees the core domain's
+acknowledgement, and it holds one more start behind that one. Further
+starts while both are held are merged into the second. A start requested
+while the core domain is in reset (``core_rst_n`` low, or its
+synchroniser not yet released) is therefore neither accepted nor
+refused during the reset, and ``BIST_STATUS`` captures 0 meanwhile. The
+same holds for a start whose acknowledgement a core reset clears before
+the TAP has seen it. Cycles after the reset are counted from cycle 1,
+the first in which ``cmd_req_ready`` is high. The held start is decided
+in cycle 2 by the rule above, and its outcome is seen in ``STATUS`` from
+cycle 3 and in ``BIST_STATUS`` within three ``jtag_tck`` cycles after
+the reset ends. The table below gives the outcome by the cycle from which
+a command is presented.
+
+.. table:: Start held over a core reset
+
+   ======================  ========  ==========================================
+   Command presented from  Start     Command
+   ======================  ========  ==========================================
+   no command              runs
+   cycle 1 or 2            refused   taken in that cycle and served
+   cycle 3                 runs      taken in cycle 3, streams wait until done
+   cycle 4 or later        runs      taken after BIST is done
+   ======================  ========  ==========================================
+
+A second start held in the same reset is decided a few ``jtag_tck``
+cycles after the first. After a first start that runs it is refused, so
+``STATUS`` shows running and refused, and then done, refused and pass
+after a passing run.
 
 6.2 Macro numbering
 -------------------
@@ -549,6 +596,10 @@ resource.
    ``GEOMETRY`` write while a          refused, ``apb_pslverr`` = 1
    command is open
    BIST start during traffic           refused, traffic is not disturbed
+   BIST start during a core reset      held by the TAP and decided after the
+                                       reset (section 6.1)
+   command in the first cycle of a     taken, its streams wait until BIST is
+   BIST run                            done
    ``LANE_EN`` cleared for a lane      issued runs complete on it, no new run
    with open runs                      is issued to it
    all lanes disabled                  runs wait until a lane is enabled

@@ -440,3 +440,98 @@ def drive_stream(sector):
              for i in range(256)]
     beats.append((int.from_bytes(pi_bytes(*sector.pi), "little"), 0x00FF, True))
     return beats
+
+
+# ---------------------------------------------------------------------
+# Memory BIST start and status
+# ---------------------------------------------------------------------
+
+class BistControl:
+    """BIST start requests from the TAP and the status that they leave."""
+
+    # The TAP holds the request that the core has not yet acknowledged
+    # and one more start behind it; further starts merge with that one.
+    HELD_STARTS = 2
+
+    # A held start is decided in the second core cycle after the reset
+    # ends, and cmd_req_ready falls one cycle after BIST starts.
+    DECISION_CYCLE = 2
+
+    def __init__(self):
+        self.core_in_reset = False
+        self.held = 0
+        self.command_open = False
+        self._clear()
+
+    def _clear(self):
+        self.running = False
+        self.done = False
+        self.refused = False
+        self.passed = False
+        self.fail = 0
+
+    def _decide(self, idle):
+        if idle and not self.running:
+            self._clear()
+            self.running = True
+        else:
+            self.refused = True
+
+    def start(self, idle=True):
+        """BIST_START over the TAP; `idle` says whether the block is idle when it is decided."""
+        if self.core_in_reset:
+            self.held = min(self.held + 1, self.HELD_STARTS)
+        else:
+            self._decide(idle and not self.command_open)
+
+    def core_reset(self, start_unacknowledged=False):
+        """Core reset; `start_unacknowledged` marks a start whose acknowledgement the TAP has not seen."""
+        self.core_in_reset = True
+        self.command_open = False
+        if start_unacknowledged:
+            self.held = max(self.held, 1)
+        self._clear()
+
+    def core_release(self, command_cycle=None):
+        """End of the core reset, with a command presented from cycle `command_cycle` after it.
+
+        Returns the cycle in which the command is taken, or None when it
+        waits for BIST to finish.
+        """
+        self.core_in_reset = False
+        held, self.held = self.held, 0
+        taken = command_cycle
+        if command_cycle is not None and command_cycle <= self.DECISION_CYCLE:
+            self.command_open = True
+        if held:
+            self._decide(not self.command_open)
+        if command_cycle is not None and command_cycle > self.DECISION_CYCLE:
+            if self.running and command_cycle > self.DECISION_CYCLE + 1:
+                taken = None
+            else:
+                self.command_open = True
+        if held > 1:
+            self._decide(not self.command_open)
+        return taken
+
+    def command_done(self):
+        self.command_open = False
+
+    def finish(self, fail=0):
+        """End of a run with the 48 fail bits, lane l macro m at 8l + m."""
+        self.running = False
+        self.done = True
+        self.fail = fail
+        self.passed = fail == 0
+
+    def status_bits(self):
+        """BIST fields of STATUS, bits 1 to 4."""
+        return ((self.running << 1) | (self.done << 2) | (self.refused << 3)
+                | (self.passed << 4))
+
+    def tap_status(self):
+        """BIST_STATUS data register."""
+        if self.core_in_reset:
+            return 0
+        return (self.running | (self.done << 1) | (self.refused << 2) | (self.passed << 3)
+                | ((self.fail if self.done else 0) << 4))

@@ -240,3 +240,101 @@ def test_drive_stream_format():
     beats = m.drive_stream(sector)
     assert len(beats) == 257
     assert beats[-1] == (int.from_bytes(bytes.fromhex("123456789abcdef0"), "little"), 0x00FF, True)
+
+
+# ---------------------------------------------------------------------
+# Memory BIST start
+# ---------------------------------------------------------------------
+
+RUNNING, DONE, REFUSED, PASSED = 0x02, 0x04, 0x08, 0x10
+
+
+def test_start_on_idle_block_runs_and_passes():
+    bist = m.BistControl()
+    bist.start()
+    assert bist.status_bits() == RUNNING
+    bist.finish()
+    assert bist.status_bits() == DONE | PASSED
+    assert bist.tap_status() == 0b1010
+
+
+def test_start_while_running_or_busy_is_refused():
+    bist = m.BistControl()
+    bist.start()
+    bist.start()
+    assert bist.status_bits() == RUNNING | REFUSED
+    bist.finish(fail=1 << 13)
+    assert bist.status_bits() == DONE | REFUSED
+    assert bist.tap_status() == 0b0110 | (1 << 13) << 4
+    bist.start(idle=False)
+    assert bist.status_bits() == DONE | REFUSED
+
+
+def test_core_reset_clears_status():
+    bist = m.BistControl()
+    bist.start()
+    bist.finish()
+    bist.core_reset()
+    assert bist.status_bits() == 0 and bist.tap_status() == 0
+    bist.core_release()
+    assert bist.status_bits() == 0
+
+
+def test_start_in_core_reset_runs_after_release():
+    bist = m.BistControl()
+    bist.core_reset()
+    bist.start()
+    assert bist.tap_status() == 0 and bist.status_bits() == 0
+    assert bist.core_release() is None
+    assert bist.status_bits() == RUNNING
+    bist.finish()
+    assert bist.status_bits() == DONE | PASSED
+
+
+@pytest.mark.parametrize("starts", [2, 3, 5])
+def test_second_start_in_core_reset_is_refused(starts):
+    bist = m.BistControl()
+    bist.core_reset()
+    for _ in range(starts):
+        bist.start()
+    assert bist.held == 2
+    bist.core_release()
+    assert bist.status_bits() == RUNNING | REFUSED
+    bist.finish()
+    assert bist.status_bits() == DONE | REFUSED | PASSED
+
+
+@pytest.mark.parametrize("cycle, taken, status", [
+    (1, 1, REFUSED),
+    (2, 2, REFUSED),
+    (3, 3, RUNNING),
+    (4, None, RUNNING),
+    (9, None, RUNNING),
+])
+def test_command_after_reset_meets_held_start(cycle, taken, status):
+    bist = m.BistControl()
+    bist.core_reset()
+    bist.start()
+    assert bist.core_release(command_cycle=cycle) == taken
+    assert bist.status_bits() == status
+    assert bist.command_open == (taken is not None)
+
+
+def test_start_cut_by_core_reset_is_decided_again():
+    bist = m.BistControl()
+    bist.start()
+    bist.core_reset(start_unacknowledged=True)
+    assert bist.status_bits() == 0
+    bist.core_release()
+    assert bist.status_bits() == RUNNING
+
+
+def test_command_after_reset_without_start():
+    bist = m.BistControl()
+    bist.core_reset()
+    assert bist.core_release(command_cycle=1) == 1
+    bist.start()
+    assert bist.status_bits() == REFUSED
+    bist.command_done()
+    bist.start()
+    assert bist.status_bits() == RUNNING
