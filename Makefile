@@ -252,7 +252,18 @@ $(eval $(call layout_stage,pit_top,cts,detail_place,$(TOP_TREE_INPUTS),flow/cts_
 $(eval $(call layout_stage,pit_top,global_route,cts,$(TOP_TREE_INPUTS),flow/global_route_top.tcl))
 $(eval $(call layout_stage,pit_top,detail_route,global_route,$(TOP_TREE_INPUTS),flow/detail_route_top.tcl))
 $(eval $(call layout_stage,pit_top,eco,detail_route,$(TOP_TREE_INPUTS),flow/eco_top.tcl))
-$(eval $(call layout_stage,pit_top,final,eco,$(TOP_TREE_INPUTS),flow/final_top.tcl))
+$(eval $(call layout_stage,pit_top,hold,eco,$(TOP_TREE_INPUTS) $(TOP)/eco.rcx.spef,flow/hold_top.tcl))
+$(eval $(call layout_stage,pit_top,final,hold,$(TOP_TREE_INPUTS),flow/final_top.tcl))
+
+# Parasitics of the routed ECO as sign-off extracts them, for the hold
+# stage.
+$(TOP)/hold.sha: $(TOP)/eco.rcx.spef
+
+$(TOP)/eco.rcx.spef: $(TOP)/eco.done flow/extract_rcx.tcl
+	@echo "== pit_top eco extraction"
+	@RCX_DEF=$(TOP)/eco.def RCX_SPEF=$@ MACRO_LEFS="$(SRAM_LEF) $(LANE_LEF)" \
+	    openroad -exit -no_splash -threads $(THREADS) flow/extract_rcx.tcl > $(TOP)/eco.rcx.log 2>&1 \
+	    || { tail -20 $(TOP)/eco.rcx.log; exit 1; }
 
 $(TOP)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
 $(TOP)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
@@ -271,7 +282,7 @@ $(TOP)/final.gds: $(TOP)/final.done $(LANE)/final.gds
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1 \
 	    || { tail -20 $(TOP)/gds.log; exit 1; }
 
-TOP_STAGES := $(LAYOUT_STAGES) cts global_route detail_route eco final
+TOP_STAGES := $(LAYOUT_STAGES) cts global_route detail_route eco hold final
 
 .PHONY: top-synth top-place top-route top-gds $(addprefix top-,$(TOP_STAGES))
 top-synth: $(TOP)/synth.done
@@ -381,6 +392,12 @@ checks-gate-bad-cases: $(LANE)/final.done $(TOP)/final.done
 	$(call expect_miss,$(GATE),scan_chain_short,1,chain 5 FAIL length,SIMULATE="$(GATE_SIMULATE)" \
 	    python3 scripts/check_scan_shift.py --out $(GATE)/scan_chain_short \
 	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --scan-edit tests/cases/bad/scan_chain_short.sed)
+	$(call expect_miss,$(GATE),scan_en_late,1,scan_en changed 7\.0 ns after a rising edge,SIMULATE="$(GATE_SIMULATE)" \
+	    python3 scripts/check_scan_shift.py --out $(GATE)/scan_en_late \
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --bench-edit tests/cases/bad/scan_en_late.sed)
+	$(call expect_miss,$(GATE),scan_en_stuck,1,FAIL the capture edge shifted every chain,SIMULATE="$(GATE_SIMULATE)" \
+	    python3 scripts/check_scan_shift.py --out $(GATE)/scan_en_stuck \
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --bench-edit tests/cases/bad/scan_en_stuck.sed)
 	$(call expect_miss,$(GATE),bist_stuck_bit,1,BIST FAIL 1 of 48 macros failed: lane 3 macro 5$$,SIMULATE="$(GATE_SIMULATE)" \
 	    scripts/check_bist_netlists.sh --out $(GATE)/bist_stuck_bit \
 	    --sram-model tests/cases/bad/bist_fakeram_stuck_bit.sv $(TOP)/final.v $(LANE)/final.v)
@@ -437,10 +454,15 @@ checks:
 # ---------------------------------------------------------------------
 # The IR-drop feed points of the top follow its grid, so they are
 # written from the routed layout and committed with the configuration.
+# Lane power over the merged window, from the lane's own sign-off, for
+# the top's IR drop.
+lane-power:
+	python3 scripts/lane_power.py $(BUILD)/signoff/pit_lane/report.json signoff/pit_top.lane_power.toml
+
 bumps: $(TOP)/final.done
 	python3 scripts/bump_sources.py $(TOP)/final.def signoff/pit_top.bumps.toml
 
-.PHONY: bumps
+.PHONY: bumps lane-power
 
 # Both levels from scratch, the sign-off command on each, then the
 # project's checks. Every part runs; the target fails if any did. The
@@ -452,6 +474,7 @@ signoff:
 	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory top-gds || failed=$$((failed + 1)); \
 	$(SIGNOFF) signoff/pit_lane.toml --record --out $(BUILD)/signoff/pit_lane || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory lane-power || failed=$$((failed + 1)); \
 	$(SIGNOFF) signoff/pit_top.toml --record --out $(BUILD)/signoff/pit_top || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed parts failed"; \
@@ -505,3 +528,4 @@ ci-top-early: top-synth
 	$(SIGNOFF) signoff/pit_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/pit_top.early
 
 .PHONY: ci $(CI_STEPS)
+

@@ -70,7 +70,10 @@ in the interface specification with its section.
 =======
 
 In scan shift, ``test_mode`` is 1 and ``scan_clk`` drives every scanned
-domain. The tester times all scan pins against ``scan_clk``. Every
+domain. The tester times all scan pins against ``scan_clk``. ``scan_en``
+may change only between a rising edge of ``scan_clk`` and 4 ns after it
+(40% of the 10 ns period), so that it is stable for 6 ns before the next
+edge, and it must be 0 whenever ``test_mode`` is 0. Every
 scan flop drives its chain from its inverting output, so each flop of a
 chain inverts, and the lockup latches do not. A chain with an odd number
 of flops therefore delivers its input inverted. The scan definitions

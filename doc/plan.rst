@@ -136,9 +136,56 @@ top's own logic, about 172,000 placed cells in all. The first synthesis
 (runs/first_synthesis.rst) gives 18,183 cells a lane and 35,726 at the
 top. Placed with scan flops, repair buffers and lockup latches, they are
 21,560 a lane and 48,011 at the top, 177,371 in all (runs/first_placement.rst),
-so the lane count stays at six. The top's own logic is over its ceiling
-of 32,000, mostly in the two-entry register slices that the drive-side
-streams need between the switches at the centre and the farthest lanes.
+so the lane count stays at six.
+
+The top's own logic is planned at 41,000 cells after synthesis, in place
+of the first estimate of 16,000 and its ceiling of 32,000. The figure is
+derived from the units in the table below.
+Their flops follow from the RTL's widths and depths, and their cells are
+counted in the synthesized netlist of the final build, which holds
+40,715 cells and 12,952 registers (synthesis removes 23 unread bits of
+the APB bridge's write data and strobes). That netlist is flat, so a
+cell without a name of its own is counted with the unit whose registers
+it feeds, and shared equally where it feeds several.
+
+.. table:: Top cells by unit
+
+   ======================  =======  ======  ==============================================
+   Unit                    Flops    Cells   Flops from the RTL
+   ======================  =======  ======  ==============================================
+   host slices               1,758   4,390  6 x (2 x 145 + 3)
+   drive read slices         1,758   4,379  6 x (2 x 145 + 3)
+   old-sector slices         1,758   6,327  6 x (2 x 145 + 3), cells with the read
+                                            switch's data multiplexers
+   drive write slices        1,782   6,376  6 x (2 x 147 + 3), cells with the write
+                                            switch's data multiplexers
+   read switch                 774   2,684  binding FIFOs 6 x (16 x 4 + 13) and
+                                            6 x (8 x 3 + 10), routes and beat counters 108
+   write switch                600   2,218  binding FIFOs 6 x (16 x 3 + 13) and
+                                            6 x (8 x 3 + 10), routes and lane ready 30
+   dispatcher                  326     744  command port 106, descriptors 197, lane
+                                            choice and issue 23
+   command queue               503     711  4 x 124 + 7
+   run generator             1,161   4,635  1,011, two strip dividers 2 x 75
+   run table                 1,955   4,913  16 slots x 89, hazard search 531
+   command table               161   1,318  8 x 18 + 17
+   registers                   214     988  register file 130, APB bridge 84
+   TAP and BIST control        138     601  TAP 76, BIST control 62
+   resets and ports             87     431  reset synchronisers 22, port registers 65,
+                                            port gating and clock muxes
+   total                    12,975  40,715
+   ======================  =======  ======  ==============================================
+
+The 24 stream slices and the two switches hold 26,374 cells, two thirds
+of the top. A slice costs about 730 cells for its 293 flops, as the host
+and drive read slices show, which have no logic in front of them. The
+six old-sector slices and the six drive write slices each count 1,930
+to 1,940 cells more than six such slices, and these are the 6:1 data
+multiplexers of the read and write switch that load them. The
+dispatcher with its queue, run generator and tables takes 12,321 cells,
+and the registers, TAP, BIST control and reset logic take 2,020. The
+planned figure is their sum, rounded up. Scan flops, repair buffers and
+lockup latches come on top of it in placement.
 
 3. Clocking
 ===========
@@ -366,12 +413,37 @@ detailed route, an ECO stage of repair on the routed database, and
 fill with the GDS merge. A stage is redone when the content of its
 inputs changes. From the clock tree on, repair sees the slow and the
 fast corner, and the constraints are read again with the tree built.
-The flow's constraints leave ``scan_en`` and ``test_mode`` free, so
-shift paths and the capture paths between the core and APB domains get
-hold repair. Because ``scan_en`` changes only between shift and capture,
-at the shift clock's pace, its paths into core-clock registers get a
-setup multicycle of 10 in the flow's constraints. The sign-off modes hold
-``scan_en`` by case analysis and carry no such exception.
+The flow's constraints hold ``test_mode`` at 0 and leave ``scan_en``
+free, so that repair sees the scan paths at core speed as well as the
+functional ones. At the top the flow also reads the shift constraints
+from the clock tree on, so the shift paths and the capture paths between
+the core and APB domains get hold repair on ``scan_clk``.
+
+At the top, ``scan_en``'s paths into core-clock registers get a setup
+multicycle of 10 (hold 9) in the flow's constraints, and its paths into
+APB registers a bound of ten core periods, because ``scan_en`` changes
+only between shift and capture, at the shift clock's pace. This only
+relaxes repair at core speed and proves nothing about the tester. With
+``test_mode`` at 0 the clock muxes pass ``core_clk`` to the registers and
+``scan_en`` must stay at 0, so these paths see no transition in use. With
+``test_mode`` at 1 the muxes hold ``core_clk`` off the registers and
+every scanned register runs on ``scan_clk``. The muxes are plain AND-OR
+cells, so this holds only while ``test_mode`` is steady, and it is
+changed with the clocks stopped. The lane's flow constraints carry no
+such multicycle and time ``scan_en`` at core speed.
+
+The bound that the tester relies on is proved by the sign-off's shift
+mode, which leaves ``scan_en`` free and times it on ``scan_clk`` with an
+input delay of 40% of the 10 ns period. ``scan_en`` may therefore change
+from a rising edge of ``scan_clk`` to 4 ns after it, and is stable for at
+least 6 ns before the next one. That is less than the flow's allowance of
+10 x 943 ps = 9.43 ns, so the flow's multicycle alone would not cover a
+slow ``scan_en`` path, and the shift mode's check is the one that counts.
+The functional and memory BIST modes hold ``scan_en`` at 0 by case
+analysis. The scan shift testbench drives ``scan_en`` as a tester does,
+with a capture between a load and an unload, and an assertion in it
+fails the run if ``scan_en`` changes outside that window or while
+``test_mode`` is 0.
 
 8. Targets
 ==========

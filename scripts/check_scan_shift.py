@@ -238,6 +238,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist-edit", metavar="SED", help="applied to the copy of the lane netlist")
     parser.add_argument("--scan-edit", metavar="SED", help="applied to the copy of the lane chain file")
+    parser.add_argument("--bench-edit", metavar="SED", help="applied to a copy of tests/gate/scan_shift.svh")
     arguments = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -248,7 +249,7 @@ def main():
     for path in arguments.lane + (arguments.top or []) + [SRAM_MODEL]:
         if not os.path.isfile(path):
             raise CannotRun(f"missing {path}")
-    for path in (arguments.netlist_edit, arguments.scan_edit):
+    for path in (arguments.netlist_edit, arguments.scan_edit, arguments.bench_edit):
         if path and not os.path.isfile(path):
             raise CannotRun(f"missing {path}")
     level = "pit_top" if arguments.top else "pit_lane"
@@ -286,6 +287,11 @@ def main():
     for miss in misses:
         print(f"scan: {level} {miss}")
     write_chain_include(os.path.join(out, "scan_chains.svh"), traced)
+
+    # An edited copy of the shared bench part comes first on the include path
+    if arguments.bench_edit:
+        shutil.copy("tests/gate/scan_shift.svh", out)
+        apply_edit(os.path.join(out, "scan_shift.svh"), arguments.bench_edit)
 
     # File list: the kit's RVT models, which the renamed copies use
     models = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")

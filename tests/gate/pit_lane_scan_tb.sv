@@ -9,16 +9,19 @@ module pit_lane_scan_tb;
 
     `include "scan_chains.svh"
 
-    // Shift mode: the shift clock on core_clk, test_mode and scan_en high
-    logic              scan_clk = 1'b0;
-    logic [CHAINS-1:0] scan_in  = '0;
+    // The shift clock drives core_clk, as the top's clock mux does in
+    // test. test_mode and scan_en follow the tester's sequence.
+    logic              scan_clk  = 1'b0;
+    logic              test_mode = 1'b0;
+    logic              scan_en   = 1'b0;
+    logic [CHAINS-1:0] scan_in   = '0;
     wire  [CHAINS-1:0] scan_out;
 
     pit_lane dut (
         .core_clk        (scan_clk),
         .core_rst_n      (1'b1),
-        .scan_en         (1'b1),
-        .test_mode       (1'b1),
+        .scan_en         (scan_en),
+        .test_mode       (test_mode),
         .scan_in         (scan_in),
         .scan_out        (scan_out),
         .run_valid       (1'b0),

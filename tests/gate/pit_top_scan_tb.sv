@@ -9,11 +9,14 @@ module pit_top_scan_tb;
 
     `include "scan_chains.svh"
 
-    // Shift mode: test_mode puts scan_clk on the core and APB roots and
-    // bypasses the reset synchronisers. The functional clocks are
-    // stopped, and TRST holds the TAP, which is outside the chains.
-    logic              scan_clk = 1'b0;
-    logic [CHAINS-1:0] scan_in  = '0;
+    // test_mode puts scan_clk on the core and APB roots and bypasses the
+    // reset synchronisers. The functional clocks are stopped, and TRST
+    // holds the TAP, which is outside the chains. test_mode and scan_en
+    // follow the tester's sequence.
+    logic              scan_clk  = 1'b0;
+    logic              test_mode = 1'b0;
+    logic              scan_en   = 1'b0;
+    logic [CHAINS-1:0] scan_in   = '0;
     wire  [CHAINS-1:0] scan_out;
 
     pit_top dut (
@@ -24,8 +27,8 @@ module pit_top_scan_tb;
         .jtag_tck        (1'b0),
         .jtag_trst_n     (1'b0),
         .scan_clk        (scan_clk),
-        .test_mode       (1'b1),
-        .scan_en         (1'b1),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .scan_in         (scan_in),
         .scan_out        (scan_out),
         .hst_tdata       (768'd0),
