@@ -37,6 +37,114 @@ foreach lane $lane_names {
 }
 
 # ---------------------------------------------------------------------
+# Scan order behind the tree
+# ---------------------------------------------------------------------
+# Between two lockup latches a chain keeps its flops but takes them one
+# leaf of the tree at a time, in the order that placement gave the
+# leaves. Neighbours on one leaf share their whole clock path, so only
+# the hops where the chain changes leaf can need hold cells in shift.
+# The flop ahead of each lockup latch stays where it is, and no run
+# starts on a synchroniser's first stage.
+proc chain_next {net} {
+    global lockup_master
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [$master getName] eq $lockup_master)
+            || ([$master isBlock] && [string match scan_in* $pin])} {
+            return [list $inst $iterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set found [chain_next [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+proc order_by_leaf {run} {
+    global sync_first
+    set last [lindex $run end]
+    set leaves {}
+    foreach inst [lrange $run 0 end-1] {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set last_leaf [[$last findITerm CLK] getNet]
+    set members [expr {[dict exists $leaves $last_leaf] ? [dict get $leaves $last_leaf] : {}}]
+    dict unset leaves $last_leaf
+    dict set leaves $last_leaf [linsert $members end $last]
+    set order {}
+    dict for {leaf members} $leaves {
+        lappend order {*}$members
+    }
+    if {[llength $order] > 2 && [string match $sync_first [[lindex $order 0] getName]]} {
+        set order [linsert [lreplace $order 0 1] 0 [lindex $order 1] [lindex $order 0]]
+    }
+    set before 0
+    foreach previous [lrange $run 0 end-1] inst [lrange $run 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr before }
+    }
+    list $order $before [expr {[dict size $leaves] - 1}]
+}
+
+set changes_before 0
+set leaf_changes 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set run {}
+    while {1} {
+        lassign [chain_next $net] inst iterm
+        if {$inst eq ""} {
+            error "chain $chain breaks at net [$net getName]"
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $lockup_master} {
+            if {[llength $run] > 1} {
+                lassign [order_by_leaf $run] order before changes
+                incr changes_before $before
+                incr leaf_changes $changes
+                set from $run_start
+                foreach flop $order {
+                    set si [$flop findITerm SI]
+                    $si disconnect
+                    $si connect $from
+                    set from [[$flop findITerm QN] getNet]
+                }
+            }
+            if {[$master isBlock]} break
+            set run {}
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        if {![llength $run]} {
+            set run_start [$iterm getNet]
+        }
+        lappend run $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+}
+
+# Buffers that placement had put on the old order now drive nothing.
+set swept 1
+while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} { odb::dbNet_destroy $out }
+        set swept 1
+    }
+}
+puts "scan: chains reordered by leaf, $leaf_changes changes of leaf, $changes_before before"
+
+# ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
 # The port budgets now count from the registers' mean arrival, so the

@@ -8,11 +8,12 @@ set ::clock_tree_built 1
 read_modes
 
 # Each round repairs on extracted parasitics, reroutes what it touched
-# and keeps the round only if it gained. Sign-off read the fast corner's
-# hold 5.3 ps worse than this stage did on the same layout (a scan path
-# at -3.0 ps against +2.3 ps), so the margin covers that offset.
+# and keeps the round only if it gained. The router's extraction reads
+# hold a median 0.7 ps better than sign-off's, and up to 8.5 ps on a few
+# clock-heavy paths, so this round keeps a small margin and the hold
+# stage after it repairs what sign-off's parasitics still show.
 set rules $::env(KIT_DIR)/rcx_patterns.rules
-set eco_hold_margin 8.0
+set eco_hold_margin 3.0
 with_delay_cells {
     repair_routed $eco_rounds $eco_hold_margin $rules $route_time_limit
 }
