@@ -529,3 +529,4 @@ ci-top-early: top-synth
 
 .PHONY: ci $(CI_STEPS)
 
+include flow/handoff.mk

@@ -1,0 +1,156 @@
+# =====================================================================
+# handoff.mk
+# Hand-off views of both levels, manifest and read-back
+# =====================================================================
+
+# Included at the end of the Makefile, since its rules name the levels'
+# folders, libraries and checks.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_LANE    := $(HANDOFF)/pit_lane
+HANDOFF_TOP     := $(HANDOFF)/pit_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift mbist
+HANDOFF_THREADS := 4
+
+handoff_libs_slow    := $(LIB_SLOW)
+handoff_libs_typical := $(LIB_TYP)
+handoff_libs_fast    := $(LIB_FAST)
+
+# The kit's extraction rules hold one process corner, which the final
+# stage extracts with. Every corner takes it.
+handoff_rules_slow    := $(KIT_DIR)/rcx_patterns.rules
+handoff_rules_typical := $(KIT_DIR)/rcx_patterns.rules
+handoff_rules_fast    := $(KIT_DIR)/rcx_patterns.rules
+
+# ---------------------------------------------------------------------
+# Parasitics and top views
+# ---------------------------------------------------------------------
+# $(call handoff_corner,LEVEL,CORNER,LIBS,PREREQUISITES[,VIEWS_SDC]):
+# one session a corner, which extracts the level's final database and,
+# given the views' constraints, writes its LEF and Liberty.
+define handoff_corner
+$(HANDOFF_WORK)/$(1)_$(2).done: $(4) flow/handoff_views.tcl $(5)
+	@echo "== handoff $(1) $(2)"
+	@rm -f $$@
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/$(1)
+	@HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	    HANDOFF_DB=$(BUILD)/$(1)/final.odb HANDOFF_LIBS="$(strip $(3))" \
+	    HANDOFF_RULES=$(handoff_rules_$(2)) $(if $(5),HANDOFF_SDC=$(5)) \
+	    $$(call layout,flow/handoff_views.tcl,$(HANDOFF_WORK)/$(1)_$(2).log)
+	@touch $$@
+endef
+
+# The files that the final stage writes beside its stamp. The hand-off
+# follows them rather than the stamp, so that it is brought up to date
+# even when make is told to leave the stamp alone (-o).
+$(LANE)/final.odb $(LANE)/final.v $(LANE)/pit_lane.scan: $(LANE)/final.done ;
+$(TOP)/final.odb $(TOP)/final.v $(TOP)/pit_top.scan: $(TOP)/final.done ;
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_lane,$(corner), \
+    $(handoff_libs_$(corner)) $(SRAM_LIB),$(LANE)/final.odb)))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_top,$(corner), \
+    $(handoff_libs_$(corner)) $(SRAM_LIB) $(LANE)/views/pit_lane_$(corner).lib, \
+    $(TOP)/final.odb $(LANE)/views_$(corner).done,constraints/pit_top_views.sdc)))
+
+# The sessions keep to their own thread count, whatever the flow's.
+$(HANDOFF_WORK)/%.done: private override THREADS := $(HANDOFF_THREADS)
+
+# ---------------------------------------------------------------------
+# Copies from the flow
+# ---------------------------------------------------------------------
+# $(call handoff_copy,TARGET,SOURCE,PREREQUISITES)
+define handoff_copy
+$(1): $(3)
+	@mkdir -p $$(dir $$@)
+	@cp $(2) $$@
+endef
+
+$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.gds,$(LANE)/final.gds,$(LANE)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.gds,$(TOP)/final.gds,$(TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.v,$(LANE)/final.v,$(LANE)/final.v))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.v,$(TOP)/final.v,$(TOP)/final.v))
+$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.scan,$(LANE)/pit_lane.scan,$(LANE)/pit_lane.scan))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.scan,$(TOP)/pit_top.scan,$(TOP)/pit_top.scan))
+$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.lef,$(LANE)/views/pit_lane.lef,$(LANE)/views_slow.done))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane_$(corner).lib, \
+    $(LANE)/views/pit_lane_$(corner).lib,$(LANE)/views_$(corner).done)))
+
+# ---------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------
+# Each mode's constraints with the port budgets that they source
+# written in, so that one file a mode stands alone.
+$(HANDOFF)/%.sdc: scripts/handoff.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/handoff.py sdc constraints/$(notdir $@) $@
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_LANE)/pit_lane_$(mode).sdc: \
+    constraints/pit_lane_$(mode).sdc constraints/pit_lane_ports.sdc))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_TOP)/pit_top_$(mode).sdc: \
+    constraints/pit_top_$(mode).sdc constraints/pit_top_ports.sdc))
+
+# ---------------------------------------------------------------------
+# Test
+# ---------------------------------------------------------------------
+# The scan shift and the BIST run on the final netlists are run afresh
+# for each hand-off. The chain tables take each chain's length and
+# polarity from the shift simulation that checked them.
+$(HANDOFF_WORK)/checks.done: checks-scan-shift checks-bist-netlists
+	@mkdir -p $(HANDOFF_WORK)
+	@touch $@
+
+$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane_scan_shift.log,$(GATE)/scan_lane/sim.log,$(HANDOFF_WORK)/checks.done))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top_scan_shift.log,$(GATE)/scan_top/sim.log,$(HANDOFF_WORK)/checks.done))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top_bist.log,$(GATE)/bist/sim.log,$(HANDOFF_WORK)/checks.done))
+
+$(HANDOFF_LANE)/pit_lane_chains.tsv: $(HANDOFF_LANE)/pit_lane.scan $(HANDOFF_LANE)/pit_lane_scan_shift.log scripts/handoff.py
+	@python3 scripts/handoff.py chains --scan $< --log $(word 2,$^) --out $@
+
+$(HANDOFF_TOP)/pit_top_chains.tsv: $(HANDOFF_TOP)/pit_top.scan $(HANDOFF_TOP)/pit_top_scan_shift.log \
+                                   $(HANDOFF_LANE)/pit_lane_scan_shift.log scripts/handoff.py
+	@python3 scripts/handoff.py chains --scan $< --log $(word 2,$^) --lane-log $(word 3,$^) --out $@
+
+# ---------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------
+handoff_level = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib \
+                    $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+                $(HANDOFF)/$(1)/$(1).scan $(HANDOFF)/$(1)/$(1)_chains.tsv $(HANDOFF)/$(1)/$(1)_scan_shift.log
+
+HANDOFF_FILES := $(call handoff_level,pit_lane) $(call handoff_level,pit_top) $(HANDOFF_TOP)/pit_top_bist.log
+
+# Files written by the corner sessions
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_LANE)/pit_lane_$(corner).spef: $(HANDOFF_WORK)/pit_lane_$(corner).done))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TOP)/pit_top_$(corner).spef \
+    $(HANDOFF_TOP)/pit_top_$(corner).lib: $(HANDOFF_WORK)/pit_top_$(corner).done))
+$(HANDOFF_TOP)/pit_top.lef: $(HANDOFF_WORK)/pit_top_slow.done
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff.py
+	@python3 scripts/handoff.py manifest --out $@ --root $(HANDOFF) $(HANDOFF_FILES)
+	@echo "== handoff: $$(grep -vc '^#' $@) files in $(HANDOFF)"
+
+handoff: $(HANDOFF)/manifest.tsv
+
+# ---------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------
+# Each level's LEF and Liberty linked under a wrapper and timed against
+# its hand-off constraints at the slow and fast corners, beside its
+# netlist with the hand-off SPEF. LIB_SLOW and LIB_FAST reach the script
+# through the environment.
+handoff_readback = READBACK_TIMER="$(FLAT_TIMER)" python3 scripts/handoff.py readback \
+                   --handoff $(HANDOFF) --tech-lef $(TECH_LEF) --macro-lib $(SRAM_LIB)
+
+handoff-readback: $(HANDOFF)/manifest.tsv
+	@$(handoff_readback) --out $(HANDOFF)/readback
+
+# The lane's slow Liberty without the pin lane_idle must fail it.
+handoff-readback-bad: $(HANDOFF)/manifest.tsv
+	$(call expect_miss,$(HANDOFF_WORK),readback_lib_pin,1,pins differ.*lane_idle,$(handoff_readback) \
+	    --out $(HANDOFF_WORK)/readback_lib_pin --level pit_lane --lib-edit tests/cases/bad/handoff_lib_pin_removed.sed)
+
+.PHONY: handoff handoff-readback handoff-readback-bad

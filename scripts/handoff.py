@@ -1,0 +1,686 @@
+#!/usr/bin/env python3
+# =====================================================================
+# handoff.py
+# Hand-off constraints, chain tables, manifest and read-back
+# =====================================================================
+import argparse
+import hashlib
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import time
+from pathlib import Path
+
+from check_reader import MISS, CannotRun, run
+
+ROOT = Path(__file__).resolve().parent.parent
+LEVELS = ("pit_lane", "pit_top")
+CORNERS = {"slow": "LIB_SLOW", "fast": "LIB_FAST"}
+LANES = 6
+TIMER_SCRIPT = "scripts/handoff_readback.tcl"
+TIME_LIMIT_S = 1800
+
+# Worst port slack of the view against that of the netlist with SPEF.
+# The view lumps each port net's capacitance on its pin, which slows the
+# outside driver, so inputs with long nets read up to about 15 ps worse
+# at the slow corner. A view may read worse by that much, never better
+# by more than a few ps.
+SLACK_OPTIMISM_PS  = 5.0
+SLACK_PESSIMISM_PS = 20.0
+PORT_DIFFERENCE_PS = 10.0
+
+# The one warning that a view may give, on the reset bound to the clear
+# pins of registers (an exception with an empty list), since a timing
+# model holds no register.
+VIEW_WARNING = "STA-0473"
+
+
+def need(path):
+    if not Path(path).is_file():
+        raise CannotRun(f"missing {path}")
+    return Path(path)
+
+
+# ---------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------
+def write_sdc(arguments):
+    """A mode's constraints with each project file that they source written in."""
+    source = need(arguments.mode_sdc)
+    lines = []
+    inlined = 0
+    for line in source.read_text().splitlines():
+        match = re.fullmatch(r"source\s+(constraints/\S+\.sdc)", line.strip())
+        if not match:
+            lines.append(line)
+            continue
+        body = need(ROOT / match.group(1)).read_text().splitlines()
+        if len(body) < 4 or not body[0].startswith("# ====") or not body[3].startswith("# ===="):
+            raise CannotRun(f"{match.group(1)} has no banner")
+        lines += [f"# {match.group(1)}, written in"] + body[4:]
+        inlined += 1
+    if not inlined:
+        raise CannotRun(f"{source} sources no project constraints")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    return 0
+
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+def read_chain_file(path):
+    """Per chain: own flops, lockup latches, lane segments and the end port."""
+    chains = {}
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 7:
+            raise CannotRun(f"{path}:{number} has {len(words)} fields, not 7")
+        chain = chains.setdefault(int(words[0]), {"flop": 0, "lockup": 0, "partition": [], "end": None})
+        kind = words[5]
+        if kind == "partition":
+            segment = re.fullmatch(r"scan_in\[(\d+)\]", words[3])
+            if not segment:
+                raise CannotRun(f"{path}:{number} enters a lane at {words[3]}")
+            chain["partition"].append((words[2], int(segment.group(1))))
+        elif kind == "port":
+            chain["end"] = words[2].replace("\\", "")
+        elif kind in ("flop", "lockup"):
+            chain[kind] += 1
+        else:
+            raise CannotRun(f"{path}:{number} has unknown kind {kind}")
+    if sorted(chains) != list(range(len(chains))):
+        raise CannotRun(f"{path} numbers its chains {sorted(chains)}")
+    return chains
+
+
+def read_shift_log(path):
+    """Length and output polarity of each chain, from a passing shift simulation."""
+    chains = {}
+    passed = False
+    for line in need(path).read_text(errors="replace").splitlines():
+        match = re.match(r"scan: chain (\d+) length (\d+), output (true|inverted),", line)
+        if match:
+            chains[int(match.group(1))] = (int(match.group(2)), match.group(3))
+        passed |= line.startswith("SCAN PASS")
+    if not passed:
+        raise CannotRun(f"{path} holds no SCAN PASS")
+    if not chains:
+        raise CannotRun(f"{path} gives no chain lengths")
+    return chains
+
+
+def write_chains(arguments):
+    chains = read_chain_file(arguments.scan)
+    shifted = read_shift_log(arguments.log)
+    lane = read_shift_log(arguments.lane_log) if arguments.lane_log else {}
+    if sorted(shifted) != sorted(chains):
+        raise CannotRun(f"{arguments.log} has chains {sorted(shifted)}, the chain file {sorted(chains)}")
+
+    rows = []
+    for index, chain in sorted(chains.items()):
+        if chain["end"] != f"scan_out[{index}]":
+            raise CannotRun(f"chain {index} ends at {chain['end']}")
+        missing = [segment for _, segment in chain["partition"] if segment not in lane]
+        if missing:
+            raise CannotRun(f"chain {index} passes lane chains {missing} that no lane log gives")
+        length = chain["flop"] + sum(lane[segment][0] for _, segment in chain["partition"])
+        simulated, polarity = shifted[index]
+        if length != simulated:
+            raise CannotRun(f"chain {index} holds {length} flops in the chain file, {simulated} in the simulation")
+        lanes = sorted({name for name, _ in chain["partition"]})
+        rows.append([index, f"scan_in[{index}]", f"scan_out[{index}]", length, chain["flop"],
+                     chain["lockup"], len(chain["partition"]), " ".join(lanes) or "-", polarity])
+
+    level = Path(arguments.scan).stem
+    header = [
+        f"# {Path(arguments.out).name}: scan chains of {level}",
+        f"# Shift order, element by element, stands in {level}.scan. The length counts every scan",
+        "# flop from scan_in to scan_out, those in the lanes too. Polarity true means that scan_out",
+        "# gives the bit that entered scan_in length shift cycles before, inverted its complement;",
+        f"# both are those that the shift simulation ({Path(arguments.log).name}) checked.",
+        "chain\tscan_in\tscan_out\tlength\town_flops\tlockup_latches\tlane_segments\tlanes\tpolarity",
+    ]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(header + ["\t".join(str(value) for value in row) for row in rows]) + "\n")
+    return 0
+
+
+# ---------------------------------------------------------------------
+# Manifest
+# ---------------------------------------------------------------------
+def git(*words):
+    result = subprocess.run(["git", *words], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def write_manifest(arguments):
+    root = Path(arguments.root)
+    files = [need(path) for path in arguments.files]
+    listed = {path.resolve() for path in files}
+    present = {path.resolve() for level in LEVELS for path in (root / level).rglob("*") if path.is_file()}
+    extra = sorted(str(path) for path in present - listed)
+    if extra:
+        raise CannotRun(f"{len(extra)} files in the hand-off that the build did not write, first {extra[0]}")
+
+    commit = git("rev-parse", "HEAD").strip()
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines()]
+    tree = "dirty" if changed else "clean"
+    lines = [
+        "# manifest.tsv: hand-off files of pit_lane and pit_top",
+        f"# written {time.strftime('%Y-%m-%d %H:%M:%S')} from commit {commit}, tree {tree}"
+        + (f" ({len(changed)} paths changed: {' '.join(changed[:20])}{' ...' if len(changed) > 20 else ''})"
+           if changed else ""),
+        "path\tbytes\tsha256\tcommit\ttree",
+    ]
+    for path in sorted(files, key=lambda path: str(path.relative_to(root))):
+        lines.append(f"{path.relative_to(root)}\t{path.stat().st_size}\t{sha256(path)}\t{commit}\t{tree}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    return 0
+
+
+def check_manifest(root):
+    """Sums of the files that the read-back takes, against the manifest."""
+    sums = {}
+    for line in need(root / "manifest.tsv").read_text().splitlines():
+        words = line.split("\t")
+        if line.startswith("#") or words[0] == "path":
+            continue
+        if len(words) != 5:
+            raise CannotRun(f"unparsed manifest line: {line[:80]}")
+        sums[words[0]] = (int(words[1]), words[2])
+    changed = [name for name, (size, digest) in sums.items()
+               if not (root / name).is_file() or (root / name).stat().st_size != size or sha256(root / name) != digest]
+    if changed:
+        raise CannotRun(f"{len(changed)} files differ from the manifest, first {changed[0]}")
+    return sums
+
+
+# ---------------------------------------------------------------------
+# Pins of each view
+# ---------------------------------------------------------------------
+def expand(name, width):
+    if width is None:
+        return [name]
+    return [f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)]
+
+
+def netlist_ports(path, module):
+    """Signal ports of the module as {name: direction}, one bit each."""
+    ports = {}
+    inside = False
+    with open(need(path)) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "module":
+                inside = words[1].split("(")[0] == module
+                continue
+            if not inside:
+                continue
+            if words[0] == "endmodule" or words[0] in ("wire", "assign") or "(" in words[0]:
+                if ports:
+                    break
+                continue
+            if words[0] in ("input", "output", "inout"):
+                text = " ".join(words[1:]).rstrip(";")
+                match = re.fullmatch(r"(?:\[(\d+):(\d+)\]\s*)?(\S+)", text)
+                if not match:
+                    raise CannotRun(f"unparsed port declaration in {path}: {line.strip()}")
+                width = (int(match.group(1)), int(match.group(2))) if match.group(1) else None
+                for bit in expand(match.group(3), width):
+                    ports[bit] = words[0]
+    if not ports:
+        raise CannotRun(f"{path} declares no ports of {module}")
+    return ports
+
+
+def lef_pins(path, macro):
+    """Pins of the macro as {name: direction} and its supply pins."""
+    pins = {}
+    supplies = set()
+    inside = False
+    pin = None
+    for line in need(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+        elif inside and words[0] == "PIN":
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL"}
+        elif inside and pin and words[0] == "DIRECTION":
+            pin["direction"] = words[1].lower()
+        elif inside and pin and words[0] == "USE":
+            pin["use"] = words[1]
+        elif inside and pin and words[:2] == ["END", pin["name"]]:
+            if pin["use"] in ("POWER", "GROUND"):
+                supplies.add(pin["name"])
+            else:
+                pins[pin["name"]] = pin["direction"]
+            pin = None
+        elif inside and words[:2] == ["END", macro]:
+            break
+    if not pins:
+        raise CannotRun(f"{path} has no macro {macro} with pins")
+    return pins, supplies
+
+
+def liberty_view(path, cell):
+    """Pins of the cell as {name: direction}, its supply pins and its arcs by kind."""
+    pins = {}
+    supplies = set()
+    arcs = {}
+    inside = False
+    pin = None
+    bus_direction = None
+    related = None
+    for line in need(path).read_text().splitlines():
+        text = line.strip()
+        match = re.match(r'cell\s*\(\s*"?([^")]+)"?\s*\)', text)
+        if match:
+            inside = match.group(1) == cell
+            continue
+        if not inside:
+            continue
+        match = re.match(r'(pg_pin|pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', text)
+        if match:
+            group, pin = match.groups()
+            if group == "pg_pin":
+                supplies.add(pin)
+                pin = None
+            elif group == "bus":
+                bus_direction = None
+                pin = None
+            else:
+                pins[pin] = bus_direction if re.fullmatch(r".+\[\d+\]", pin) else None
+            continue
+        match = re.match(r"direction\s*:\s*(\w+)", text)
+        if match and pin:
+            pins[pin] = match.group(1)
+        elif match:
+            bus_direction = match.group(1)
+        match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', text)
+        if match:
+            related = match.group(1)
+        match = re.match(r"timing_type\s*:\s*(\w+)", text)
+        if match and pin:
+            arcs.setdefault((pin, related, match.group(1)), 0)
+            arcs[(pin, related, match.group(1))] += 1
+    if not pins:
+        raise CannotRun(f"{path} has no cell {cell} with pins")
+    return pins, supplies, arcs
+
+
+def compare_pins(names, views):
+    """Differences in name or direction between every pair of views, as lines."""
+    lines = []
+    reference_name, reference = names[0], views[0]
+    for name, view in zip(names[1:], views[1:]):
+        only_reference = sorted(set(reference) - set(view))
+        only_view = sorted(set(view) - set(reference))
+        turned = sorted(pin for pin in set(reference) & set(view) if reference[pin] != view[pin])
+        for label, group in ((f"only in {reference_name}", only_reference), (f"only in {name}", only_view),
+                             ("with other directions", turned)):
+            if group:
+                lines.append(f"pins differ between {reference_name} and {name}: {len(group)} {label}: "
+                             + " ".join(group[:8]) + (" ..." if len(group) > 8 else ""))
+    return lines
+
+
+# ---------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------
+def lef_size(path, macro):
+    match = re.search(rf"MACRO {macro}\b.*?SIZE\s+(\S+)\s+BY\s+(\S+)", need(path).read_text(), re.S)
+    if not match:
+        raise CannotRun(f"{path} gives no size of {macro}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def cell_contents(layout, cell):
+    """Size in microns, child instances and shapes by layer of one cell, not its children's."""
+    box = cell.dbbox()
+    shapes = {str(layout.get_info(index)): cell.shapes(index).size() for index in layout.layer_indexes()
+              if cell.shapes(index).size()}
+    return (round(box.width(), 4), round(box.height(), 4)), cell.child_instances(), shapes
+
+
+def check_gds(handoff, report):
+    """The lanes merged into the top's GDS as the lane's own GDS holds them, at the abstracts' sizes."""
+    import klayout.db as layout_db
+    misses = []
+    layouts = {}
+    for level in LEVELS:
+        layouts[level] = layout_db.Layout()
+        layouts[level].read(str(need(handoff / level / f"{level}.gds")))
+        names = [cell.name for cell in layouts[level].top_cells()]
+        if names != [level]:
+            misses.append(f"the {level} GDS has top cells {names}")
+    lane_cell = layouts["pit_top"].cell("pit_lane")
+    top_cell = layouts["pit_top"].cell("pit_top")
+    if lane_cell is None or top_cell is None:
+        return misses + ["the top's GDS holds no pit_lane or no pit_top cell"]
+    placed = sum(1 for instance in top_cell.each_inst() if instance.cell.name == "pit_lane")
+    merged = cell_contents(layouts["pit_top"], lane_cell)
+    own = cell_contents(layouts["pit_lane"], layouts["pit_lane"].cell("pit_lane"))
+    report.append(f"pit_top: GDS holds {placed} pit_lane instances; the merged pit_lane cell is"
+                  f" {merged[0][0]} x {merged[0][1]} um with {merged[1]} instances and"
+                  f" {sum(merged[2].values())} shapes of its own"
+                  + (", as in the lane's GDS" if merged == own else ", UNLIKE the lane's GDS"))
+    if placed != LANES:
+        misses.append(f"the top's GDS places {placed} lanes, not {LANES}")
+    if merged != own:
+        misses.append("the pit_lane cell in the top's GDS differs from the lane's own GDS")
+    for level in LEVELS:
+        size = lef_size(handoff / level / f"{level}.lef", level)
+        box = cell_contents(layouts[level], layouts[level].cell(level))[0]
+        if any(abs(a - b) > 0.001 for a, b in zip(size, box)):
+            misses.append(f"{level}: LEF size {size[0]} x {size[1]} um, GDS {box[0]} x {box[1]} um")
+    return misses
+
+
+# ---------------------------------------------------------------------
+# Timer sessions
+# ---------------------------------------------------------------------
+def write_wrapper(path, level, ports):
+    """A module with the level's ports that holds one instance of it and nothing else."""
+    buses = {}
+    for name, direction in ports.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        entry = buses.setdefault(base, [direction, []])
+        if bit is not None:
+            entry[1].append(bit)
+    lines = [f"module {level}_wrapper ({', '.join(buses)});"]
+    for base, (direction, bits) in buses.items():
+        lines.append(f"  {direction} {f'[{max(bits)}:{min(bits)}] ' if bits else ''}{base};")
+    connections = ",\n    ".join(f".{base}({base})" for base in buses)
+    lines += [f"  {level} u_{level} (\n    {connections}\n  );", "endmodule"]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def run_timer(command, environment, folder):
+    start = time.monotonic()
+    log_path = folder / "timer.log"
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command + [TIMER_SCRIPT], cwd=ROOT, env=environment, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S).returncode
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"no answer after {TIME_LIMIT_S} s, log in {log_path}")
+    if status != 0:
+        last = [line for line in log_path.read_text(errors="replace").splitlines() if line.strip()][-2:]
+        raise CannotRun(f"the timer ended with {status}, log in {log_path}: " + " | ".join(last))
+    return time.monotonic() - start
+
+
+def slack(word):
+    return None if word == "none" else float(word)
+
+
+def read_session(path):
+    """Port slacks and messages that handoff_readback.tcl writes, every line accounted for."""
+    result = {"ports": {}, "messages": [], "internal": set(), "instances": None, "lanes": None,
+              "unannotated": None, "end": False}
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["port"] and len(words) == 5:
+            result["ports"][words[1]] = (words[2], slack(words[3]), slack(words[4]))
+        elif words[:1] == ["message"]:
+            result["messages"].append(line.split(None, 1)[1])
+        elif words[:1] == ["internal_bound"] and len(words) == 2:
+            result["internal"].add(words[1])
+        elif words[:1] in (["instances"], ["lanes"], ["unannotated"]) and len(words) == 2:
+            result[words[0]] = int(words[1])
+        elif words == ["end"]:
+            result["end"] = True
+        else:
+            raise CannotRun(f"unparsed line {number} of {path}: {line[:80]}")
+    if not result["end"] or result["instances"] is None or not result["ports"]:
+        raise CannotRun(f"{path} is incomplete")
+    return result
+
+
+# ---------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------
+def apply_edit(target, edit):
+    original = target.read_text()
+    result = subprocess.run(["sed", "-i", "-E", "-f", str(edit), str(target)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"{edit} does not apply: {result.stderr.strip()}")
+    if target.read_text() == original:
+        raise CannotRun(f"{edit} changes nothing in {target}")
+
+
+def shown(value):
+    return "    none" if value is None else f"{value:+8.1f}"
+
+
+def worst(values):
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+def readback_level(level, handoff, out, arguments, command, report):
+    """Pins, arcs and port slacks of one level's views against its netlist; the misses as lines."""
+    folder = handoff / level
+    misses = []
+
+    # Pins of the netlist, the abstract and each Liberty
+    ports = netlist_ports(folder / f"{level}.v", level)
+    lef, lef_supplies = lef_pins(folder / f"{level}.lef", level)
+    libraries = {}
+    for corner in ("slow", "typical", "fast"):
+        library = folder / f"{level}_{corner}.lib"
+        if arguments.lib_edit and level == "pit_lane" and corner == "slow":
+            copy = out / library.name
+            shutil.copy(library, copy)
+            apply_edit(copy, arguments.lib_edit)
+            library = copy
+        libraries[corner] = library
+    views = {name: liberty_view(path, level) for name, path in libraries.items()}
+
+    names = ["netlist", "LEF"] + [f"Liberty {corner}" for corner in views]
+    pin_sets = [ports, lef] + [view[0] for view in views.values()]
+    misses += compare_pins(names, pin_sets)
+    for corner, (_, supplies, _) in views.items():
+        if supplies != lef_supplies:
+            misses.append(f"supply pins differ between LEF ({' '.join(sorted(lef_supplies))}) and"
+                          f" Liberty {corner} ({' '.join(sorted(supplies))})")
+    inputs = sum(direction == "input" for direction in ports.values())
+    report.append(f"{level}: pins  netlist {len(ports)} ({inputs} in, {len(ports) - inputs} out),"
+                  f" LEF {len(lef)} + {len(lef_supplies)} supply, "
+                  + ", ".join(f"Liberty {corner} {len(view[0])} + {len(view[1])} supply"
+                              for corner, view in views.items())
+                  + (": the same names and directions" if not misses else ": DIFFERENT"))
+
+    kinds = {}
+    for pin, related, kind in views["slow"][2]:
+        kinds.setdefault(kind, set()).add((pin, related))
+    report.append(f"{level}: arcs of the slow Liberty by kind (pin pairs): "
+                  + ", ".join(f"{kind} {len(pairs)}" for kind, pairs in sorted(kinds.items())))
+    for corner in ("typical", "fast"):
+        other = set(views[corner][2])
+        if other != set(views["slow"][2]):
+            misses.append(f"arcs of Liberty {corner} differ from the slow one's in"
+                          f" {len(other ^ set(views['slow'][2]))} pin pairs")
+
+    # Timer sessions: the views under a wrapper, the netlist with its SPEF
+    wrapper = out / f"{level}_wrapper.v"
+    write_wrapper(wrapper, level, ports)
+    sdc = need(folder / f"{level}_func.sdc")
+    results = {}
+    for corner, variable in CORNERS.items():
+        kit = os.environ.get(variable, "").split()
+        if not kit:
+            raise CannotRun(f"{variable} is not set")
+        libs = [str(need(path)) for path in kit + arguments.macro_lib]
+        common = dict(os.environ, READBACK_LEVEL=level, READBACK_SDC=str(sdc), READBACK_LIBS=" ".join(libs))
+        sessions = {
+            "view": dict(common, READBACK_KIND="view", READBACK_TECH_LEF=str(need(arguments.tech_lef)),
+                         READBACK_LEF=str(folder / f"{level}.lef"), READBACK_LIB=str(libraries[corner]),
+                         READBACK_WRAPPER=str(wrapper)),
+            "netlist": dict(common, READBACK_KIND="netlist", READBACK_NETLIST=str(folder / f"{level}.v"),
+                            READBACK_SPEF=str(need(folder / f"{level}_{corner}.spef"))),
+        }
+        if level == "pit_top":
+            lane = handoff / "pit_lane"
+            sessions["netlist"].update(READBACK_LANE_NETLIST=str(need(lane / "pit_lane.v")),
+                                       READBACK_LANE_SPEF=str(need(lane / f"pit_lane_{corner}.spef")))
+        for kind, environment in sessions.items():
+            session = out / f"{level}_{kind}_{corner}"
+            session.mkdir(parents=True, exist_ok=True)
+            (session / "ports.txt").unlink(missing_ok=True)
+            environment["READBACK_OUT"] = str(session)
+            seconds = run_timer(command, environment, session)
+            results[(kind, corner)] = read_session(session / "ports.txt")
+            result = results[(kind, corner)]
+            for message in result["messages"]:
+                if kind == "view" and VIEW_WARNING in message and result["internal"]:
+                    continue
+                misses.append(f"{kind} {corner}: the timer warned while reading the constraints: {message}")
+            report.append(f"{level}: {kind:<7} {corner:<4} {result['instances']} instances,"
+                          f" {len(result['ports'])} ports in {seconds:.0f} s")
+        flat = results[("netlist", corner)]
+        if level == "pit_top" and flat["lanes"] != LANES:
+            raise CannotRun(f"netlist {corner}: {flat['lanes']} lanes linked, of {LANES}")
+        if flat["unannotated"] is None or flat["unannotated"]:
+            raise CannotRun(f"netlist {corner}: {flat['unannotated']} connected drivers have no parasitics")
+
+    # Port slacks: the same ports timed, and their worst slacks close
+    for corner in CORNERS:
+        view = dict(results[("view", corner)]["ports"])
+        flat = dict(results[("netlist", corner)]["ports"])
+        if set(view) != set(flat):
+            misses.append(f"{corner}: the sessions time other ports ({len(set(view) ^ set(flat))} differ)")
+            continue
+        internal = sorted(results[("view", corner)]["internal"])
+        if internal:
+            report.append(f"{level}: {corner:<4} setup not compared at the reset pins, bound to the registers'"
+                          f" clear pins in the netlist alone: "
+                          + ", ".join(f"{port} view {shown(view[port][1]).strip()} netlist"
+                                      f" {shown(flat[port][1]).strip()} ps" for port in internal))
+        for port in internal:
+            view.pop(port)
+            flat.pop(port)
+        for check, index in (("setup", 1), ("hold", 2)):
+            only_view = sorted(port for port in flat if flat[port][index] is None and view[port][index] is not None)
+            only_flat = sorted(port for port in flat if flat[port][index] is not None and view[port][index] is None)
+            for label, group in (("the view alone", only_view), ("the netlist alone", only_flat)):
+                if group:
+                    misses.append(f"{corner} {check}: {len(group)} ports timed by {label}: "
+                                  + " ".join(group[:6]) + (" ..." if len(group) > 6 else ""))
+            both = [port for port in flat if flat[port][index] is not None and view[port][index] is not None]
+            differences = sorted(((view[port][index] - flat[port][index], port) for port in both),
+                                 key=lambda item: -abs(item[0]))
+            for direction in ("input", "output"):
+                group = [port for port in both if flat[port][0] == direction]
+                if not group:
+                    continue
+                view_worst = worst(view[port][index] for port in group)
+                flat_worst = worst(flat[port][index] for port in group)
+                gap = view_worst - flat_worst
+                close = -SLACK_PESSIMISM_PS <= gap <= SLACK_OPTIMISM_PS
+                verdict = "close" if close else ("FAR, view better" if gap > 0 else "FAR, view worse")
+                report.append(f"{level}: {corner:<4} {check:<5} {direction + 's':<7} worst slack  view {shown(view_worst)} ps"
+                              f"  netlist {shown(flat_worst)} ps  difference {gap:+6.1f} ps  {verdict}"
+                              f"  ({len(group)} ports)")
+                if not close:
+                    misses.append(f"{corner} {check}: worst {direction} slack of the view {view_worst:+.1f} ps,"
+                                  f" of the netlist {flat_worst:+.1f} ps")
+            if differences:
+                gap, port = differences[0]
+                report.append(f"{level}: {corner:<4} {check:<5} largest difference at one port {gap:+6.1f} ps"
+                              f" ({port}: view {view[port][index]:+.1f}, netlist {flat[port][index]:+.1f});"
+                              f" {sum(abs(value) > PORT_DIFFERENCE_PS for value, _ in differences)} of"
+                              f" {len(differences)} ports differ by more than {PORT_DIFFERENCE_PS:.0f} ps")
+    return misses
+
+
+def readback(arguments):
+    os.chdir(ROOT)
+    command = shlex.split(os.environ.get("READBACK_TIMER", ""))
+    if not command:
+        raise CannotRun("READBACK_TIMER is not set")
+    need(TIMER_SCRIPT)
+    handoff = Path(arguments.handoff)
+    check_manifest(handoff)
+    out = Path(arguments.out)
+    shutil.rmtree(out, ignore_errors=True)
+    out.mkdir(parents=True)
+
+    report = [
+        "readback: port slacks under each level's func constraints count from the clock's edge at the port in",
+        "readback: the view and in the netlist alike, since a view holds no register to refer to. Sign-off's",
+        "readback: budgets count from the mean register arrival, so these figures compare with each other only.",
+    ]
+    failed = []
+    if not arguments.level:
+        misses = check_gds(handoff, report)
+        report += [f"gds: MISS {miss}" for miss in misses]
+        if misses:
+            failed.append("gds")
+    for level in arguments.level or LEVELS:
+        misses = readback_level(level, handoff, out, arguments, command, report)
+        report += [f"{level}: MISS {miss}" for miss in misses]
+        if misses:
+            failed.append(level)
+    verdict = f"readback: {'FAIL ' + ' '.join(failed) if failed else 'PASS'}"
+    report.append(verdict)
+    (out / "report.txt").write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+    return MISS if failed else 0
+
+
+# ---------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off files and their read-back.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    sdc = commands.add_parser("sdc", help="a mode's constraints standing alone")
+    sdc.add_argument("mode_sdc")
+    sdc.add_argument("out")
+
+    chains = commands.add_parser("chains", help="chain table with lengths and polarities")
+    chains.add_argument("--scan", required=True)
+    chains.add_argument("--log", required=True)
+    chains.add_argument("--lane-log")
+    chains.add_argument("--out", required=True)
+
+    manifest = commands.add_parser("manifest", help="sizes, sums and commit of every file")
+    manifest.add_argument("--out", required=True)
+    manifest.add_argument("--root", required=True)
+    manifest.add_argument("files", nargs="+")
+
+    back = commands.add_parser("readback", help="views against netlists")
+    back.add_argument("--handoff", required=True)
+    back.add_argument("--out", required=True)
+    back.add_argument("--tech-lef", required=True)
+    back.add_argument("--macro-lib", action="append", required=True)
+    back.add_argument("--level", action="append", choices=LEVELS)
+    back.add_argument("--lib-edit", help="sed script applied to a copy of the lane's slow Liberty")
+
+    arguments = parser.parse_args()
+    return {"sdc": write_sdc, "chains": write_chains, "manifest": write_manifest,
+            "readback": readback}[arguments.command](arguments)
+
+
+run(main)
