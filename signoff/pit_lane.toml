@@ -33,6 +33,17 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+# The IR-drop limit stands at the power of all six lanes merging at full
+# rate, so power is taken over the workload's merged phase alone, from
+# the time every lane has sent its eighth sector of the phase to the
+# time the first lane sends its last.
+[power]
+from_ns = "merged_power_from_ns"
+to_ns   = "merged_power_to_ns"
+
+# ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
 [[inserted]]

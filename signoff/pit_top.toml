@@ -2,7 +2,7 @@
 # pit_top.toml
 # Sign-off configuration of the top level
 # =====================================================================
-include = ["signoff/pit_top.limits.toml", "signoff/pit_top.bumps.toml"]
+include = ["signoff/pit_top.limits.toml", "signoff/pit_top.bumps.toml", "signoff/pit_top.lane_power.toml"]
 design  = "design.json"
 
 # The top is timed and checked flat with its six lanes, which takes the
@@ -48,11 +48,13 @@ gds  = "$lane/pit_lane.gds"
 lib  = { slow = "$lane/pit_lane_slow.lib", typical = "$lane/pit_lane_typical.lib", fast = "$lane/pit_lane_fast.lib" }
 
 # The lane's timing view carries no power, so each lane counts with the
-# power of its own sign-off on the workload (commit 31cc797, 68.8 mW at
-# SS, its eight macros included), which the top grid must carry to its
-# pins.
+# power of its own sign-off over the merged phase
+# (signoff/pit_top.lane_power.toml, written by make lane-power), which
+# the top grid must carry to its pins. The top's own power is taken over
+# the same window.
 [power]
-macro_mw.pit_lane = 68.8
+from_ns = "merged_power_from_ns"
+to_ns   = "merged_power_to_ns"
 
 # ---------------------------------------------------------------------
 # Scan
