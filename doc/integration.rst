@@ -11,31 +11,46 @@ Horehound-PIT integration
 =================
 
 The block is delivered as a hard macro ``pit_top`` with six hardened
-``pit_lane`` partitions inside it. The table below lists the hand-off
-views and the make target that builds each from a clean checkout. The
-views of ``pit_top`` itself (its LEF and Liberty) are not built yet.
+``pit_lane`` partitions inside it. ``make handoff`` builds the views of
+both levels from a clean checkout into ``build/handoff/pit_lane`` and
+``build/handoff/pit_top``, with a manifest (``manifest.tsv``) that gives
+each file's SHA-256, size and the commit it was built from. The table
+below lists the files of each level.
 
 .. table:: Hand-off views
 
-   ====================  ======================  ==============================================
-   View                  Target                  Contents
-   ====================  ======================  ==============================================
-   GDS                   ``make top-gds``        ``pit_top`` with the six lanes merged
-   LEF, Liberty          ``make lane-route``     abstract and SS, TT and FF timing views of
-                                                 ``pit_lane``
-   netlist               both targets            final Verilog netlists of both levels
-   SPEF                  sign-off runs           extracted parasitics of both levels
-   SDC                   in ``constraints/``     constraints of each mode (``func``,
-                                                 ``shift``, ``mbist``) and level
-   scan definitions      both targets            the chain list of each level, in shift order
-   ====================  ======================  ==============================================
+   ====================  ==============================  ==============================================
+   View                  File                            Contents
+   ====================  ==============================  ==============================================
+   GDS                   ``LEVEL.gds``                   the top with its six lanes merged
+   LEF                   ``LEVEL.lef``                   abstract, pins and obstructions
+   Liberty               ``LEVEL_{slow,typical,fast}``   timing at SS, TT and FF, one session a corner,
+                         ``.lib``                        from constraints without driving cells
+   netlist               ``LEVEL.v``                     final Verilog netlist
+   SPEF                  ``LEVEL_{slow,typical,fast}``   the flow's extraction of the final layout; the
+                         ``.spef``                       kit's rules have one process corner, so the
+                                                         three are the same
+   SDC                   ``LEVEL_{func,shift,mbist}``    constraints of each mode with the port budgets
+                         ``.sdc``                        written in
+   scan definitions      ``LEVEL.scan``,                 every chain element in shift order, and each
+                         ``LEVEL_chains.tsv``            chain's length and polarity
+   simulation logs       ``LEVEL_scan_shift.log``,       scan shift through every chain and the March
+                         ``pit_top_bist.log``            C- run over the TAP, on the final netlists
+   ====================  ==============================  ==============================================
+
+``make handoff-readback`` links each level's LEF and Liberty under an
+empty wrapper and times its ports against the func constraints at SS and
+FF, beside the level's netlist with its SPEF. The pins agree by name and
+direction, and the port slacks agree within 13.7 ps, the view always the
+worse, because it puts each port net's whole capacitance on the pin. The
+SDC files still source the sign-off command's helper for the port
+budgets, which count from the mean clock arrival at the registers.
 
 Figures that depend on the macros' timing rest on their typical-only view
 with a 10% derate, and are estimates. The kit has no layout of the
-``fakeram_256x64`` macro, so it stands in the GDS as an empty cell with
-its abstract's pins, and the chip's own macro layout must replace it.
-The scan definitions are written by the flow as ``pit_lane.scan`` and
-``pit_top.scan`` beside each level's final database.
+``fakeram_256x64`` macro. Its cell in both levels' GDS is empty, with no
+shapes at all, pins included (read with KLayout from the final GDS of
+both levels), and the chip's own macro layout must replace it.
 
 2. Clocks and resets
 ====================
