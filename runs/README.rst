@@ -20,7 +20,10 @@ straps, timed by the sign-off. From c514ab1 the top has its bus columns;
 the rows at d19ed8f are the clean build of ``make signoff``, with the
 FIFO change of 92f6bb0. The top's timing before the last row is the
 flow's own; its area after routing is the standard-cell area that the
-sign-off reports.
+sign-off reports. The rows at 91a2030 are the top rebuilt with its
+chains ordered by clock leaf and the hold stage, on the same lane; their
+figures are the flow's, the hold stage's on parasitics extracted as
+sign-off extracts them, and the area is the flow's cell area.
 
 .. table:: Runs
 
@@ -47,6 +50,10 @@ sign-off reports.
    d19ed8f    pit_top    clock tree      -9.7        <0           +5.2        --         --    --
    d19ed8f    pit_top    global route    +10.9       0            -0.7        --         --    --
    d19ed8f    pit_top    routed, ECO     +16.1       0            +8.4        --         0     9,680
+   91a2030    pit_top    clock tree      -9.5        <0           +5.4        --         --    9,073
+   91a2030    pit_top    global route    +25.7       0            +0.6        --         --    --
+   91a2030    pit_top    routed, ECO     +1.4        0            +6.2        --         0     9,292
+   91a2030    pit_top    hold stage      +3.3        0            +6.8        --         0     9,292
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -64,4 +71,7 @@ The records below each cover a run that decided something.
    ``top_route.rst``           the top's clock tree, route and partial sign-off
    ``ci_clean_build.rst``      a clean build that routed the lane differently
    ``top_signoff.rst``         the top's bus columns and its whole sign-offs
+   ``top_hold_area.rst``       the top's hold buffers and the two extractions
+   ``lane_macro_clock.rst``    clock arrival at the lane's SRAMs, three layouts
+   ``top_drc_probe.rst``       the top's M4.W.3 markers, SRAM views and seeds
    ==========================  ================================================

@@ -144,3 +144,51 @@ The table below gives the main figures of the top.
 
 The power is an estimate: each lane counts with its own sign-off's
 68.8 mW, of which 56.1 mW is the SRAMs' Liberty power.
+
+4. Sign-off of the reordered top
+================================
+
+The top of ``91a2030`` (chains ordered by clock leaf, hold stage on
+sign-off's parasitics; the lane's layout unchanged) was taken through
+``signoff run signoff/pit_top.toml --record -j 8`` with the
+configuration of ``4fc2650``, in which both levels take power over the
+merged phase and each lane counts with its own 70.0 mW
+(``pit_top_signoff.txt``).
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  drc          fail rule/M4.W.3: 3058 of 'M4 vertical width may not be an
+                      even integer multiple of its minimum width' ... [open: tool: ...]
+   FAIL  levels       fail pit_lane: no run of its own has judged this GDS
+   SIGNOFF FAIL pit_top (not signed off): 27 passed; failed: levels; open: drc
+
+Equivalence and the RTL comparison pass with the lanes' scan inputs held
+at 0, which closes the configuration error of section 3. The lane had
+been rebuilt to the same layout (its DEF is byte-identical), but its
+GDS was written again, and no run of the lane had judged that file; the
+lane's own whole sign-off was run after the top's for that reason. All
+3,058 DRC markers lie on SRAM supply pins (``make checks-sram-pins``).
+
+.. table:: Top sign-off figures, before and after
+
+   ========================  ====================  ====================  ==========
+   Figure                    d19ed8f               91a2030               Limit
+   ========================  ====================  ====================  ==========
+   setup slack               +16.6 ps              +4.8 ps               0
+   hold slack                +7.6 ps (FF)          +6.8 ps (FF)          0
+   IR drop VDD, VSS          1.49%, 1.60%          1.52%, 1.63%          2.0%
+   power at SS               435 mW (whole run)    447 mW (merged)       estimate
+   cell area                 9,680 um2             9,292 um2
+   hold-buffer share         8.52%                 5.29%                 under 8%
+   wire length               943,609 um            832,910 um
+   DRC markers, M4.W.3       2,848                 3,058                 0 (tool)
+   flat timing setup, hold   +23.2, +7.6 ps        +17.2, +6.8 ps        0
+   ========================  ====================  ====================  ==========
+
+The worst setup path is ``hst_tvalid[2]`` into the enable of the host
+slice's clock gate, whose budget counts from the registers' mean arrival
+while the gate is clocked early.
