@@ -53,11 +53,19 @@ The deck checks a sample of windows. ``--seed`` draws others.
 
 .. table:: DRC runs with other window draws
 
-   ======================  =========  ================  ==============================
-   Run                     Seed       Windows checked   Rules that mark
-   ======================  =========  ================  ==============================
-   lane, layout 31cc797    2          38 of 189         none (PASS)
-   top, layout 91a2030     1          324 of 1,620      M4.W.3 only (whole sign-off)
-   top, layout 91a2030     2          see below         see below
-   top, layout 91a2030     3          see below         see below
-   ======================  =========  ================  ==============================
+   ======================  =======  ===============  ==========================================
+   Run                     Seed     Windows checked  Rules that mark (judged)
+   ======================  =======  ===============  ==========================================
+   lane, layout 31cc797    2        38 of 189        none (PASS)
+   top, layout 91a2030     default  324 of 1,620     M4.W.3 only, 3,058 markers (whole run)
+   top, layout 91a2030     2        324 of 1,620     M4.W.3 only, 2,984 markers (OPEN)
+   top, layout 91a2030     3        324 of 1,620     had not finished at the time of writing
+   ======================  =======  ===============  ==========================================
+
+``scripts/check_sram_pins.py`` places all 3,058 markers of the whole run
+and all 2,984 of seed 2 on SRAM supply pins inside the lanes. No other
+rule is judged to mark in any draw that finished, so no marker is the
+design's, and the ``tool:`` row in ``signoff/pending`` stands with these
+probes in its reason. The run with seed 3 was started on the same
+layout at the same time as seed 2 at fewer cores and was still running
+when this record was written; its result is not part of it.
