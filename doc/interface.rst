@@ -230,17 +230,18 @@ read from the drive. The drive DMA may send it at any time after the
 run's descriptor has been issued.
 
 The rate of one drive sector per 260 cycles per lane (section 2.2)
-holds for plain and merged sectors while every command has at least two
-runs and the drive DMA's read latency and acknowledgement latency add up
-to at most 110 core cycles (104 ns). The read latency is counted from a
-run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
-sector. The acknowledgement latency is counted from the acceptance of
-the run's last beat on ``dwr_`` to its ``cmd_ack_valid``. Commands of two
-runs of one merged drive sector each set this limit, because the block
-holds at most 8 open commands and 16 unacknowledged runs (section 2.5).
-With longer latencies the next command waits for a free entry and the
-rate falls. Commands of one run each are held back by the same limit at
-any latency, so their rate is lower.
+holds for plain and merged sectors, for commands of one run as well as
+of several, while the drive DMA's read latency and acknowledgement
+latency add up to at most 110 core cycles (104 ns). The read latency is
+counted from a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of
+its old sector. The acknowledgement latency is counted from the
+acceptance of the run's last beat on ``dwr_`` to its ``cmd_ack_valid``.
+Commands of one run, each merging one drive sector, set this limit,
+because every run holds one of the 16 run slots (section 2.5) from its
+``cmd_run`` transfer until its acknowledgement, and each such run reads
+a whole old sector before its drive sector can leave. With longer
+latencies the next run waits for a free slot and the rate falls.
+Commands of two runs reach the rate up to a sum of at least 158 cycles.
 
 2.5 Command port
 ----------------
@@ -290,12 +291,15 @@ end, ``cmd_run_head`` is 1 and ``cmd_run_tail`` is 0.
 The DMA must send ``cmd_ack`` for a run only after all of the run's
 drive sectors written on ``dwr_`` are on the drive, and only after the
 run's last beat (end of run or abort) has been accepted. An
-acknowledgement of a slot that holds no issued run is ignored.
+acknowledgement of a slot that holds no issued run is ignored. An
+acknowledgement is taken for the run that holds the slot when it
+arrives, so the DMA must send exactly one for each run.
 
 A command's status is sent after every run of it has been acknowledged.
 Commands complete in any order, so the order of ``cmd_sts`` transfers is
-free. The block holds at most 8 open commands and 16 unacknowledged
-runs.
+free. The block holds at most 16 open commands and 16 unacknowledged
+runs. A command is open from its ``cmd_req`` transfer to its ``cmd_sts``
+transfer, and ``cmd_req_ready`` stays low while 16 are open.
 
 While ``cmd_run_ready`` is high, a lane has a free run slot and no hazard
 holds the next run, a descriptor follows the previous one within 30
@@ -412,7 +416,7 @@ The macros of a lane are numbered as in section 6.2.
 
 The table below is the register map. Addresses are byte offsets.
 An access to any other address ends with ``apb_pslverr`` = 1 and reads
-0. Writes honour ``apb_pstrb``.
+0. Writes to RW registers honour ``apb_pstrb``.
 
 .. table:: Register map
 
@@ -427,7 +431,7 @@ An access to any other address ends with ``apb_pslverr`` = 1 and reads
                                                   ``[1]`` BIST running, ``[2]`` BIST done,
                                                   ``[3]`` BIST refused, ``[4]`` BIST pass,
                                                   ``[13:8]`` lane idle,
-                                                  ``[19:16]`` open commands
+                                                  ``[20:16]`` open commands
    0x10    ``BIST_FAIL0``      RO    0            fail bits of lanes 0 to 3 at ``8l + m``
    0x14    ``BIST_FAIL1``      RO    0            fail bits of lanes 4 and 5 at ``8(l-4) + m``
    0x20    ``ERR_HOST_GUARD``  RC    0            runs aborted for a host guard error
@@ -437,14 +441,16 @@ An access to any other address ends with ``apb_pslverr`` = 1 and reads
    0x30    ``ERR_FRAMING``     RC    0            runs aborted for a framing error
    ======  ==================  ====  ===========  ====================================
 
-``STATUS`` reads 0x00003F00 after reset. A command is open from the
-cycle in which its ``cmd_req`` transfer is taken until the cycle in which
-its ``cmd_sts`` transfer is taken. A read returns the state in the core
+``STATUS`` reads 0x00003F00 after reset. ``STATUS[0]`` is set, and
+``GEOMETRY`` writes are refused, from the core cycle after a command's
+``cmd_req`` transfer until the core cycle after its ``cmd_sts``
+transfer. The count in ``[20:16]`` includes the command from one core
+cycle later than ``[0]``. A read returns the state in the core
 cycle in which the core side performs the access. A write to a read-only
 register is ignored and ends without an error. The error counters are 16 bits
 wide in bits ``[15:0]`` and stop at 0xFFFF. Type RC means that any
-write clears the counter. A clear and an increment in the same core
-cycle leave the counter at 0.
+write clears the counter, whatever ``apb_pstrb`` holds. A clear and an
+increment in the same core cycle leave the counter at 0.
 
 A write to ``GEOMETRY`` is refused with ``apb_pslverr`` = 1, and the
 register is unchanged, while a command is open, while BIST runs, or
@@ -603,6 +609,40 @@ resource.
    ``LANE_EN`` cleared for a lane      issued runs complete on it, no new run
    with open runs                      is issued to it
    all lanes disabled                  runs wait until a lane is enabled
+   ``cmd_req`` while 16 commands are   ``cmd_req_ready`` stays low, and the
+   open                                command waits on the port until a
+                                       ``cmd_sts`` transfer frees an entry
+   two acknowledgements of one slot    the second is ignored
+   in a row
+   an acknowledgement of a run whose   kept, but the run's slot is not reused and
+   last beat has not been accepted on  its command's status is not sent before
+   ``dwr_`` (section 2.5 forbids it)   the last beat is accepted
+   an old sector that arrives after    taken and dropped, and the lane is idle
+   its run was aborted                 once it has taken the last beat
+   host beats for a lane with no run   two beats are taken and held and
+   waiting for ingress                 ``hst_tready`` then stays low. They start
+                                       the next run issued to that lane
+   old-sector beats on a drive         two beats are taken and held and
+   channel with no issued run that     ``drd_tready`` then stays low. They start
+   reads from it                       the next old sector read from that drive
+   ``LANE_EN`` write while a           the waiting run keeps its ``cmd_run_lane``
+   descriptor waits on ``cmd_run``     and completes there. A descriptor first
+                                       presented after the write's ``apb_pready``
+                                       goes to an enabled lane
+   ``GEOMETRY`` write in the core      the write takes effect, and the command is
+   cycle of a ``cmd_req`` transfer     divided with the new geometry
+   BIST start decided in the core      refused, and the command is served (cycle
+   cycle of a ``cmd_req`` transfer     2 in section 6.1)
+   BIST start while BIST runs          refused, and the run goes on to its own
+                                       result. After a passing run ``STATUS``
+                                       shows done, refused and pass
+   read of an error counter and a      each access takes effect in one core
+   later write to it while runs abort  cycle. The read returns the count before
+                                       that cycle's increments, and increments
+                                       between the two accesses are counted by
+                                       neither
+   aborted runs of several lanes in    each is counted, so a counter can rise by
+   one core cycle                      up to six in one cycle
    ==================================  ==========================================
 
 The dispatcher chooses the lane of each run from the enabled lanes with a

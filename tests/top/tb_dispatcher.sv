@@ -65,7 +65,7 @@ module tb_dispatcher;
     logic [2:0]      bind_lane;
     logic            bind_read;
     logic            bind_read_two;
-    logic [3:0]      open_count;
+    logic [4:0]      open_count;
     logic            open_any;
 
     pit_dispatcher dut (
@@ -459,8 +459,8 @@ module tb_dispatcher;
         if (req_valid && req_ready)
             requests_taken++;
 
-    // Never more than eight open commands
-    assert property (@(posedge clk) disable iff (!rst_n) open_count <= 4'd8)
+    // Never more than sixteen open commands
+    assert property (@(posedge clk) disable iff (!rst_n) open_count <= 5'd16)
         else begin
             failed++;
             $display("FAIL at cycle %0d: %0d commands open", cycle, open_count);
@@ -658,23 +658,23 @@ module tb_dispatcher;
             slot_hold[s] = 0;
         wait_idle("high slot hazard");
 
-        // Open-command limit: statuses held back, twelve commands offered
+        // Open-command limit: statuses held back, twenty commands offered
         begin
             int taken_before;
             set_geometry(6, 3);
             sts_hold     = 1;
             taken_before = requests_taken;
-            for (int n = 0; n < 12; n++)
+            for (int n = 0; n < 20; n++)
                 send(64'(n * 8), 16'd7);
-            repeat (800) @(posedge clk);
-            check(open_count == 4'd8, $sformatf("%0d commands open with statuses held, expected 8", open_count));
-            check(requests_taken - taken_before == 8,
-                  $sformatf("%0d commands taken with statuses held, expected 8", requests_taken - taken_before));
-            check(req_valid && !req_ready, "request port ready at eight open commands");
+            repeat (1200) @(posedge clk);
+            check(open_count == 5'd16, $sformatf("%0d commands open with statuses held, expected 16", open_count));
+            check(requests_taken - taken_before == 16,
+                  $sformatf("%0d commands taken with statuses held, expected 16", requests_taken - taken_before));
+            check(req_valid && !req_ready, "request port ready at sixteen open commands");
             check(command_queue.size() == 3, "commands left waiting at the limit");
             sts_hold = 0;
             wait_idle("open command limit");
-            check(requests_taken - taken_before == 12, "every command taken after the statuses");
+            check(requests_taken - taken_before == 20, "every command taken after the statuses");
         end
 
         // Issue interval, back-to-back one-sector commands
