@@ -7,102 +7,514 @@
 Horehound-PIT integration
 =========================
 
+Horehound-PIT is delivered as the hard macro ``pit_top``, 592.758 x
+268.65 um in its LEF, with six hardened ``pit_lane`` partitions in a
+row over a strip of top logic along the south edge. Its ports, formats,
+registers and ordering rules are those of the interface specification.
+
 1. Hand-off views
 =================
 
-The block is delivered as a hard macro ``pit_top`` with six hardened
-``pit_lane`` partitions inside it. ``make handoff`` builds the views of
-both levels from a clean checkout into ``build/handoff/pit_lane`` and
-``build/handoff/pit_top``, with a manifest (``manifest.tsv``) that gives
-each file's SHA-256, size and the commit it was built from. The table
-below lists the files of each level.
+``make handoff`` builds the views of both levels from a clean checkout
+into ``build/handoff/pit_lane`` and ``build/handoff/pit_top``, with a
+manifest (``build/handoff/manifest.tsv``) that gives each file's size,
+SHA-256, the commit it was built from and whether the tree held
+uncommitted changes. The top's netlist instantiates ``pit_lane`` six
+times, so a flow that opens its hierarchy also needs the lane's netlist
+and SPEF. The table below lists the files of each level.
 
 .. table:: Hand-off views
 
    ====================  ==============================  ==============================================
    View                  File                            Contents
    ====================  ==============================  ==============================================
-   GDS                   ``LEVEL.gds``                   the top with its six lanes merged
+   GDS                   ``LEVEL.gds``                   final layout, the top's with its six lanes
+                                                         merged in, the SRAM cell empty (section 8)
    LEF                   ``LEVEL.lef``                   abstract, pins and obstructions
    Liberty               ``LEVEL_{slow,typical,fast}``   timing at SS, TT and FF, one session a corner,
-                         ``.lib``                        from constraints without driving cells
+                         ``.lib``                        from constraints without port delays or
+                                                         driving cells
    netlist               ``LEVEL.v``                     final Verilog netlist
-   SPEF                  ``LEVEL_{slow,typical,fast}``   the flow's extraction of the final layout; the
-                         ``.spef``                       kit's rules have one process corner, so the
-                                                         three are the same
+   SPEF                  ``LEVEL_{slow,typical,fast}``   the flow's extraction of the final layout, the
+                         ``.spef``                       same parasitics in all three because the kit's
+                                                         rules have one process corner
    SDC                   ``LEVEL_{func,shift,mbist}``    constraints of each mode with the port budgets
                          ``.sdc``                        written in
    scan definitions      ``LEVEL.scan``,                 every chain element in shift order, and each
-                         ``LEVEL_chains.tsv``            chain's length and polarity
+                         ``LEVEL_chains.tsv``            chain's length, lockup latches and polarity
    simulation logs       ``LEVEL_scan_shift.log``,       scan shift through every chain and the March
                          ``pit_top_bist.log``            C- run over the TAP, on the final netlists
    ====================  ==============================  ==============================================
 
+The SDC files still source the sign-off command's SDC helper, which
+places each port budget against the register clock pin nearest the mean
+clock arrival. A chip flow without that helper must supply the
+reference itself (section 2).
+
 ``make handoff-readback`` links each level's LEF and Liberty under an
 empty wrapper and times its ports against the func constraints at SS and
 FF, beside the level's netlist with its SPEF. The pins agree by name and
-direction, and the port slacks agree within 13.7 ps, the view always the
-worse, because it puts each port net's whole capacitance on the pin. The
-SDC files still source the sign-off command's helper for the port
-budgets, which count from the mean clock arrival at the registers.
+direction (1,686 at the lane, 4,166 at the top). The view puts each port
+net's whole capacitance on the pin, so it reads setup slightly worse and
+hold slightly better than the netlist. The largest differences at one
+port are given in the table below (``build/handoff/readback/report.txt``).
 
-Figures that depend on the macros' timing rest on their typical-only view
-with a 10% derate, and are estimates. The kit has no layout of the
-``fakeram_256x64`` macro. Its cell in both levels' GDS is empty, with no
-shapes at all, pins included (read with KLayout from the final GDS of
-both levels), and the chip's own macro layout must replace it.
+.. table:: View against netlist, largest difference at one port
 
-2. Clocks and resets
-====================
+   ============  ======  ==============================  ======================  ======================
+   Level         Check   Port (SS, FF)                   SS                      FF
+   ============  ======  ==============================  ======================  ======================
+   ``pit_lane``  setup   ``cpl_in[356]``                 view 13.7 ps worse      view 6.7 ps worse
+   ``pit_lane``  hold    ``cpl_in[356]``                 view 10.9 ps better     view 5.6 ps better
+   ``pit_top``   setup   ``cpl_in[136]``, ``[178]``      view 12.8 ps worse      view 6.5 ps worse
+   ``pit_top``   hold    ``cpl_in[136]``, ``[178]``      view 8.4 ps better      view 4.5 ps better
+   ============  ======  ==============================  ======================  ======================
 
-``core_clk``, ``apb_pclk``, ``jtag_tck`` and ``scan_clk`` are
-asynchronous to each other and need no phase relation. ``scan_clk`` may
-stay stopped in functional use. Each reset may be asserted at any time.
-The minimum reset lengths of the interface specification, section 8.2,
-must be met with the named clocks running, except ``jtag_trst_n``, which
-needs no clock.
+Hold at ``cpl_in`` should therefore be checked with the netlist and its
+SPEF rather than with the view alone.
 
-The block holds no state across a core reset. The drive and host DMA
-engines must be reset together with ``core_rst_n``, because open
-commands are lost and get no status.
+2. Clocks
+=========
 
-3. DMA obligations
-==================
+The four clocks are named after their ports and are asynchronous to each
+other, so the chip needs no phase relation between them. Every crossing
+inside the block goes through a synchroniser. The table below gives
+each clock's period as ``constraints/pit_top_func.sdc`` and
+``constraints/pit_top_shift.sdc`` state it, and the modes in which it
+runs.
 
-The block relies on the DMA fabric for the rules below. Each is stated
-in the interface specification with its section.
+.. table:: Clocks
+
+   ==============  ===========  ===================  ==============================================
+   Clock           Period (ps)  Modes                Domain
+   ==============  ===========  ===================  ==============================================
+   ``core_clk``    943.0        func, mbist          lanes, dispatcher, switches, registers, BIST
+   ``apb_pclk``    10000.0      func, mbist          APB side of the register crossing
+   ``jtag_tck``    40000.0      func, shift, mbist   TAP, never in a scan chain
+   ``scan_clk``    10000.0      shift                put on the core and APB clock roots by
+                                                     ``test_mode``
+   ==============  ===========  ===================  ==============================================
+
+Every clock carries 28 ps setup and 8 ps hold uncertainty in every
+mode, with derates of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10
+on the SRAM (``constraints/pit_top_ports.sdc``). In func and mbist
+``scan_clk`` may be stopped. In shift ``core_clk`` and ``apb_pclk`` are
+stopped and the core and APB registers form one domain on ``scan_clk``.
+The clock muxes are plain AND-OR cells, so ``test_mode`` must change
+only while the clocks are stopped.
+
+The constraints set no clock latency. Each clock is defined at its port
+and propagated through the block's own tree, and every port budget
+counts from the mean arrival of the block's registers on that clock.
+The logic outside must therefore be clocked as if at that mean arrival,
+which means that the chip's tree reaches the block's clock ports earlier
+than the neighbouring registers by the block's insertion delay. The
+hand-off Liberty carries that insertion as clock-tree-path arcs. The
+table below gives them for a rising edge at 0 ps input transition
+(``pit_top_slow.lib``, ``pit_top_fast.lib``).
+
+.. table:: Insertion delay at the top's clock ports
+
+   ==============  ======================  ======================
+   Clock port      SS, min to max (ps)     FF, min to max (ps)
+   ==============  ======================  ======================
+   ``core_clk``    316.1 to 431.1          202.9 to 263.4
+   ``apb_pclk``    66.0 to 96.5            38.0 to 54.6
+   ``jtag_tck``    99.4 to 104.8           61.8 to 64.5
+   ``scan_clk``    358.9 to 476.2          226.1 to 287.8
+   ==============  ======================  ======================
+
+No run record states the mean register arrival of the handed-off top.
+
+3. Resets
+=========
+
+Each clock domain has its own active-low reset, and each may be
+asserted at any time without a clock. The table below restates the
+minimum lengths of the interface specification, section 8.2, which
+covers each synchroniser and every pipeline and handshake that the
+reset clears.
+
+.. table:: Resets
+
+   ================  ===================================  ===================================================
+   Reset             Synchroniser                         Minimum low time
+   ================  ===================================  ===================================================
+   ``core_rst_n``    two stages on ``core_clk``, output   50 ns with ``core_clk`` and ``apb_pclk`` running
+                     falls with the pin and rises on      (47 core cycles and 5 APB cycles)
+                     the second edge after release, and
+                     two ``apb_pclk`` stages carry it to
+                     the APB side
+   ``apb_presetn``   two stages on ``apb_pclk``, as       50 ns with ``apb_pclk`` and ``core_clk`` running
+                     above
+   ``jtag_trst_n``   none, clears the TAP                 10 ns, with ``jtag_tck`` running or stopped
+                     asynchronously
+   ================  ===================================  ===================================================
+
+The synchronisers are built of asynchronous-reset flops and stay out of
+the scan chains. Every other register resets synchronously on a
+synchroniser's output, and the lanes receive the synchronised core
+reset. In ``test_mode`` both synchronisers are bypassed and the tester
+drives the resets directly (section 4).
+
+The chip must meet each minimum length with the named clocks running
+and must reset the host and drive DMA engines together with
+``core_rst_n``, because the block holds no command across a core reset
+and open commands get no status. An access in the first cycle after a
+reset ends is accepted. An APB access that starts within three
+``apb_pclk`` cycles after ``core_rst_n`` rises can still end with
+``apb_pslverr`` (interface specification, section 2.7). The completion
+bus is not reset, so ``cpl_out`` is known six cycles after ``core_clk``
+starts.
+
+4. Ports
+========
+
+4.1 Timing
+----------
+
+The port budgets are set in ``constraints/pit_top_ports.sdc``, which
+each mode's SDC sources. Each budget is the share of the period spent
+outside the block, given as a maximum input or output delay with a
+minimum of 0 ps, against the mean register arrival of section 2. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` (pin Y) and every output is
+loaded with 2.0 fF. The table below gives the figures of func and mbist
+(``pit_top_func.sdc``, ``pit_top_mbist.sdc``).
+
+.. table:: Port budgets, func and mbist
+
+   ==========================================  ===========  ======================  ======================
+   Ports                                       Clock        Input max (ps)          Output max (ps)
+   ==========================================  ===========  ======================  ======================
+   ``hst_``                                    core_clk     0.55 x 943 = 518.65     0.55 x 943 = 518.65
+   ``dwr_``, ``drd_``, ``cmd_``                core_clk     0.40 x 943 = 377.2      0.40 x 943 = 377.2
+   ``cpl_in``, ``cpl_out``                     core_clk     0.45 x 943 = 424.35     0.45 x 943 = 424.35
+   ``apb_``                                    apb_pclk     5000.0                  5000.0
+   ``jtag_tms``, ``jtag_tdi``                  jtag_tck     0.40 x 40000 = 16000
+   ``jtag_tdo``, ``jtag_tdo_en``               jtag_tck                             0.20 x 40000 = 8000
+   ``scan_en``, ``test_mode``, ``scan_in``     core_clk     0.40 x 943 = 377.2
+   ``scan_clk`` (stopped)                      core_clk     0.40 x 943 = 377.2
+   ``scan_out``                                core_clk                             0.05 x 943 = 47.15
+   ==========================================  ===========  ======================  ======================
+
+``jtag_tdo`` changes on the falling edge of ``jtag_tck``. Its 8000 ps
+budget is the time before the next rising edge, which leaves the block
+12000 ps from the falling edge. In func and mbist ``test_mode`` and
+``scan_en`` are held at 0 by case analysis and ``scan_out`` is sampled by
+nothing, so those rows only bound the block's own paths.
+
+In shift (``pit_top_shift.sdc``) ``scan_clk`` times every port that
+``core_clk`` and ``apb_pclk`` time in the other modes, with the same
+shares of its 10000 ps period. The table below gives the result.
+
+.. table:: Port budgets, shift
+
+   ==========================================  ===========  ======================  ======================
+   Ports                                       Clock        Input max (ps)          Output max (ps)
+   ==========================================  ===========  ======================  ======================
+   ``hst_``                                    scan_clk     5500                    5500
+   ``dwr_``, ``drd_``, ``cmd_``                scan_clk     4000                    4000
+   ``cpl_in``, ``cpl_out``                     scan_clk     4500                    4500
+   ``apb_``                                    scan_clk     5000.0                  5000.0
+   ``scan_en``, ``scan_in``, ``scan_out``      scan_clk     4000                    4000
+   ``core_rst_n``, ``apb_presetn``             scan_clk     4000
+   ``core_clk``, ``apb_pclk`` (stopped)        scan_clk     4000
+   ``jtag_tms``, ``jtag_tdi``                  jtag_tck     16000
+   ``jtag_tdo``, ``jtag_tdo_en``               jtag_tck                             8000
+   ==========================================  ===========  ======================  ======================
+
+Outside shift the reset pins are asynchronous. Inside the block each
+reaches its synchronisers' clear pins within 943 ps and the rest of its
+logic within 10000 ps, with no hold check. ``jtag_trst_n`` keeps that
+treatment in shift.
+
+4.2 Rules for the DMA fabric
+----------------------------
+
+The block relies on the DMA fabric for the rules below, each stated in
+the interface specification with its section.
 
 * The host DMA sends each lane's runs in issue order, packed as in
   section 2.2.
 * The drive DMA applies writes of one channel in the order it receives
-  them, and sends old sectors of one channel in issue order.
+  them, and sends old sectors of one channel in issue order, the head
+  sector of a run before its tail (section 2.4).
 * ``cmd_ack`` for a run is sent only once its writes are on the drive
-  and its last beat, end of run or abort, has been taken (section 2.5).
+  and its last beat, end of run or abort, has been accepted
+  (section 2.5).
 * After an abort beat the drive DMA discards the run's missing sectors
-  and still acknowledges the run (section 5).
+  and still acknowledges the run (section 2.3).
 
-4. Test
+5. Scan
 =======
 
-In scan shift, ``test_mode`` is 1 and ``scan_clk`` drives every scanned
-domain. The tester times all scan pins against ``scan_clk``. ``scan_en``
-may change only between a rising edge of ``scan_clk`` and 4 ns after it
-(40% of the 10 ns period), so that it is stable for 6 ns before the next
-edge, and it must be 0 whenever ``test_mode`` is 0. Every
-scan flop drives its chain from its inverting output, so each flop of a
-chain inverts, and the lockup latches do not. A chain with an odd number
-of flops therefore delivers its input inverted. The scan definitions
-list the flops in shift order and leave the inverters out, so the
-pattern tool takes each chain's polarity from that count. The TAP
-stays on ``jtag_tck`` in every mode and is not scanned. Memory BIST is
-started with the TAP instruction ``BIST_START`` on an idle block and read
-with ``BIST_STATUS`` or over APB. A lane that fails can be fenced off with
-``LANE_EN``, and the block then runs on the other lanes at their rate.
+The scan flops are ASAP7 muxed scan flops (SDFH) with synchronous
+resets. The top has six chains. Top chain ``j`` runs from
+``scan_in[j]`` through a sixth of the top's own flops, placed under
+``u_lane<j>``, and then through chains 0 to 7 of ``u_lane<j>`` in series
+to ``scan_out[j]``. The TAP and both stages of each reset synchroniser
+are not scanned. The table below gives the chains as
+``build/handoff/pit_top/pit_top_chains.tsv`` lists them.
 
-5. Power
+.. table:: Top scan chains
+
+   =======  ===========  ==========  ===============  ==========
+   Chain    Length       Top flops   Lockup latches   Polarity
+   =======  ===========  ==========  ===============  ==========
+   0        6,946        2,142       1                true
+   1        6,946        2,142       1                true
+   2        6,947        2,143       1                inverted
+   3        6,946        2,142       2                true
+   4        6,946        2,142       1                true
+   5        6,947        2,143       1                inverted
+   =======  ===========  ==========  ===============  ==========
+
+Each lane holds eight chains of 600 flops (chains 0, 2, 4 and 6) and 601
+flops (chains 1, 3, 5 and 7), each ending on a lockup latch
+(``pit_lane_chains.tsv``). A top chain therefore holds 4,804 lane flops.
+The top's own lockup latches sit at each lane entry, and chain 3 has a
+second one where it passes from the core domain to the APB domain. The
+latches are transparent while the clock is low, add no shift cycle and
+do not invert.
+
+Every SDFH drives the chain from its inverting output (QN), so each flop
+inverts its bit. A chain with an odd number of flops delivers its input
+inverted, which is the polarity in the table. The ``.scan`` files list
+the elements in shift order without the inverters.
+
+A scan test is run as follows.
+
+* ``test_mode`` is 1 for the whole test and changes only with the clocks
+  stopped. It puts ``scan_clk`` on every scanned domain, bypasses the
+  reset synchronisers and holds the SRAMs idle.
+* ``scan_en`` is 1 to shift and 0 to capture. It may change only
+  between a rising edge of ``scan_clk`` and 4 ns after it (the 40%
+  input delay of the shift SDC), so that it is stable for 6 ns before
+  the next edge, and it must be 0 whenever ``test_mode`` is 0.
+* The TAP stays on ``jtag_tck`` and can be held in reset by
+  ``jtag_trst_n``, as the shift simulation does.
+
+The shift simulation of the final netlists loads every chain, captures
+once and unloads, and passes on both levels (1,932 shift clock cycles on
+the lane alone, 20,970 on the top, ``pit_lane_scan_shift.log`` and
+``pit_top_scan_shift.log``). At the top a capture leaves 3,072 of the
+41,678 flops unknown (512 of 4,804 in the lane alone), so patterns must
+not expect a value from them.
+
+6. Memory BIST
+==============
+
+Memory BIST runs March C- on all 48 SRAMs, with the six lanes in
+parallel at core speed, in mbist mode (``test_mode`` and ``scan_en`` at
+0). It is started only through the TAP and read through the TAP or over
+APB. The table below lists the TAP instructions that it uses
+(interface specification, section 3).
+
+.. table:: TAP instructions for BIST
+
+   ======  ================  ======  ==============================================
+   Code    Name              DR      Use
+   ======  ================  ======  ==============================================
+   0x1     ``IDCODE``        32      captures 0x100A7001
+   0x8     ``BIST_START``    1       Update-DR with bit 0 at 1 requests a start
+   0x9     ``BIST_STATUS``   52      bit 0 running, 1 done, 2 refused, 3 pass,
+                                     bit ``4 + 8l + m`` fail of macro ``m`` of lane ``l``
+   ======  ================  ======  ==============================================
+
+A start is accepted only while no command is open, the command queue is
+empty and every lane is idle. Otherwise it sets the refused bit and has
+no other effect. The steps below are those of the netlist BIST
+simulation (``tests/checks.rst``, section 9).
+
+1. Reset the TAP with ``jtag_trst_n`` or by TMS. ``IDCODE`` may be read
+   to check the connection.
+2. Check that ``STATUS`` (0x0C) shows no open command (bit 0 clear) and
+   all six lanes idle (bits 13 to 8 set). After a reset ``BIST_STATUS``
+   reads 0.
+3. Load ``BIST_START`` and shift a 1 into its register. Within three
+   ``jtag_tck`` cycles after Update-DR, ``BIST_STATUS`` shows running
+   and not refused. From then until done, ``hst_tready`` and
+   ``drd_tready`` stay low and the block takes no command beyond one
+   presented in the first cycle of the run.
+4. Read ``BIST_STATUS`` until done is set.
+5. Read ``STATUS``, ``BIST_FAIL0`` (0x10) and ``BIST_FAIL1`` (0x14) over
+   APB. They must agree with ``BIST_STATUS``.
+
+Each lane's engine is busy for 2,562 core cycles, about 2.42 us at
+943 ps (``pit_top_bist.log``, on the final netlists). The interface
+specification, section 6.1, rounds this to about 2,600 cycles. The
+table below gives the results of a passing run.
+
+.. table:: Results of a passing run
+
+   ======================  ===============================================
+   Register                Value
+   ======================  ===============================================
+   ``BIST_STATUS``         done and pass set, running and refused clear,
+                           every fail bit 0 (0x000000000000A in
+                           ``pit_top_bist.log``, on its second read)
+   ``STATUS``              bit 2 done and bit 4 pass set, bits 1 and 3
+                           clear
+   ``BIST_FAIL0``          0
+   ``BIST_FAIL1``          0
+   ======================  ===============================================
+
+A set fail bit names the lane and macro as numbered in the interface
+specification, section 6.2. Such a lane is fenced off by clearing its
+bit in ``LANE_EN`` (0x08), and the block then runs on the other lanes at
+their rate. A start requested during a core reset is held by the TAP
+and decided after it (interface specification, section 6.1).
+
+7. Power
 ========
 
-The block is fed from bumps on a 50 um grid, VDD and VSS alternating in a
-checkerboard, on M9 over the whole die. The grid was sized for the
-power of all six lanes merging at full rate, with a static drop of at
-most 2.4% at that power (plan section 6).
+The block is fed from bumps over the whole die on its M9 supply pins.
+The IR analysis takes an array of 11 x 5 bumps on a 50 um pitch, the
+first at (46.38, 34.32) um, each with a 20 um pad. VDD and VSS
+alternate in a checkerboard, with VDD at the first bump, which gives 28
+VDD and 27 VSS bumps. Each pad feeds every M9 strap of its net under it
+at points 2 um apart, 1,232 points on VDD and 1,188 on VSS.
+``scripts/bump_sources.py`` writes these points from the routed top
+into ``signoff/pit_top.bumps.toml`` (``make bumps``). The chip's bumps
+must match this array for the IR figures below to hold.
+
+Power is taken at SS (0.63 V, 100 C) over the merged phase of the
+testbench run ``workload``, in which all six lanes merge one-sector runs
+at full rate. The window runs from 15,099 ns, when every lane has sent
+its eighth sector of the phase, to 21,756 ns, when the first lane sends
+its last (6,657 ns). The specification's IR limit is 3% per rail at 1.25
+times that power, which is 2.4% at it, shared as 2.0% for the top grid
+and 0.4% for each lane (block specification, section 6). The "lane run"
+is ``signoff run signoff/pit_lane.toml --record`` on the lane of
+``31cc797`` with the configuration of ``4fc2650``
+(``runs/pit_lane_signoff.txt``). The "top run" is ``signoff run
+signoff/pit_top.toml --record`` on the top of ``91a2030`` with the same
+configuration (``runs/pit_top_signoff.txt``). The table below gives the
+figures.
+
+.. table:: Power and static IR drop
+
+   ===========================  ================================  ===========  ==========
+   Figure                       Value                             Limit        Run
+   ===========================  ================================  ===========  ==========
+   lane power, merged phase     70.0 mW                                        lane run
+   block power, merged phase    447 mW, 420 mW of it in the six                top run
+                                lanes at 70.0 mW each
+   lane IR drop                 0.33% VDD, 0.35% VSS              0.4%         lane run
+   top IR drop                  1.52% VDD, 1.63% VSS, bumps to    2.0%         top run
+                                lane pins
+   ===========================  ================================  ===========  ==========
+
+The lanes' timing views carry no power, so the top counts each lane
+with the lane run's figure (``signoff/pit_top.lane_power.toml``). The
+drops of the two levels add, so the worst rail drops 1.98% at the
+merged phase's power and 2.48% at 1.25 times it. The power figures rest
+on the SRAM's typical-only Liberty view and are estimates. The block
+specification, section 6, estimated 300 mW.
+
+8. SRAM layout
+==============
+
+Each lane contains eight ``fakeram_256x64`` SRAMs of the ASAP7 kit, 48
+in all, as the instance ``u_macro`` in each wrapper ``u_buf_a0_lo`` to
+``u_buf_o1_hi`` (interface specification, section 6.2). The kit has no
+layout of this macro, only a LEF abstract and a typical Liberty view.
+In the GDS of both levels its cell ``fakeram_256x64`` is empty, with no
+shapes on any layer and no child cells, pins included (read with
+KLayout from both levels' final GDS, ``runs/top_drc_probe.rst``). The
+chip must replace that cell with the SRAM's real layout, under the same
+name and with its origin at the LEF's origin, before its own DRC and
+LVS. The lane's sign-off took the macro as a black box with its LEF
+pins.
+
+The kit's LEF gives the macro as 16.72 x 42.0 um, class BLOCK, with its
+origin at the lower left corner. Every pin is on M4. The signal pins lie
+along the west long edge (x = 0 to 0.024 um), and the supply pins run
+across the macro's width. The table below gives their places in the
+macro's own coordinates.
+
+.. table:: SRAM pins in the LEF
+
+   ==============================  ==============================================
+   Pins                            Place (um)
+   ==============================  ==============================================
+   ``rd_out[63:0]``                west edge, y = 0.048 to 18.216
+   ``wd_in[63:0]``                 west edge, y = 19.104 to 37.272
+   ``addr_in[7:0]``                west edge, y = 38.16 to 40.2
+   ``we_in``, ``ce_in``, ``clk``   west edge, y = 41.088 to 41.688
+   ``VDD``, ``VSS``                55 stripes each, x = 0.048 to 16.672,
+                                   alternating over y = 0 to 41.952
+   obstructions                    M1 to M4 over the whole macro
+   ==============================  ==============================================
+
+In the lane the macros stand in two columns of four along the west and
+east edges, the west column mirrored, so that every signal pin row faces
+the centre. The lane's M5 straps land on the M4 supply pins through via
+stacks whose M4 enclosures merge with those pins. Without the pins drawn
+each enclosure stands alone, which is the cause of the top's M4.W.3
+markers (section 9). The real layout must carry the supply pins where
+the LEF puts them.
+
+9. Limitations and open items
+=============================
+
+The block is not signed off. The lane gives SIGNOFF PASS in all three
+modes (lane run). The top run ends in SIGNOFF FAIL with 27 checks
+passed, ``drc`` open and ``levels`` failed, because the lane's GDS had
+been written again before the lane's own run judged it. ``levels``
+passes in a rerun after the lane run (``runs/pit_top_signoff.txt``). No
+clean build of both levels (``make signoff``) has run since.
+
+The table below lists each open row of ``signoff/pending``.
+
+.. table:: Open sign-off items
+
+   ==============================  =================================================================
+   Item                            Figure and reason
+   ==============================  =================================================================
+   ``pit_top:drc:rule/M4.W.3``     3,058 markers in the top run, 2,984 with another window draw
+                                   (``--seed 2``), all on SRAM supply pins. The SRAM cells are empty
+                                   (section 8). The lane's sign-off draws their LEF pins, the top's
+                                   does not, so the lanes' M4 via enclosures on those pins stand
+                                   alone, at a width that the rule forbids. Naming the SRAM's LEF and Liberty at the
+                                   top changed nothing. This is a fault of the sign-off command, and
+                                   ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
+                                   every marker on an SRAM supply pin. With the real SRAM layout
+                                   merged the enclosures join the pins.
+   ``merged_rate_margin``          The rate of one drive sector per 260 cycles for merged sectors
+                                   holds only while the drive DMA's read latency plus
+                                   acknowledgement latency is at most 110 core cycles. The
+                                   testbench at 102 + 8 cycles gives 259.8 cycles. The bound is
+                                   stated after this table.
+   ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 37 and 48 ps after the
+                                   registers' mean arrival instead of about 40 ps before it. Hold
+                                   repair covers their inputs and the lane signs off. Two layouts
+                                   that moved them early missed hold on ``cpl_in`` by 7.0 ps or cost
+                                   80 ps of insertion, so they were not kept
+                                   (``runs/lane_macro_clock.rst``). The kept layout meets every
+                                   port budget of the lane.
+   ==============================  =================================================================
+
+The drive DMA bounds the merged rate (interface specification, section
+2.4). The rate of one drive sector per 260 cycles per lane holds for
+plain and merged sectors, for commands of one run as well as of
+several, while the drive DMA's read latency and acknowledgement latency
+add up to at most 110 core cycles (104 ns). The read latency counts from
+a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
+sector, and the acknowledgement latency from the acceptance of the run's
+last beat on ``dwr_`` to its ``cmd_ack_valid``. Commands of one run,
+each merging one drive sector, set the bound. The block has 16 run
+slots, one for each value of the 4-bit ``cmd_run_id``, and every run
+holds one from its ``cmd_run`` transfer to its acknowledgement. Each
+such run also reads a whole old sector before its drive sector can
+leave. With longer latencies the next
+run waits for a free slot and the rate falls. Commands of two runs reach
+the rate up to a sum of at least 158 cycles.
+
+Every figure that rests on the SRAM's typical-only timing view is an
+estimate. Sign-off derates the SRAM by 10% each way, so setup and hold
+slack on paths through the macros, the macros' clock arrival of
+``lane_macro_clock`` and the power and IR figures of section 7 are
+estimates. The scan shift and BIST simulations run without delays, so
+shift hold across the partitions rests on the sign-off's timing of the
+shift mode.
