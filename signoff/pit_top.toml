@@ -146,12 +146,14 @@ scheme = "other"
 from   = ["jtag_trst_n"]
 reason = "asynchronous test reset of the TAP, released in Test-Logic-Reset"
 
-# The lockup latch ahead of lane 3's chains is on the APB clock root, and
-# the lane reads scan_in only while scan_en is high.
+# A lockup latch ahead of a lane's chains takes the clock of the top
+# flop before it, which the chain order behind the tree decides, and can
+# so sit on the APB clock root. The lane reads scan_in only while
+# scan_en is high.
 [[crossing]]
 scheme = "other"
-from   = ["scan_lockup_4"]
-to     = ["u_lane3.scan_in"]
+from   = ["scan_lockup_*"]
+to     = ["u_lane*.scan_in"]
 reason = "scan path, not used in functional or BIST mode"
 
 # ---------------------------------------------------------------------
