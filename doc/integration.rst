@@ -481,11 +481,6 @@ The table below lists each open row of ``signoff/pending``.
                                    ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
                                    every marker on an SRAM supply pin. With the real SRAM layout
                                    merged the enclosures join the pins.
-   ``merged_rate_margin``          The rate of one drive sector per 260 cycles for merged sectors
-                                   holds only while the drive DMA's read latency plus
-                                   acknowledgement latency is at most 110 core cycles. The
-                                   testbench at 102 + 8 cycles gives 259.8 cycles. The bound is
-                                   stated after this table.
    ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 37 and 48 ps after the
                                    registers' mean arrival instead of about 40 ps before it. Hold
                                    repair covers their inputs and the lane signs off. Two layouts

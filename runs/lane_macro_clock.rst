@@ -13,8 +13,9 @@ buffers. In the signed-off lane (layout of ``31cc797``) the four lower
 SRAMs are 5 to 46 ps early, and of the upper ones two are 37 and 48 ps
 late. Each SRAM's clock buffer stands beside the tree buffer whose input
 it shares, so the long wire to an upper SRAM is driven by that small
-buffer. Three changes to the clock-tree stage were tried on the same
-placement, each through routing and the ECO (``make lane-views``).
+buffer. Two changes to the clock-tree stage were tried on the same
+placement, each through routing and the ECO (``make lane-views``), and a
+third later (section "Third attempt").
 
 .. table:: SRAM clock arrival against the registers' mean (SS, ahead is positive)
 
@@ -54,6 +55,53 @@ so ``cpl_in[61]`` missed hold by 7.0 ps; the ECO's repairs there did not
 route and were put back. On the root, every register moved about 80 ps
 later, setup fell to +0.7 ps, and the tree's new skew took more hold
 buffers than the SRAMs saved. Neither was kept: the lane stays at the
-layout of ``31cc797``, which signs off, and this item stays open. A
-branch of its own for the upper SRAMs, built with the tree rather than
-hung on it afterwards, is the next attempt.
+layout of ``31cc797``, which signs off, and this item stays open.
+
+Third attempt: a branch built by the tree
+=========================================
+
+The SRAMs' clock pins stayed on the clock net, each with a clock latency
+of -40 ps, and the tree builder was asked to build those latencies as
+skew (``-latency_as_skew``, a hook in tools/). It builds the early
+branch itself, but only by delaying the registers, because the upper
+SRAMs are the sinks farthest from the clock port. Nets of their own for
+the SRAM columns, passed to the builder beside the clock net, were built
+as separate trees and came out 114 to 116 ps late, and SRAMs simply left
+on the net were balanced with the registers (-5 to +5 ps).
+
+On the placement of ``31cc797`` the change routed clean with every SRAM
+37 to 56 ps ahead (sign-off SS parasitics), no hold string into an SRAM
+pin (92 before), a hold-buffer share of 3.75% and sign-off slack of
++23.0 ps setup and +10.3 ps hold. The registers' insertion delay rose
+from 175.3 to 231.6 ps and the flow's setup fell to +0.9 ps. On the lane
+of ``bc3fc56`` (32 run slots) the same change left 16 shorts after
+detailed routing, so the ECO's extraction stopped with RCX-0577 and the
+lane did not build. It was not taken.
+
+The tree-stage figures in the first table overstate the lateness. Timed
+after routing on sign-off's SS parasitics by flow/sram_arrival.tcl (run
+at the lane's final stage, with ``SPEF_NAME`` naming a copy of
+sign-off's ``parasitics/SS.spef``), the lane of ``31cc797``
+clocks its SRAMs 9.1 to 57.6 ps ahead of the registers, and the lane of
+``bc3fc56`` clocks them as below.
+
+.. table:: Routed SRAM clock arrival, lane of bc3fc56 (SS, sign-off parasitics, ahead is positive)
+
+   ==========  ==========
+   SRAM        Arrival
+   ==========  ==========
+   a0_lo       +47.3
+   a0_hi       +37.5
+   a1_lo       +21.1
+   a1_hi       -0.2
+   o0_lo       +49.7
+   o0_hi       +37.1
+   o1_lo       +20.9
+   o1_hi       -5.3
+   ==========  ==========
+
+The two upper SRAMs of the odd column stay level with the registers
+instead of 40 ps ahead. Their input hold is met by hold buffers within
+the 8% budget (README), so the item stays in ``signoff/pending`` as a
+target that three attempts have missed, with this table as its best
+figure.

@@ -1,0 +1,71 @@
+.. =====================================================================
+.. command_depth.rst
+.. Command and run table depth against drive DMA latency
+.. =====================================================================
+
+===============================
+Command and run table depth
+===============================
+
+Every issued run holds a run slot from its ``cmd_run`` transfer until
+its acknowledgement, and every command holds an entry of the command
+table until its status is taken. A merged run also reads its whole old
+sector before its drive sector can leave. Six lanes at 260 cycles per
+drive sector finish a run every 43 cycles, so the tables must hold all
+runs that are in flight over the drive DMA's read and acknowledgement
+latency, or the next run waits and the rate falls.
+
+1. Cause
+========
+
+Design review R1 names 4 KB-aligned writes of eight host sectors, each a
+command of one run. The workload measured one-sector runs only inside
+commands of several runs, where the 16 run slots were shared by fewer
+commands. A phase of commands of one run showed the eight-entry command
+table binding at any latency, and the stated latency bound was 110 core
+cycles (104 ns), shorter than one egress of 257 beats.
+
+2. Fix
+======
+
+``3e9aebf`` took the command table to 16 entries. That let commands of
+one run reach the rate at the bench's latencies, but the 16 run slots,
+set by the 4-bit ``cmd_run_id``, still bound the merged rate at about
+110 cycles. ``bc3fc56`` takes the run id to 5 bits and both tables to
+32 entries. The run table's hazard search compares four slots a cycle
+instead of two, so a merged sector is still checked in eight cycles.
+
+3. Results
+==========
+
+Each figure is the worst lane's mean from the workload run
+(``+test=workload``) in the simulator, in core cycles per drive sector
+per lane, at the RTL named. The slow-DMA phase of ``bc3fc56`` runs three
+merged shapes at read 692 + acknowledgement 8 and at 400 + 300. The
+other phases take ``+read_latency=N`` with an acknowledgement after 8
+cycles.
+
+.. table:: Rate against table depth and latency
+
+   ==================================  ===========  ===========  ===========
+   Case                                8 commands,  16 commands, 32 commands,
+                                       16 slots     16 slots     32 slots
+   ==================================  ===========  ===========  ===========
+   one-run plain, 100 + 8              463.8        260.0        260.0
+   one-run merged, 100 + 8             551.3        258.0        258.0
+   two-run merged, 692 + 8             --           469.8        258.0
+   one-run merged, 692 + 8 and         --           459.7        258.0
+   400 + 300
+   one-run merged, 900 + 8             --           --           283.0
+   one-run merged, 1,200 + 8           --           --           333.0
+   ==================================  ===========  ===========  ===========
+
+The first column is the 16-entry RTL with its command table cut back to
+eight in a scratch copy, the second is ``3e9aebf`` under the bench of
+``bc3fc56`` with 4-bit ids, and the third is ``bc3fc56``. The bound is
+stated in doc/interface.rst section 2.4 as 700 core cycles (660 ns) of
+read plus acknowledgement latency. Past it the rate falls steadily, as
+the last two rows show.
+
+The layout of both levels was rebuilt on ``bc3fc56``; its figures are
+in the README's table.
