@@ -23,7 +23,9 @@ flow's own; its area after routing is the standard-cell area that the
 sign-off reports. The rows at 91a2030 are the top rebuilt with its
 chains ordered by clock leaf and the hold stage, on the same lane; their
 figures are the flow's, the hold stage's on parasitics extracted as
-sign-off extracts them, and the area is the flow's cell area.
+sign-off extracts them, and the area is the flow's cell area. The rows
+at bc3fc56 are both levels rebuilt with 32 run slots; their timing is
+the flow's, and the lane's area is the sign-off's cell area.
 
 .. table:: Runs
 
@@ -54,6 +56,13 @@ sign-off extracts them, and the area is the flow's cell area.
    91a2030    pit_top    global route    +25.7       0            +0.6        --         --    --
    91a2030    pit_top    routed, ECO     +1.4        0            +6.2        --         0     9,292
    91a2030    pit_top    hold stage      +3.3        0            +6.8        --         0     9,292
+   bc3fc56    pit_lane   clock tree      +19.3       0            +10.1       --         --    --
+   bc3fc56    pit_lane   global route    -95.6       <0           +4.1        --         --    --
+   bc3fc56    pit_lane   routed, ECO     +19.5       0            +10.1       --         0     3,589
+   bc3fc56    pit_top    clock tree      -24.3       <0           +5.3        --         --    --
+   bc3fc56    pit_top    global route    +10.9       0            +0.3        --         --    --
+   bc3fc56    pit_top    routed, ECO     +0.6        0            +10.5       --         0     --
+   bc3fc56    pit_top    hold stage      +4.6        0            +10.3       --         0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -74,4 +83,5 @@ The records below each cover a run that decided something.
    ``top_hold_area.rst``       the top's hold buffers and the two extractions
    ``lane_macro_clock.rst``    clock arrival at the lane's SRAMs, three layouts
    ``top_drc_probe.rst``       the top's M4.W.3 markers, SRAM views and seeds
+   ``command_depth.rst``       command and run table depth against DMA latency
    ==========================  ================================================
