@@ -31,9 +31,20 @@ cycles (104 ns), shorter than one egress of 257 beats.
 ``3e9aebf`` took the command table to 16 entries. That let commands of
 one run reach the rate at the bench's latencies, but the 16 run slots,
 set by the 4-bit ``cmd_run_id``, still bound the merged rate at about
-110 cycles. ``bc3fc56`` takes the run id to 5 bits and both tables to
-32 entries. The run table's hazard search compares four slots a cycle
-instead of two, so a merged sector is still checked in eight cycles.
+110 cycles. ``bc3fc56`` took the run id to 5 bits and both tables to 32
+entries, with the run table's hazard search comparing four slots a
+cycle, so that a merged sector was still checked in eight cycles. It
+reached the rate up to 700 cycles of latency, but its per-command views
+compare every slot with every command, and the top's synthesized cells
+rose from 42,139 (16 entries, sign-off size check) to 51,061 (32
+entries, ``scripts/count_top_units.py`` on the synthesized netlist of
+``bc3fc56``), over the sign-off ceiling of 48,000 (1.5 times the 32,000
+of the limits). The command table and the run table, with the cells
+that feed them, grew from 7,380 to 16,147 cells. ``bc3fc56`` was therefore not kept: the release holds 16
+open commands and 16 run slots, and the latency bound stays open in
+``signoff/pending``. Counters of open runs per command in place of the
+slot-by-command compare would bring 32 entries under the ceiling; that
+change has not been made.
 
 3. Results
 ==========
@@ -67,5 +78,6 @@ stated in doc/interface.rst section 2.4 as 700 core cycles (660 ns) of
 read plus acknowledgement latency. Past it the rate falls steadily, as
 the last two rows show.
 
-The layout of both levels was rebuilt on ``bc3fc56``; its figures are
-in the README's table.
+Both levels were laid out on ``bc3fc56``: the lane signed off (SIGNOFF
+PASS, 29 checks), and the top met timing (setup +3.0 ps, hold +10.0 ps,
+``--only`` of slack and corners) but was over the cell ceiling above.
