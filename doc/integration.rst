@@ -383,16 +383,14 @@ must match this array for the IR figures below to hold.
 Power is taken at SS (0.63 V, 100 C) over the merged phase of the
 testbench run ``workload``, in which all six lanes merge one-sector runs
 at full rate. The window runs from 15,099 ns, when every lane has sent
-its eighth sector of the phase, to 21,756 ns, when the first lane sends
-its last (6,657 ns). The specification's IR limit is 3% per rail at 1.25
+its eighth sector of the phase, to 21,733 ns, when the first lane sends
+its last (6,686 ns from 15,047 ns). The specification's IR limit is 3% per rail at 1.25
 times that power, which is 2.4% at it, shared as 2.0% for the top grid
 and 0.4% for each lane (block specification, section 6). The "lane run"
-is ``signoff run signoff/pit_lane.toml --record`` on the lane of
-``31cc797`` with the configuration of ``4fc2650``
-(``runs/pit_lane_signoff.txt``). The "top run" is ``signoff run
-signoff/pit_top.toml --record`` on the top of ``91a2030`` with the same
-configuration (``runs/pit_top_signoff.txt``). The table below gives the
-figures.
+and the "top run" are the two sign-offs of the release run, the
+clean-clone ``make signoff`` of release 1.0 at ``4751adc``
+(``runs/release_1.0.rst``, ``runs/pit_lane_signoff.txt``,
+``runs/pit_top_signoff.txt``). The table below gives the figures.
 
 .. table:: Power and static IR drop
 
@@ -400,8 +398,8 @@ figures.
    Figure                       Value                             Limit        Run
    ===========================  ================================  ===========  ==========
    lane power, merged phase     70.0 mW                                        lane run
-   block power, merged phase    447 mW, 420 mW of it in the six                top run
-                                lanes at 70.0 mW each
+   block power, merged phase    447.3 mW, 420 mW of it in the                  top run
+                                six lanes at 70.0 mW each
    lane IR drop                 0.33% VDD, 0.35% VSS              0.4%         lane run
    top IR drop                  1.52% VDD, 1.63% VSS, bumps to    2.0%         top run
                                 lane pins
@@ -460,12 +458,10 @@ the LEF puts them.
 9. Limitations and open items
 =============================
 
-The block is not signed off. The lane gives SIGNOFF PASS in all three
-modes (lane run). The top run ends in SIGNOFF FAIL with 27 checks
-passed, ``drc`` open and ``levels`` failed, because the lane's GDS had
-been written again before the lane's own run judged it. ``levels``
-passes in a rerun after the lane run (``runs/pit_top_signoff.txt``). No
-clean build of both levels (``make signoff``) has run since.
+The block is not signed off. In the release run the lane gives SIGNOFF
+PASS in all three modes, and the top gives SIGNOFF OPEN with 27 checks
+passed and ``drc`` open on its ``tool:`` row alone
+(``runs/release_1.0.rst``).
 
 The table below lists each open row of ``signoff/pending``.
 
@@ -474,7 +470,7 @@ The table below lists each open row of ``signoff/pending``.
    ==============================  =================================================================
    Item                            Figure and reason
    ==============================  =================================================================
-   ``pit_top:drc:rule/M4.W.3``     3,058 markers in the top run, 2,984 with another window draw
+   ``pit_top:drc:rule/M4.W.3``     2,902 markers in the top run, 2,984 with another window draw
                                    (``--seed 2``), all on SRAM supply pins. The SRAM cells are empty
                                    (section 8). The lane's sign-off draws their LEF pins, the top's
                                    does not, so the lanes' M4 via enclosures on those pins stand
@@ -483,13 +479,16 @@ The table below lists each open row of ``signoff/pending``.
                                    ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
                                    every marker on an SRAM supply pin. With the real SRAM layout
                                    merged the enclosures join the pins.
-   ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 37 and 48 ps after the
-                                   registers' mean arrival instead of about 40 ps before it. Hold
-                                   repair covers their inputs and the lane signs off. Two layouts
-                                   that moved them early missed hold on ``cpl_in`` by 7.0 ps or cost
-                                   80 ps of insertion, so they were not kept
+   ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 9.1 and 11.9 ps ahead
+                                   of the registers' mean arrival instead of about 40 ps (routed,
+                                   SS). Hold repair covers their inputs and the lane signs off.
+                                   Three layouts that moved them early were not kept
                                    (``runs/lane_macro_clock.rst``). The kept layout meets every
                                    port budget of the lane.
+   ``merged_rate_margin``          The merged rate holds only up to 110 core cycles of drive DMA
+                                   read plus acknowledgement latency, set by the 16 run slots of
+                                   the 4-bit ``cmd_run_id``; 32 slots took the top over its cell
+                                   ceiling (``runs/command_depth.rst``). The bound is stated below.
    ==============================  =================================================================
 
 The drive DMA bounds the merged rate (interface specification, section

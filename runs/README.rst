@@ -24,8 +24,11 @@ sign-off reports. The rows at 91a2030 are the top rebuilt with its
 chains ordered by clock leaf and the hold stage, on the same lane; their
 figures are the flow's, the hold stage's on parasitics extracted as
 sign-off extracts them, and the area is the flow's cell area. The rows
-at bc3fc56 are both levels rebuilt with 32 run slots; their timing is
-the flow's, and the lane's area is the sign-off's cell area.
+at bc3fc56 are both levels rebuilt with 32 run slots, which were not
+kept (command_depth.rst); their timing is the flow's, and the lane's
+area is the sign-off's cell area. The row at 4751adc is the top of
+release 1.0 (its lane is that of 31cc797), with the flow's timing and
+the sign-off's cell area.
 
 .. table:: Runs
 
@@ -63,6 +66,7 @@ the flow's, and the lane's area is the sign-off's cell area.
    bc3fc56    pit_top    global route    +10.9       0            +0.3        --         --    --
    bc3fc56    pit_top    routed, ECO     +0.6        0            +10.5       --         0     --
    bc3fc56    pit_top    hold stage      +4.6        0            +10.3       --         0     --
+   4751adc    pit_top    routed, ECO     +4.0        0            +9.1        --         0     9,555
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -84,4 +88,5 @@ The records below each cover a run that decided something.
    ``lane_macro_clock.rst``    clock arrival at the lane's SRAMs, three layouts
    ``top_drc_probe.rst``       the top's M4.W.3 markers, SRAM views and seeds
    ``command_depth.rst``       command and run table depth against DMA latency
+   ``release_1.0.rst``         clean-clone sign-off of release 1.0
    ==========================  ================================================

@@ -58,18 +58,18 @@ cycles.
 
 .. table:: Rate against table depth and latency
 
-   ==================================  ===========  ===========  ===========
-   Case                                8 commands,  16 commands, 32 commands,
-                                       16 slots     16 slots     32 slots
-   ==================================  ===========  ===========  ===========
-   one-run plain, 100 + 8              463.8        260.0        260.0
-   one-run merged, 100 + 8             551.3        258.0        258.0
-   two-run merged, 692 + 8             --           469.8        258.0
-   one-run merged, 692 + 8 and         --           459.7        258.0
-   400 + 300
-   one-run merged, 900 + 8             --           --           283.0
-   one-run merged, 1,200 + 8           --           --           333.0
-   ==================================  ===========  ===========  ===========
+   ==================================  ============  ============  ============
+   Case                                8 commands,   16 commands,  32 commands,
+                                       16 slots      16 slots      32 slots
+   ==================================  ============  ============  ============
+   one-run plain, 100 + 8              463.8         260.0         260.0
+   one-run merged, 100 + 8             551.3         258.0         258.0
+   two-run merged, 692 + 8             --            469.8         258.0
+   one-run merged, 692 + 8             --            459.7         258.0
+   one-run merged, 400 + 300           --            459.7         258.0
+   one-run merged, 900 + 8             --            --            283.0
+   one-run merged, 1,200 + 8           --            --            333.0
+   ==================================  ============  ============  ============
 
 The first column is the 16-entry RTL with its command table cut back to
 eight in a scratch copy, the second is ``3e9aebf`` under the bench of

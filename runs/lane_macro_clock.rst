@@ -101,7 +101,10 @@ clocks its SRAMs 9.1 to 57.6 ps ahead of the registers, and the lane of
    ==========  ==========
 
 The two upper SRAMs of the odd column stay level with the registers
-instead of 40 ps ahead. Their input hold is met by hold buffers within
+instead of 40 ps ahead. The 32-slot lane was not kept
+(``runs/command_depth.rst``), and release 1.0 carries the lane of
+``31cc797``, whose upper SRAMs are 9.1 (``a1_hi``) and 11.9 ps
+(``o1_hi``) ahead. Their input hold is met by hold buffers within
 the 8% budget (README), so the item stays in ``signoff/pending`` as a
 target that three attempts have missed, with this table as its best
 figure.

@@ -16,76 +16,84 @@ macros each) under a top level (`pit_top`).
 <img src="runs/pit_lane_routed.png" alt="routed pit_lane" width="160">
 <img src="runs/pit_top_routed.png" alt="routed pit_top" width="640">
 
-The pictures are the routed lane (layout of `31cc797`, rebuilt
-byte-identical since) and the routed top of `91a2030`. The lane has its
-eight macros in two columns with their pins facing the centre, and the
-stream logic and the completion-bus stage in the band along its south
-edge. The top has the six lanes in a row over the strip of its own
+The pictures are the routed lane and top of release 1.0. The lane has
+its eight macros in two columns with their pins facing the centre, and
+the stream logic and the completion-bus stage in the band along its
+south edge. The top has the six lanes in a row over the strip of its own
 logic, with the completion-bus buffer columns at the west and east
 edges.
 
-**The design is not signed off.** The lane (`pit_lane`) gives SIGNOFF
-PASS in all three modes (28 checks). The top (`pit_top`) passes 27 checks of its
-whole sign-off, timing in all three modes, equivalence, the RTL
-comparison, IR drop, LVS and routing among them. Its DRC markers all lie
-on the SRAMs' supply pins, which the sign-off command draws at the lane
-but not at the top (a `tool:` row, with a project check standing in).
-That run also failed `levels`, because the lane's GDS had been written
-again before the lane's own run judged it; after the lane's run,
-`levels` passes on its own (see Status). No clean-clone
-`make signoff` has run since these changes.
+## Release 1.0
+
+Release 1.0 is commit `4751adc`. One `make signoff` from a clean clone
+of it, with an empty build folder, built both levels and ran both
+sign-offs and the project's checks (`runs/release_1.0.rst`; "release
+run" below).
+
+- `pit_lane` is signed off: SIGNOFF PASS in all three modes.
+- `pit_top` is not signed off: SIGNOFF OPEN, 27 checks passed. Its one
+  open check is `drc`, whose 2,902 markers all lie on the SRAMs' supply
+  pins inside the lanes (a `tool:` row).
+- Open items, each in `signoff/pending`: the top's DRC markers on the
+  SRAMs' supply pins (a `tool:` row), the drive DMA latency bound of the
+  merged rate, and the clock arrival at two of the lane's SRAMs.
+
+The clone has no locked limits beside it, so its runs report `lock` as
+not applicable; `signoff lock` in the working repository passes.
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, hold also at the fast corner. Figures on paths through the
-macros rest on their typical-only view and are estimates. "top run" is
-`signoff run signoff/pit_top.toml --record` on the top of `91a2030`
-with the configuration of `4fc2650` (`runs/pit_top_signoff.txt`);
-"lane run" is the lane's own whole run after it; "make signoff" is the
-clean build and sign-off of both levels at `d19ed8f`.
+macros rest on their typical-only view and are estimates. "Release run"
+is the clean-clone `make signoff` of `4751adc` (`runs/release_1.0.rst`,
+with excerpts in `runs/pit_lane_signoff.txt` and
+`runs/pit_top_signoff.txt`).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| drive sector rate, plain | at most 260 cycles | 260 | `91a2030`, top run, `bench_sector_cycles` | met |
-| drive sector rate, merged | at most 260 cycles | 260 (258.9 one-sector merged) | same run | met for the bench's DMA latencies |
-| merged rate, slow drive DMA | 260 cycles at the stated latency | 259.8 at 102 + 8 cycles; above 110 cycles it fails | `04359d9`, bench, `merged_sector_cycles_slow_dma` | open: the bound is short (see Status) |
-| testbench | 11 runs pass | 11 pass (17 items) | `91a2030`, top run, bench | met |
-| coverage | 90% lines and branches | passes (3 of 3) | `91a2030`, top run | met |
-| mutants | 85% of 30, 70% of 20 control | passes (2 of 2); the TAP survivor is now caught | `91a2030`, top run | met |
-| lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `4fc2650`, lane run (`runs/pit_lane_signoff.txt`) | met |
-| lane setup and hold | not negative | +24.2 ps, +7.4 ps | `4fc2650`, lane run | met |
-| lane static IR drop, merged power | 0.4% | 0.33% VDD, 0.35% VSS at 70.0 mW | `4fc2650`, lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; `levels` failed, `drc` open (`tool:`); `levels` passes in a rerun after the lane run | `91a2030`, top run | open |
-| top setup and hold | not negative | +4.8 ps setup (func, SS), +6.8 ps hold (FF) | `91a2030`, top run, slack (66 of 66) | met |
-| top static IR drop, bumps to lane pins | 2.0% | 1.52% VDD, 1.63% VSS | `91a2030`, top run, ir, lanes at 70.0 mW | met |
-| block power at SS, merged phase | estimate 300 mW | 447 mW, 420 mW of it in the six lanes | `91a2030`, top run, power | estimate |
-| top DRC | no marker | 3,058 M4.W.3 markers, all on SRAM supply pins | `91a2030`, top run; `make checks-sram-pins` | open, `tool:` |
-| top's own cells | plan: 41,000 | 40,715 synthesized | `91a2030`, top run, size | met |
-| flat timing, every mode, SS and FF | not negative | setup +17.2 ps, hold +6.8 ps | `91a2030`, `make checks-flat-timing` | met |
-| scan shift with capture, final netlists | every chain intact, scan_en rule held | lane 8 chains of 600 and 601, top 6 of 6,946 and 6,947 | `91a2030`, `make checks-scan-shift` | met |
-| March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | `91a2030`, `make checks-bist-netlists` | met |
-| X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | `91a2030`, `make checks-xprop-netlists` | met |
-| lane starting utilisation | 50% | 50.0% | `fccfcce`, `make lane-layout-check` | met |
-| channels between partitions | at most 12 um | 10.8 um | `91a2030`, `make checks-channels` | met |
-| SLVT share | at most 25% | lane 0.73%, top 6.62% | `91a2030`, `make checks-slvt` | met |
-| hold buffers | under 8% of cell area | lane 4.30%, top 5.29% | `91a2030`, `make checks-hold` | met |
-| scan chains | 8 per lane, 6 at top, within 3% | lane 600 to 601, top 2,142 to 2,143 own flops | `91a2030`, `make checks-scan` | met |
-| hand-off views read back | pins agree, slacks follow | pins agree (1,686 and 4,166), slacks within 13.7 ps | `91a2030`, `make handoff-readback` | met |
+| drive sector rate, plain | at most 260 cycles | 260, also for commands of one run | `4751adc`, release run, `bench_sector_cycles` | met |
+| drive sector rate, merged | at most 260 cycles | 260 (258.0 for commands of one run merging one sector) | same run, `bench_merged_sector_cycles` | met at the stated DMA latency |
+| merged rate at the stated DMA latency | 260 cycles at read + acknowledgement of 110 cycles | 258 | same run, `bench_merged_sector_cycles_slow_dma` | met; the bound itself is open (see Status) |
+| testbench | 11 runs pass | 11 pass | `4751adc`, release run, bench | met |
+| coverage | 90% lines and branches | passes (3 of 3) | `4751adc`, release run | met |
+| mutants | 85% of 30, 70% of 20 control | passes (2 of 2) | `4751adc`, release run | met |
+| lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `4751adc`, release run | met |
+| lane setup and hold | not negative | +24.2 ps, +7.4 ps | `4751adc`, release run | met |
+| lane static IR drop, merged power | 0.4% | 0.35% at 70.0 mW | `4751adc`, release run | met |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, `drc` open (`tool:`) | `4751adc`, release run | open, `tool:` |
+| top setup and hold | not negative | +5.4 ps setup (SS), +10.3 ps hold (FF) | `4751adc`, release run, slack (66 of 66) | met |
+| top static IR drop, bumps to lane pins | 2.0% | 1.52% VDD, 1.63% VSS | `4751adc`, release run, ir, lanes at 70.0 mW | met |
+| block power at SS, merged phase | estimate 300 mW | 447.3 mW, 420 mW of it in the six lanes | `4751adc`, release run, power | estimate |
+| top DRC | no marker | 2,902 M4.W.3 markers, all on SRAM supply pins | `4751adc`, release run; `make checks-sram-pins` | open, `tool:` |
+| top's own cells | plan: 43,000 | 42,139 synthesized | `4751adc`, release run, size | met |
+| flat timing, every mode, SS and FF | not negative | setup +10.8 ps, hold +10.3 ps | `4751adc`, release run, `make checks-flat-timing` | met |
+| scan shift with capture, final netlists | every chain intact, scan_en rule held | lane 8 chains of 600 and 601, top 6 of 6,974 and 6,975 | `4751adc`, release run, `make checks-scan-shift` | met |
+| March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | `4751adc`, release run, `make checks-bist-netlists` | met |
+| X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | `4751adc`, release run, `make checks-xprop-netlists` | met |
+| channels between partitions | at most 12 um | 10.8 um | `4751adc`, release run, `make checks-channels` | met |
+| SLVT share | at most 25% | lane 0.73%, top 6.48% | `4751adc`, release run, `make checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 4.30%, top 5.99% | `4751adc`, release run, `make checks-hold` | met |
+| scan chains | 8 per lane, 6 at top, within 3% | lane 600 to 601, top 2,170 to 2,171 own flops | `4751adc`, release run, `make checks-scan` | met |
+| SRAM clock arrival in the lane | about 40 ps ahead of the registers | 9.1 to 57.6 ps ahead, upper SRAMs 9.1 and 11.9 ps (routed, SS, sign-off parasitics) | lane layout of `31cc797`, released unchanged; `runs/lane_macro_clock.rst` | open, three attempts |
+| lane starting utilisation | 50% within 5 points | 48.02% | `4751adc`, release run, `make checks-utilisation` | met |
+| hand-off views read back | pins agree, slacks follow | pins agree (1,686 and 4,166), slacks within 13.9 ps | `4751adc`, `make handoff-readback` | met |
 
 ## Status
 
 Closed: specification, reference model, RTL of both levels, the
-self-checking testbench, coverage and mutants, constraints for the three
-modes, the lane, the top's timing in every mode, its IR drop at the
-merged phase's power, its hold-buffer area (`runs/top_hold_area.rst`),
-equivalence and the RTL comparison, and the hand-off views
-(`make handoff`, `doc/integration.rst` section 1).
+self-checking testbench with coverage and mutants, constraints for the
+three modes, the lane's sign-off, the top's timing in every mode, its
+IR drop at the merged phase's power, its hold-buffer area
+(`runs/top_hold_area.rst`), equivalence and the RTL comparison, the
+hand-off views (`make handoff`, read back by `make handoff-readback`,
+doc/integration.rst section 1) and the integration notes.
 
-**RTL freeze.** The RTL is frozen at commit `92f6bb0`. From there on an
-RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+**RTL changes after the freeze at `92f6bb0`.** The command table holds
+16 open commands (`3e9aebf`), because design review R1's own case,
+commands of one run each, reached only 463.8 (plain) and 551.3 (merged)
+cycles per drive sector with eight (`runs/command_depth.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -95,23 +103,23 @@ Open, each in `signoff/pending` with its figure:
   the SRAMs' supply pins stand alone under M4.W.3. Naming the SRAM's LEF
   and Liberty under the top's `[[macro]]` left every marker in place
   (`runs/top_drc_probe.rst`). `scripts/check_sram_pins.py`
-  (`make checks-sram-pins`) stands in and finds every marker on an SRAM
-  supply pin.
-- The merged rate against a slower drive DMA. The rate holds only while
-  the DMA's read plus acknowledgement latency is at most 110 core
-  cycles, because the eight open commands bind, and commands of a
-  single run never reach 260 cycles. A deeper command table is an RTL
-  change that has not been made.
-- The lane's upper SRAMs are clocked up to 48 ps after the registers
-  instead of about 40 ps before them. Two layouts that moved them early
-  were not kept (`runs/lane_macro_clock.rst`).
+  (`make checks-sram-pins`) stands in and places all 2,902 markers of
+  the release run on SRAM supply pins.
+- The drive DMA latency bound. The rate of 260 cycles holds, for
+  commands of one run and of several, only while the DMA's read plus
+  acknowledgement latency is at most 110 core cycles (104 ns), because
+  the 16 run slots of the 4-bit `cmd_run_id` bind. That is shorter than
+  a DMA that reaches buffer memory can be expected to meet. 32 slots
+  (`bc3fc56`) held the rate to 700 cycles but took the top to 51,061
+  synthesized cells against the sign-off ceiling of 48,000, so they were
+  not kept (`runs/command_depth.rst`).
+- Two of the lane's upper SRAMs are clocked 9.1 and 11.9 ps before the
+  registers instead of about 40 ps before them. Three layouts that moved
+  them early were not kept (`runs/lane_macro_clock.rst`). Their inputs
+  meet hold with buffers within the 8% budget.
 
-The top's `levels` item failed in its run because the lane's GDS had
-been written again; the lane's own run, listed above, judges that file.
-The whole top sign-off has not run again after it, and no clean-clone
-`make signoff` has run with these changes. The scan shift and BIST
-checks are zero-delay simulations, so shift hold across the partitions
-rests on the sign-off's timing.
+The scan shift and BIST checks are zero-delay simulations, so shift hold
+across the partitions rests on the sign-off's timing.
 
 ## Building
 
@@ -128,6 +136,7 @@ rests on the sign-off's timing.
 | `make handoff-readback` | each level's LEF and Liberty timed against its netlist |
 | `make pictures` | the layout pictures in `runs/` |
 | `make checks` | the project's own checks |
+| `python3 scripts/count_top_units.py build/pit_top/synth.v` | the top's cells and flops by unit (doc/plan.rst section 2.4) |
 | `make ci` | the test command of CI, run by `.ci/run` |
 
 The build folder is `build/`. Stages are redone when the content of
