@@ -89,4 +89,5 @@ The records below each cover a run that decided something.
    ``top_drc_probe.rst``       the top's M4.W.3 markers, SRAM views and seeds
    ``command_depth.rst``       command and run table depth against DMA latency
    ``release_1.0.rst``         clean-clone sign-off of release 1.0
+   ``handoff_readback.txt``    hand-off views read back against the netlists
    ==========================  ================================================

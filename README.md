@@ -25,7 +25,7 @@ edges.
 
 ## Release 1.0
 
-Release 1.0 is commit `4751adc`. One `make signoff` from a clean clone
+Release 1.0 is commit `4751adc` (tag `v1.0`). One `make signoff` from a clean clone
 of it, with an empty build folder, built both levels and ran both
 sign-offs and the project's checks (`runs/release_1.0.rst`; "release
 run" below).
@@ -78,7 +78,7 @@ with excerpts in `runs/pit_lane_signoff.txt` and
 | scan chains | 8 per lane, 6 at top, within 3% | lane 600 to 601, top 2,170 to 2,171 own flops | `4751adc`, release run, `make checks-scan` | met |
 | SRAM clock arrival in the lane | about 40 ps ahead of the registers | 9.1 to 57.6 ps ahead, upper SRAMs 9.1 and 11.9 ps (routed, SS, sign-off parasitics) | lane layout of `31cc797`, released unchanged; `runs/lane_macro_clock.rst` | open, three attempts |
 | lane starting utilisation | 50% within 5 points | 48.02% | `4751adc`, release run, `make checks-utilisation` | met |
-| hand-off views read back | pins agree, slacks follow | pins agree (1,686 and 4,166), slacks within 13.9 ps | `4751adc`, `make handoff-readback` | met |
+| hand-off views read back | pins agree, slacks follow | pins agree (1,686 and 4,166), slacks within 13.9 ps at one port | `4751adc`, `make handoff-readback` (`runs/handoff_readback.txt`) | met |
 
 ## Status
 
