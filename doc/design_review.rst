@@ -26,7 +26,7 @@ The table below lists the findings of the first review.
    ====  ===============================================  ========  ==================================================  ============================================
    R1    One run per lane: an aligned one-sector run      serious   Two runs per lane (ingress and egress) with         Testbench ``workload``: ``sector_cycles`` and
          closes at cycle 520, so the next starts there,             per-buffer state, and a queue of four runs ahead    ``merged_sector_cycles`` on one-sector and long
-         520 cycles per sector                                      of ingress (interface section 7); 16 open           runs, in commands of one run and of several,
+         520 cycles per sector                                      of ingress (interface section 7); 32 open           runs, in commands of one run and of several,
                                                                     commands, so that commands of one run each          each at most 260
                                                                     keep six lanes busy (interface section 2.5)
    R2    A bit-serial divider takes 61 cycles per         serious   Division four bits a cycle by a remainder table,    Unit bench of the divider for D = 1 to 6 and

@@ -232,16 +232,15 @@ run's descriptor has been issued.
 The rate of one drive sector per 260 cycles per lane (section 2.2)
 holds for plain and merged sectors, for commands of one run as well as
 of several, while the drive DMA's read latency and acknowledgement
-latency add up to at most 110 core cycles (104 ns). The read latency is
+latency add up to at most 700 core cycles (660 ns). The read latency is
 counted from a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of
 its old sector. The acknowledgement latency is counted from the
 acceptance of the run's last beat on ``dwr_`` to its ``cmd_ack_valid``.
 Commands of one run, each merging one drive sector, set this limit,
-because every run holds one of the 16 run slots (section 2.5) from its
+because every run holds one of the 32 run slots (section 2.5) from its
 ``cmd_run`` transfer until its acknowledgement, and each such run reads
 a whole old sector before its drive sector can leave. With longer
 latencies the next run waits for a free slot and the rate falls.
-Commands of two runs reach the rate up to a sum of at least 158 cycles.
 
 2.5 Command port
 ----------------
@@ -263,7 +262,7 @@ the fields.
    ``cmd_req_app_tag``     in    16     application tag for the drive PI
    ``cmd_run_valid``       out   1      run descriptor to the DMA
    ``cmd_run_ready``       in    1
-   ``cmd_run_id``          out   4      run slot, returned by the acknowledgement
+   ``cmd_run_id``          out   5      run slot, returned by the acknowledgement
    ``cmd_run_tag``         out   8      tag of the run's command
    ``cmd_run_lane``        out   3      lane that serves the run
    ``cmd_run_drive``       out   3      drive of the run
@@ -276,7 +275,7 @@ the fields.
    ``cmd_run_tail``        out   1      tail sector is merged and is not the head
    ``cmd_ack_valid``       in    1      the run's writes are on the drive
    ``cmd_ack_ready``       out   1
-   ``cmd_ack_id``          in    4      run slot from ``cmd_run_id``
+   ``cmd_ack_id``          in    5      run slot from ``cmd_run_id``
    ``cmd_sts_valid``       out   1      command completion
    ``cmd_sts_ready``       in    1
    ``cmd_sts_tag``         out   8      tag from ``cmd_req_tag``
@@ -297,9 +296,9 @@ arrives, so the DMA must send exactly one for each run.
 
 A command's status is sent after every run of it has been acknowledged.
 Commands complete in any order, so the order of ``cmd_sts`` transfers is
-free. The block holds at most 16 open commands and 16 unacknowledged
+free. The block holds at most 32 open commands and 32 unacknowledged
 runs. A command is open from its ``cmd_req`` transfer to its ``cmd_sts``
-transfer, and ``cmd_req_ready`` stays low while 16 are open.
+transfer, and ``cmd_req_ready`` stays low while 32 are open.
 
 While ``cmd_run_ready`` is high, a lane has a free run slot and no hazard
 holds the next run, a descriptor follows the previous one within 30
@@ -431,7 +430,7 @@ An access to any other address ends with ``apb_pslverr`` = 1 and reads
                                                   ``[1]`` BIST running, ``[2]`` BIST done,
                                                   ``[3]`` BIST refused, ``[4]`` BIST pass,
                                                   ``[13:8]`` lane idle,
-                                                  ``[20:16]`` open commands
+                                                  ``[21:16]`` open commands
    0x10    ``BIST_FAIL0``      RO    0            fail bits of lanes 0 to 3 at ``8l + m``
    0x14    ``BIST_FAIL1``      RO    0            fail bits of lanes 4 and 5 at ``8(l-4) + m``
    0x20    ``ERR_HOST_GUARD``  RC    0            runs aborted for a host guard error
@@ -444,7 +443,7 @@ An access to any other address ends with ``apb_pslverr`` = 1 and reads
 ``STATUS`` reads 0x00003F00 after reset. ``STATUS[0]`` is set, and
 ``GEOMETRY`` writes are refused, from the core cycle after a command's
 ``cmd_req`` transfer until the core cycle after its ``cmd_sts``
-transfer. The count in ``[20:16]`` includes the command from one core
+transfer. The count in ``[21:16]`` includes the command from one core
 cycle later than ``[0]``. A read returns the state in the core
 cycle in which the core side performs the access. A write to a read-only
 register is ignored and ends without an error. The error counters are 16 bits
@@ -609,7 +608,7 @@ resource.
    ``LANE_EN`` cleared for a lane      issued runs complete on it, no new run
    with open runs                      is issued to it
    all lanes disabled                  runs wait until a lane is enabled
-   ``cmd_req`` while 16 commands are   ``cmd_req_ready`` stays low, and the
+   ``cmd_req`` while 32 commands are   ``cmd_req_ready`` stays low, and the
    open                                command waits on the port until a
                                        ``cmd_sts`` transfer frees an entry
    two acknowledgements of one slot    the second is ignored
@@ -725,7 +724,7 @@ partition's own timing. All are on ``core_clk``. The lane's
    ``scan_out``           out   8
    ``run_valid``          in    1      run descriptor from the dispatcher
    ``run_ready``          out   1      a run slot is free
-   ``run_id``             in    4
+   ``run_id``             in    5
    ``run_vlba``           in    32     low 32 bits of the first virtual LBA
    ``run_plba``           in    32     low 32 bits of ``P0``
    ``run_offset``         in    3      ``H0 mod 8``
@@ -734,7 +733,7 @@ partition's own timing. All are on ``core_clk``. The lane's
    ``run_strip_log2``     in    5      ``log2 S``
    ``run_drive_count``    in    3      ``D``
    ``done_valid``         out   1      one-cycle pulse when a run ends
-   ``done_id``            out   4
+   ``done_id``            out   5
    ``done_status``        out   5      section 5
    ``lane_idle``          out   1      no run is held
    ``hst_tdata``          in    128    host stream from the top's slice

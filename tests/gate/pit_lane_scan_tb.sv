@@ -26,7 +26,7 @@ module pit_lane_scan_tb;
         .scan_out        (scan_out),
         .run_valid       (1'b0),
         .run_ready       (),
-        .run_id          (4'd0),
+        .run_id          (5'd0),
         .run_vlba        (32'd0),
         .run_plba        (32'd0),
         .run_offset      (3'd0),

@@ -103,7 +103,7 @@ module pit_top_bist_tb;
         .cmd_run_tail    (),
         .cmd_ack_valid   (1'b0),
         .cmd_ack_ready   (),
-        .cmd_ack_id      (4'd0),
+        .cmd_ack_id      (5'd0),
         .cmd_sts_valid   (),
         .cmd_sts_ready   (1'b1),
         .cmd_sts_tag     (),

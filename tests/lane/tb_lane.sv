@@ -16,7 +16,7 @@ module tb;
     } beat_t;
 
     typedef struct {
-        logic [3:0]  id;
+        logic [4:0]  id;
         logic [31:0] vlba;
         logic [31:0] plba;
         logic [2:0]  offset;
@@ -40,7 +40,7 @@ module tb;
 
     logic         run_valid = 1'b0;
     logic         run_ready;
-    logic [3:0]   run_id = '0;
+    logic [4:0]   run_id = '0;
     logic [31:0]  run_vlba = '0;
     logic [31:0]  run_plba = '0;
     logic [2:0]   run_offset = '0;
@@ -49,7 +49,7 @@ module tb;
     logic [4:0]   run_strip_log2 = '0;
     logic [2:0]   run_drive_count = '0;
     logic         done_valid;
-    logic [3:0]   done_id;
+    logic [4:0]   done_id;
     logic [4:0]   done_status;
     logic         lane_idle;
     logic [127:0] hst_tdata = '0;
@@ -194,7 +194,7 @@ module tb;
     beat_t       host_q [$];
     beat_t       old_q [$];
     beat_t       expect_q [$];
-    logic [8:0]  expect_done [$];
+    logic [9:0]  expect_done [$];
     int          run_count = 0;
     int          issued = 0;
     int          issue_cycle [int];
@@ -242,7 +242,7 @@ module tb;
         chunk_end = int'((h0 + count - 1) % 8);
         app = 16'(16'h0100 + run_count);
 
-        run.id          = 4'(run_count);
+        run.id          = 5'(run_count);
         run.vlba        = 32'(virtual_of(drives, strip, drive, h0));
         run.plba        = 32'(p0);
         run.offset      = 3'(h0 % 8);
@@ -507,7 +507,7 @@ module tb;
                 done_errors++;
                 $display("unexpected done at cycle %0d", cycle);
             end else begin
-                logic [8:0] want;
+                logic [9:0] want;
                 want = expect_done.pop_front();
                 if ({done_id, done_status} !== want) begin
                     done_errors++;

@@ -29,7 +29,7 @@ module tb_dispatcher;
 
     logic        run_valid;
     logic        run_ready = 1'b0;
-    logic [3:0]  run_id;
+    logic [4:0]  run_id;
     logic [7:0]  run_tag;
     logic [2:0]  run_lane;
     logic [2:0]  run_drive;
@@ -42,7 +42,7 @@ module tb_dispatcher;
     logic        run_tail;
 
     logic        ack_valid = 1'b0;
-    logic [3:0]  ack_id = '0;
+    logic [4:0]  ack_id = '0;
     logic        sts_valid;
     logic        sts_ready = 1'b0;
     logic [7:0]  sts_tag;
@@ -50,14 +50,14 @@ module tb_dispatcher;
 
     logic [5:0]      lane_run_valid;
     logic [5:0]      lane_run_ready;
-    logic [3:0]      lane_run_id;
+    logic [4:0]      lane_run_id;
     logic [31:0]     lane_run_vlba;
     logic [31:0]     lane_run_plba;
     logic [2:0]      lane_run_offset;
     logic [15:0]     lane_run_hcount;
     logic [15:0]     lane_run_app_tag;
     logic [5:0]      done_valid = '0;
-    logic [5:0][3:0] done_id = '0;
+    logic [5:0][4:0] done_id = '0;
     logic [5:0][4:0] done_status = '0;
 
     logic            bind_valid;
@@ -65,7 +65,7 @@ module tb_dispatcher;
     logic [2:0]      bind_lane;
     logic            bind_read;
     logic            bind_read_two;
-    logic [4:0]      open_count;
+    logic [5:0]      open_count;
     logic            open_any;
 
     pit_dispatcher dut (
@@ -176,20 +176,23 @@ module tb_dispatcher;
     bit       tag_open[256];
 
     // Per run slot
-    bit          slot_live[16];
-    bit          slot_acked[16];
-    bit          slot_done[16];
-    logic [7:0]  slot_tag[16];
-    logic [2:0]  slot_drive[16];
-    logic [63:0] slot_first[16];
-    logic [63:0] slot_last[16];
-    logic [4:0]  slot_status[16];
-    longint unsigned slot_ack_due[16];
-    bit          slot_hold[16];
-    longint unsigned slot_acked_at[16];
-    run_t        slot_run[16];
-    logic [2:0]  slot_lane[16];
-    logic [15:0] slot_lane_app[16];
+    localparam int SLOTS      = 32;
+    localparam int OPEN_LIMIT = 32;
+
+    bit          slot_live[SLOTS];
+    bit          slot_acked[SLOTS];
+    bit          slot_done[SLOTS];
+    logic [7:0]  slot_tag[SLOTS];
+    logic [2:0]  slot_drive[SLOTS];
+    logic [63:0] slot_first[SLOTS];
+    logic [63:0] slot_last[SLOTS];
+    logic [4:0]  slot_status[SLOTS];
+    longint unsigned slot_ack_due[SLOTS];
+    bit          slot_hold[SLOTS];
+    longint unsigned slot_acked_at[SLOTS];
+    run_t        slot_run[SLOTS];
+    logic [2:0]  slot_lane[SLOTS];
+    logic [15:0] slot_lane_app[SLOTS];
 
     // Run model straight from the stripe definition, one sector at a time
     task automatic model_command(input command_t command);
@@ -286,7 +289,7 @@ module tb_dispatcher;
 
     int          lane_delay_max = 40;
     int          lane_held[6];
-    logic [3:0]  lane_ring[6][4];
+    logic [4:0]  lane_ring[6][4];
     int          lane_head[6];
     int          lane_timer[6];
     int          status_error_percent = 0;
@@ -296,8 +299,8 @@ module tb_dispatcher;
             lane_run_ready[l] = (lane_held[l] < 2);
     end
 
-    logic [3:0] lane_accept_id;
-    logic [3:0] lane_finish_id;
+    logic [4:0] lane_accept_id;
+    logic [4:0] lane_finish_id;
     logic [4:0] lane_finish_status;
 
     always @(posedge clk) begin
@@ -345,12 +348,12 @@ module tb_dispatcher;
         end
     end
 
-    logic [82:0] lane_fields[16];
-    bit          lane_given[16];
-    run_t        slot_want[16];
-    logic [2:0]  slot_run_lane[16];
+    logic [82:0] lane_fields[SLOTS];
+    bit          lane_given[SLOTS];
+    run_t        slot_want[SLOTS];
+    logic [2:0]  slot_run_lane[SLOTS];
 
-    task automatic retire_if_complete(input logic [3:0] id);
+    task automatic retire_if_complete(input logic [4:0] id);
         if (slot_live[id] && slot_acked[id] && slot_done[id]) begin
             slot_live[id] = 0;
             tag_retired[slot_tag[id]]++;
@@ -364,13 +367,13 @@ module tb_dispatcher;
 
     int  run_ready_percent = 100;
     run_t       want;
-    logic [3:0] id;
+    logic [4:0] id;
     int         pick;
     int  ack_delay_min = 1;
     int  ack_delay_max = 40;
     longint unsigned last_issue = 0;
     longint unsigned run_seen_at[$];
-    logic [3:0] run_seen_id[$];
+    logic [4:0] run_seen_id[$];
     int  runs_seen = 0;
 
     always @(posedge clk) begin
@@ -396,7 +399,7 @@ module tb_dispatcher;
                     slot_run_lane[id] = run_lane;
                     check(!slot_live[id], $sformatf("slot %0d reused while live", id));
                     // Merge hazard against every unacknowledged run on the drive
-                    for (int s = 0; s < 16; s++) begin
+                    for (int s = 0; s < SLOTS; s++) begin
                         if (slot_live[s] && !slot_acked[s] && slot_drive[s] == run_drive) begin
                             if (run_head)
                                 check(!(slot_first[s] <= run_plba && run_plba <= slot_last[s]),
@@ -431,7 +434,7 @@ module tb_dispatcher;
             ack_valid <= 1'b0;
         end else begin
             pick = -1;
-            for (int s = 0; s < 16; s++) begin
+            for (int s = 0; s < SLOTS; s++) begin
                 if (slot_live[s] && !slot_acked[s] && !slot_hold[s] && slot_ack_due[s] <= cycle)
                     if (pick < 0 || slot_ack_due[s] < slot_ack_due[pick])
                         pick = s;
@@ -443,10 +446,10 @@ module tb_dispatcher;
                       && slot_lane_app[pick] == slot_want[pick].app_tag && slot_lane[pick] == slot_run_lane[pick],
                       $sformatf("lane descriptor of run %0d", pick));
                 lane_given[pick]    = 0;
-                ack_id              <= 4'(pick);
+                ack_id              <= 5'(pick);
                 slot_acked[pick]    = 1;
                 slot_acked_at[pick] = cycle;
-                retire_if_complete(4'(pick));
+                retire_if_complete(5'(pick));
             end
         end
     end
@@ -459,8 +462,8 @@ module tb_dispatcher;
         if (req_valid && req_ready)
             requests_taken++;
 
-    // Never more than sixteen open commands
-    assert property (@(posedge clk) disable iff (!rst_n) open_count <= 5'd16)
+    // Never more than OPEN_LIMIT open commands
+    assert property (@(posedge clk) disable iff (!rst_n) open_count <= 6'(OPEN_LIMIT))
         else begin
             failed++;
             $display("FAIL at cycle %0d: %0d commands open", cycle, open_count);
@@ -566,7 +569,7 @@ module tb_dispatcher;
         geometry_drives = '{3, 5, 6, 1, 4, 2, 3, 5};
         geometry_strip  = '{3, 4, 3, 16, 5, 3, 7, 3};
 
-        for (int s = 0; s < 16; s++)
+        for (int s = 0; s < SLOTS; s++)
             slot_live[s] = 0;
         for (int t = 0; t < 256; t++)
             tag_open[t] = 0;
@@ -641,9 +644,9 @@ module tb_dispatcher;
         check(b_seen < a_ack, "B without a hazard waited for A");
         wait_idle("no hazard");
 
-        // Hazard against a high slot, with twelve unrelated runs held
+        // Hazard against a high slot, with thirty unrelated runs held
         set_geometry(6, 3);
-        for (int n = 0; n < 2; n++) begin
+        for (int n = 0; n < 5; n++) begin
             hold_next = 6;
             send(64'd4096 + 64'(n * 48), 16'd47);
             while (hold_next > 0)
@@ -654,27 +657,30 @@ module tb_dispatcher;
         send(64'd22, 16'd0);
         hold_for_a_then_release(400, a_ack, b_seen);
         check(b_seen > a_ack, "high slot: B issued before A was acknowledged");
-        for (int s = 0; s < 16; s++)
+        for (int s = 0; s < SLOTS; s++)
             slot_hold[s] = 0;
         wait_idle("high slot hazard");
 
-        // Open-command limit: statuses held back, twenty commands offered
+        // Open-command limit: statuses held back, four commands more than
+        // the limit offered
         begin
             int taken_before;
             set_geometry(6, 3);
             sts_hold     = 1;
             taken_before = requests_taken;
-            for (int n = 0; n < 20; n++)
+            for (int n = 0; n < OPEN_LIMIT + 4; n++)
                 send(64'(n * 8), 16'd7);
-            repeat (1200) @(posedge clk);
-            check(open_count == 5'd16, $sformatf("%0d commands open with statuses held, expected 16", open_count));
-            check(requests_taken - taken_before == 16,
-                  $sformatf("%0d commands taken with statuses held, expected 16", requests_taken - taken_before));
-            check(req_valid && !req_ready, "request port ready at sixteen open commands");
+            repeat (2400) @(posedge clk);
+            check(open_count == 6'(OPEN_LIMIT),
+                  $sformatf("%0d commands open with statuses held, expected %0d", open_count, OPEN_LIMIT));
+            check(requests_taken - taken_before == OPEN_LIMIT,
+                  $sformatf("%0d commands taken with statuses held, expected %0d", requests_taken - taken_before,
+                            OPEN_LIMIT));
+            check(req_valid && !req_ready, "request port ready at the open-command limit");
             check(command_queue.size() == 3, "commands left waiting at the limit");
             sts_hold = 0;
             wait_idle("open command limit");
-            check(requests_taken - taken_before == 20, "every command taken after the statuses");
+            check(requests_taken - taken_before == OPEN_LIMIT + 4, "every command taken after the statuses");
         end
 
         // Issue interval, back-to-back one-sector commands
@@ -717,7 +723,7 @@ module tb_dispatcher;
     task automatic hold_for_a_then_release(input int hold_cycles, output longint unsigned a_ack,
                                            output longint unsigned b_seen);
         int start_count;
-        logic [3:0] a_id;
+        logic [4:0] a_id;
         start_count = runs_seen;
         while (runs_seen == start_count)
             @(posedge clk);

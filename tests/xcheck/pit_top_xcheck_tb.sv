@@ -38,7 +38,7 @@ module pit_top_xcheck_tb;
     logic [5:0]   drd_tready;
     logic         cmd_req_ready;
     logic         cmd_run_valid;
-    logic [3:0]   cmd_run_id;
+    logic [4:0]   cmd_run_id;
     logic [7:0]   cmd_run_tag;
     logic [2:0]   cmd_run_lane;
     logic [2:0]   cmd_run_drive;
