@@ -138,55 +138,61 @@ top. Placed with scan flops, repair buffers and lockup latches, they are
 21,560 a lane and 48,011 at the top, 177,371 in all (runs/first_placement.rst),
 so the lane count stays at six.
 
-The top's own logic is planned at 43,000 cells after synthesis, in place
+The top's own logic is planned at 47,000 cells after synthesis, in place
 of the first estimate of 16,000 and its ceiling of 32,000. The figure is
 derived from the units in the table below.
 Their flops follow from the RTL's widths and depths, and their cells are
-counted in the synthesized netlist of the final build, which holds
-42,139 cells and 13,121 registers (synthesis removes 23 unread bits of
-the APB bridge's write data and strobes). That netlist is flat, so a
-cell without a name of its own is counted with the unit whose registers
-it feeds, and shared equally where it feeds several.
+counted in the synthesized netlist of commit ``0103772`` (32 run slots
+and 32 open commands), which holds 46,777 cells and 15,170 registers
+(synthesis removes 23 unread bits of the APB bridge's write data and
+strobes). That netlist is flat, so a cell without a name of its own is
+counted with the unit whose registers it feeds, and shared equally where
+it feeds several.
 
 .. table:: Top cells by unit
 
    ======================  =======  ======  ==============================================
    Unit                    Flops    Cells   Flops from the RTL
    ======================  =======  ======  ==============================================
-   host slices               1,758   4,433  6 x (2 x 145 + 3)
-   drive read slices         1,758   4,470  6 x (2 x 145 + 3)
-   old-sector slices         1,758   6,312  6 x (2 x 145 + 3), cells with the read
+   host slices               1,758   4,423  6 x (2 x 145 + 3)
+   drive read slices         1,758   4,380  6 x (2 x 145 + 3)
+   old-sector slices         1,758   6,315  6 x (2 x 145 + 3), cells with the read
                                             switch's data multiplexers
-   drive write slices        1,782   6,526  6 x (2 x 147 + 3), cells with the write
+   drive write slices        1,782   6,541  6 x (2 x 147 + 3), cells with the write
                                             switch's data multiplexers
-   read switch                 774   2,663  binding FIFOs 6 x (16 x 4 + 13) and
+   read switch                 774   2,679  binding FIFOs 6 x (16 x 4 + 13) and
                                             6 x (8 x 3 + 10), routes and beat counters 108
-   write switch                600   2,189  binding FIFOs 6 x (16 x 3 + 13) and
+   write switch                600   2,191  binding FIFOs 6 x (16 x 3 + 13) and
                                             6 x (8 x 3 + 10), routes and lane ready 30
-   dispatcher                  326     747  command port 106, descriptors 197, lane
+   dispatcher                  327     764  command port 106, descriptors 198, lane
                                             choice and issue 23
-   command queue               507     716  4 x 125 + 7
-   run generator             1,165   4,668  1,015, two strip dividers 2 x 75
-   run table                 1,971   4,907  16 slots x 90, hazard search 531
-   command table               306   2,473  16 x 18 + 18
-   registers                   214     994  register file 130, APB bridge 84
-   TAP and BIST control        138     598  TAP 76, BIST control 62
-   resets and ports             87     443  reset synchronisers 22, port registers 65,
+   command queue               511     731  4 x 126 + 7
+   run generator             1,169   4,739  1,019, two strip dividers 2 x 75
+   run table                 3,619   8,791  32 slots x 91, hazard search 707
+   command table               691   3,148  32 x 21 + 19, with a 3-bit count of open
+                                            runs per command
+   registers                   214   1,024  register file 130, APB bridge 84
+   TAP and BIST control        138     573  TAP 76, BIST control 62
+   resets and ports             94     478  reset synchronisers 22, port registers 72,
                                             port gating and clock muxes
-   total                    13,144  42,139
+   total                    15,193  46,777
    ======================  =======  ======  ==============================================
 
-The 24 stream slices and the two switches hold 26,593 cells, about two
-thirds of the top. A slice costs about 740 cells for its 293 flops, as
+The 24 stream slices and the two switches hold 26,529 cells, more than
+half of the top. A slice costs about 730 cells for its 293 flops, as
 the host and drive read slices show, which have no logic in front of
 them. The six old-sector slices and the six drive write slices each
-count 1,850 to 2,100 cells more than six such slices, and these are the
+count 1,900 to 2,200 cells more than six such slices, and these are the
 6:1 data multiplexers of the read and write switch that load them. The
-dispatcher with its queue, run generator and tables takes 13,511 cells,
-and the registers, TAP, BIST control and reset logic take 2,035. The
-planned figure is their sum, rounded up. Scan flops, repair buffers and
-lockup latches come on top of it in placement. The counts come from
-``scripts/count_top_units.py`` on the synthesized netlist.
+dispatcher with its queue, run generator and tables takes 18,173 cells,
+and the registers, TAP, BIST control and reset logic take 2,075. The
+run table's 32 slots and the command table's 32 entries take 11,939 of
+them: the 16-entry tables of release 1.0 took 7,380, and 32-entry tables
+that compared every slot with every command took 16,147
+(runs/command_depth.rst). The planned figure is their sum, rounded up.
+Scan flops, repair buffers and lockup latches come on top of it in
+placement. The counts come from ``scripts/count_top_units.py`` on the
+synthesized netlist.
 
 3. Clocking
 ===========
