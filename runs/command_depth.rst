@@ -40,11 +40,23 @@ rose from 42,139 (16 entries, sign-off size check) to 51,061 (32
 entries, ``scripts/count_top_units.py`` on the synthesized netlist of
 ``bc3fc56``), over the sign-off ceiling of 48,000 (1.5 times the 32,000
 of the limits). The command table and the run table, with the cells
-that feed them, grew from 7,380 to 16,147 cells. ``bc3fc56`` was therefore not kept: the release holds 16
-open commands and 16 run slots, and the latency bound stays open in
-``signoff/pending``. Counters of open runs per command in place of the
-slot-by-command compare would bring 32 entries under the ceiling; that
-change has not been made.
+that feed them, grew from 7,380 to 16,147 cells. ``bc3fc56`` was therefore not kept: release 1.0 holds 16
+open commands and 16 run slots, with the latency bound open in
+``signoff/pending``.
+
+``0103772`` keeps 32 run slots and 32 open commands with the 5-bit ids
+of ``bc3fc56``, but drops the slot-by-command compare. The run table
+retires one run a cycle, the lowest slot whose run is acknowledged and
+done, and hands its command and status to the command table. The
+command table keeps a 3-bit count of open runs for each command (a
+command has at most six runs, one a drive): one more when a run of it
+is issued, one less when one retires. A command is quiet when its count
+is 0, and its status gathers the status of each retiring run, as
+before. Runs end about every 43 cycles at the full rate, so one
+retirement a cycle keeps up. The top's synthesized cells fell to 46,777
+(``scripts/count_top_units.py``), under the ceiling of 48,000: the
+command table took 3,148 cells and the run table 8,791, 11,939 together
+against 16,147 at ``bc3fc56`` and 7,380 at 16 entries.
 
 3. Results
 ==========
@@ -58,22 +70,25 @@ cycles.
 
 .. table:: Rate against table depth and latency
 
-   ==================================  ============  ============  ============
-   Case                                8 commands,   16 commands,  32 commands,
-                                       16 slots      16 slots      32 slots
-   ==================================  ============  ============  ============
-   one-run plain, 100 + 8              463.8         260.0         260.0
-   one-run merged, 100 + 8             551.3         258.0         258.0
-   two-run merged, 692 + 8             --            469.8         258.0
-   one-run merged, 692 + 8             --            459.7         258.0
-   one-run merged, 400 + 300           --            459.7         258.0
-   one-run merged, 900 + 8             --            --            283.0
-   one-run merged, 1,200 + 8           --            --            333.0
-   ==================================  ============  ============  ============
+   ==================================  ============  ============  ============  ============
+   Case                                8 commands,   16 commands,  32 commands,  32 commands,
+                                       16 slots      16 slots      32 slots      32 slots,
+                                                                                 counters
+   ==================================  ============  ============  ============  ============
+   one-run plain, 100 + 8              463.8         260.0         260.0         260.0
+   one-run merged, 100 + 8             551.3         258.0         258.0         258.0
+   two-run merged, 692 + 8             --            469.8         258.0         258.0
+   one-run merged, 692 + 8             --            459.7         258.0         258.0
+   one-run merged, 400 + 300           --            459.7         258.0         258.0
+   one-run merged, 900 + 8             --            --            283.0         --
+   one-run merged, 1,200 + 8           --            --            333.0         --
+   ==================================  ============  ============  ============  ============
 
 The first column is the 16-entry RTL with its command table cut back to
 eight in a scratch copy, the second is ``3e9aebf`` under the bench of
-``bc3fc56`` with 4-bit ids, and the third is ``bc3fc56``. The bound is
+``bc3fc56`` with 4-bit ids, the third is ``bc3fc56`` and the fourth is
+``0103772`` (the sign-off's bench, ``--only design,bench``). The last two
+rows were not run on the fourth. The bound is
 stated in doc/interface.rst section 2.4 as 700 core cycles (660 ns) of
 read plus acknowledgement latency. Past it the rate falls steadily, as
 the last two rows show.
