@@ -485,28 +485,26 @@ The table below lists each open row of ``signoff/pending``.
                                    Three layouts that moved them early were not kept
                                    (``runs/lane_macro_clock.rst``). The kept layout meets every
                                    port budget of the lane.
-   ``merged_rate_margin``          The merged rate holds only up to 110 core cycles of drive DMA
-                                   read plus acknowledgement latency, set by the 16 run slots of
-                                   the 4-bit ``cmd_run_id``; 32 slots took the top over its cell
-                                   ceiling (``runs/command_depth.rst``). The bound is stated below.
    ==============================  =================================================================
 
 The drive DMA bounds the merged rate (interface specification, section
 2.4). The rate of one drive sector per 260 cycles per lane holds for
 plain and merged sectors, for commands of one run as well as of
 several, while the drive DMA's read latency and acknowledgement latency
-add up to at most 110 core cycles (104 ns). The read latency counts from
+add up to at most 700 core cycles (660 ns). The read latency counts from
 a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
 sector, and the acknowledgement latency from the acceptance of the run's
 last beat on ``dwr_`` to its ``cmd_ack_valid``. Commands of one run,
-each merging one drive sector, set the bound. The block has 16 run
-slots, one for each value of the 4-bit ``cmd_run_id``, and every run
+each merging one drive sector, set the bound. The block has 32 run
+slots, one for each value of the 5-bit ``cmd_run_id``, and every run
 holds one from its ``cmd_run`` transfer to its acknowledgement. Each
 such run also reads a whole old sector before its drive sector can
 leave. With longer latencies the next run waits for a free slot and the
-rate falls (``runs/command_depth.rst``). This bound is shorter than one
-egress of 257 beats and than a DMA that reaches buffer memory can be
-expected to meet, so it is an open item (section 9).
+rate falls (``runs/command_depth.rst``: 283 cycles at a read latency of
+900 and 333 at 1,200, each with an acknowledgement after 8). The
+testbench holds the rate at 258 cycles at both ends of the bound's
+split, read 692 with acknowledgement 8 and read 400 with acknowledgement
+300.
 
 Every figure that rests on the SRAM's typical-only timing view is an
 estimate. Sign-off derates the SRAM by 10% each way, so setup and hold

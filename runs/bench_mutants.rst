@@ -63,3 +63,32 @@ The bench's bound on a command's first run at an idle dispatcher (40
 cycles) was seen to fail on a copy of the RTL whose run generator waits
 31 extra cycles after each division: the ``dispatch`` run reported
 ``first_run_40`` at 41 cycles and ``run_interval_30`` at 31.
+
+32-entry tables
+===============
+
+The mutant check draws its mutants from the RTL, so the run table's
+serial retirement and the command table's counters (``0103772``) gave
+it a new draw. ``signoff run signoff/pit_top.toml --only mutants -j 4``
+on ``0103772`` passed, with three survivors. Two are of the classes
+above: the write-channel queue's full flag with bit 0 of its count stuck
+at 0 (``pit_fifo.sv`` line 29; the flag then differs only at a count of
+17, which the 16-entry queue never reaches), and the clock pin of one
+queue entry's gate inverted. The third was new:
+
+.. table:: New survivor
+
+   ===================================  ====================================================
+   Mutant                               Outcome
+   ===================================  ====================================================
+   ``done_slot[l] == s`` stuck at 1 in  one run slot takes the status of another run's
+   the run table's slot status          end on one lane. It shows only while that slot
+   (``pit_run_table.sv`` line 126)      holds a run that has ended and waits for its
+                                        acknowledgement when the other run ends with a
+                                        different status. The ``errors`` run gained that
+                                        case (``817c925``): 26 ended clean runs held
+                                        unacknowledged, then one run with a guard error
+                                        on each lane. The same draw on ``817c925``
+                                        catches it in ``test=errors``, and leaves the
+                                        two survivors of the known classes.
+   ===================================  ====================================================

@@ -80,15 +80,16 @@ cycles.
    two-run merged, 692 + 8             --            469.8         258.0         258.0
    one-run merged, 692 + 8             --            459.7         258.0         258.0
    one-run merged, 400 + 300           --            459.7         258.0         258.0
-   one-run merged, 900 + 8             --            --            283.0         --
-   one-run merged, 1,200 + 8           --            --            333.0         --
+   one-run merged, 900 + 8             --            --            283.0         283.0
+   one-run merged, 1,200 + 8           --            --            333.0         333.0
    ==================================  ============  ============  ============  ============
 
 The first column is the 16-entry RTL with its command table cut back to
 eight in a scratch copy, the second is ``3e9aebf`` under the bench of
 ``bc3fc56`` with 4-bit ids, the third is ``bc3fc56`` and the fourth is
 ``0103772`` (the sign-off's bench, ``--only design,bench``). The last two
-rows were not run on the fourth. The bound is
+rows of the fourth column come from scratch copies of the bench with the
+latency limit raised to 908 and 1,208 cycles, on the RTL of ``0103772``. The bound is
 stated in doc/interface.rst section 2.4 as 700 core cycles (660 ns) of
 read plus acknowledgement latency. Past it the rate falls steadily, as
 the last two rows show.
