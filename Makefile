@@ -450,6 +450,22 @@ checks:
 .PHONY: checks $(CHECKS)
 
 # ---------------------------------------------------------------------
+# SRAM clock arrival
+# ---------------------------------------------------------------------
+# The routed lane's SRAM clock pins against the registers' mean arrival,
+# on the slow parasitics of the lane's sign-off (runs/lane_macro_clock.rst).
+LANE_SIGNOFF_DIR ?= $(BUILD)/signoff/pit_lane
+
+lane-sram-arrival: $(LANE)/final.done
+	@cp $(LANE_SIGNOFF_DIR)/parasitics/SS.spef $(LANE)/signoff_ss.spef
+	@FLOW_LEVEL=pit_lane FLOW_STAGE=final FLOW_FROM=final FLOW_BUILD=$(LANE) \
+	    SPEF_NAME=signoff_ss.spef MACRO_LIBS="$(SRAM_LIB)" FLOW_SDC=constraints/pit_lane_flow.sdc \
+	    $(call layout,flow/sram_arrival.tcl,$(LANE)/sram_arrival.log)
+	@grep "^routed:" $(LANE)/sram_arrival.log
+
+.PHONY: lane-sram-arrival
+
+# ---------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------
 # The IR-drop feed points of the top follow its grid, so they are

@@ -101,10 +101,16 @@ clocks its SRAMs 9.1 to 57.6 ps ahead of the registers, and the lane of
    ==========  ==========
 
 The two upper SRAMs of the odd column stay level with the registers
-instead of 40 ps ahead. The 32-slot lane was not kept
-(``runs/command_depth.rst``), and release 1.0 carries the lane of
+instead of 40 ps ahead. Release 1.0 carried the 16-slot lane of
 ``31cc797``, whose upper SRAMs are 9.1 (``a1_hi``) and 11.9 ps
-(``o1_hi``) ahead. Their input hold is met by hold buffers within
-the 8% budget (README), so the item stays in ``signoff/pending`` as a
-target that three attempts have missed, with this table as its best
-figure.
+(``o1_hi``) ahead. The 32-slot tables came back in ``0103772``
+(``runs/command_depth.rst``), and the lane of the release run of
+``796f297`` is laid out as that of ``bc3fc56``: ``make
+lane-sram-arrival`` on it, with the parasitics of that run's lane
+sign-off, gives the table above to the tenth of a picosecond, so
+``a1_hi`` is 0.2 ps and ``o1_hi`` 5.3 ps after the registers' mean of
+184.6 ps. Their input hold is met by hold buffers within the 8% budget
+(README), so the item stays in ``signoff/pending`` as a target that
+three attempts have missed. The best figure of the attempts is the
+third's, every SRAM 37 to 56 ps ahead on the placement of ``31cc797``,
+which did not route on the 32-slot lane.
