@@ -54,21 +54,21 @@ reference itself (section 2).
 ``make handoff-readback`` links each level's LEF and Liberty under an
 empty wrapper and times its ports against the func constraints at SS and
 FF, beside the level's netlist with its SPEF. The pins agree by name and
-direction (1,686 at the lane, 4,166 at the top). The view puts each port
+direction (1,688 at the lane, 4,168 at the top). The view puts each port
 net's whole capacitance on the pin, so it reads setup slightly worse and
 hold slightly better than the netlist. The largest differences at one
 port are given in the table below (``build/handoff/readback/report.txt``,
-``make handoff-readback`` on the hand-off of ``4751adc``).
+``make handoff-readback`` on the hand-off of ``c1cb4b4``).
 
 .. table:: View against netlist, largest difference at one port
 
    ============  ======  ==============================  ======================  ======================
    Level         Check   Port (SS, FF)                   SS                      FF
    ============  ======  ==============================  ======================  ======================
-   ``pit_lane``  setup   ``cpl_in[356]``                 view 13.7 ps worse      view 6.7 ps worse
-   ``pit_lane``  hold    ``cpl_in[356]``                 view 10.9 ps better     view 5.6 ps better
-   ``pit_top``   setup   ``cpl_in[369]``, ``[194]``      view 13.9 ps worse      view 6.3 ps worse
-   ``pit_top``   hold    ``cpl_in[136]``, ``[194]``      view 9.8 ps better      view 4.5 ps better
+   ``pit_lane``  setup   ``cpl_in[164]``, ``[102]``      view 12.8 ps worse      view 6.3 ps worse
+   ``pit_lane``  hold    ``cpl_in[102]``                 view 10.1 ps better     view 5.3 ps better
+   ``pit_top``   setup   ``cpl_in[164]``                 view 12.9 ps worse      view 6.2 ps worse
+   ``pit_top``   hold    ``cpl_in[164]``, ``[37]``       view 7.7 ps better      view 4.0 ps better
    ============  ======  ==============================  ======================  ======================
 
 Hold at ``cpl_in`` should therefore be checked with the netlist and its
@@ -112,17 +112,17 @@ which means that the chip's tree reaches the block's clock ports earlier
 than the neighbouring registers by the block's insertion delay. The
 hand-off Liberty carries that insertion as clock-tree-path arcs. The
 table below gives them for a rising edge at 0 ps input transition
-(``pit_top_slow.lib``, ``pit_top_fast.lib``, hand-off of ``4751adc``).
+(``pit_top_slow.lib``, ``pit_top_fast.lib``, hand-off of ``c1cb4b4``).
 
 .. table:: Insertion delay at the top's clock ports
 
    ==============  ======================  ======================
    Clock port      SS, min to max (ps)     FF, min to max (ps)
    ==============  ======================  ======================
-   ``core_clk``    327.6 to 427.5          211.0 to 268.7
-   ``apb_pclk``    66.8 to 110.2           42.3 to 63.4
-   ``jtag_tck``    75.5 to 80.7            49.5 to 52.5
-   ``scan_clk``    370.7 to 472.6          235.0 to 293.9
+   ``core_clk``    306.9 to 432.9          196.2 to 267.8
+   ``apb_pclk``    60.3 to 94.8            36.7 to 52.7
+   ``jtag_tck``    99.7 to 106.1           61.8 to 66.1
+   ``scan_clk``    340.1 to 467.1          215.9 to 288.1
    ==============  ======================  ======================
 
 No run record states the mean register arrival of the handed-off top.
@@ -256,25 +256,25 @@ resets. The top has six chains. Top chain ``j`` runs from
 to ``scan_out[j]``. The TAP and both stages of each reset synchroniser
 are not scanned. The table below gives the chains as
 ``build/handoff/pit_top/pit_top_chains.tsv`` lists them in the hand-off
-of ``4751adc``.
+of ``c1cb4b4``.
 
 .. table:: Top scan chains
 
    =======  ===========  ==========  ===============  ==========
    Chain    Length       Top flops   Lockup latches   Polarity
    =======  ===========  ==========  ===============  ==========
-   0        6,974        2,170       1                true
-   1        6,975        2,171       1                inverted
-   2        6,974        2,170       2                true
-   3        6,975        2,171       1                inverted
-   4        6,974        2,170       1                true
-   5        6,975        2,171       1                inverted
+   0        7,326        2,512       1                true
+   1        7,326        2,512       1                true
+   2        7,326        2,512       1                true
+   3        7,326        2,512       2                true
+   4        7,326        2,512       1                true
+   5        7,326        2,512       1                true
    =======  ===========  ==========  ===============  ==========
 
-Each lane holds eight chains of 600 flops (chains 0, 2, 4 and 6) and 601
-flops (chains 1, 3, 5 and 7), each ending on a lockup latch
-(``pit_lane_chains.tsv``). A top chain therefore holds 4,804 lane flops.
-The top's own lockup latches sit at each lane entry, and chain 2 has a
+Each lane holds eight chains of 601 flops (chains 0 and 4) and 602
+flops (chains 1 to 3 and 5 to 7), each ending on a lockup latch
+(``pit_lane_chains.tsv``). A top chain therefore holds 4,814 lane flops.
+The top's own lockup latches sit at each lane entry, and chain 3 has a
 second one where it passes from the core domain to the APB domain. The
 latches are transparent while the clock is low, add no shift cycle and
 do not invert.
@@ -297,10 +297,10 @@ A scan test is run as follows.
   ``jtag_trst_n``, as the shift simulation does.
 
 The shift simulation of the final netlists loads every chain, captures
-once and unloads, and passes on both levels (1,932 shift clock cycles on
-the lane alone, 21,054 on the top, ``pit_lane_scan_shift.log`` and
-``pit_top_scan_shift.log``, hand-off of ``4751adc``). At the top a
-capture leaves 3,072 of the 41,847 flops unknown (512 of 4,804 in the
+once and unloads, and passes on both levels (1,935 shift clock cycles on
+the lane alone, 22,107 on the top, ``pit_lane_scan_shift.log`` and
+``pit_top_scan_shift.log``, hand-off of ``c1cb4b4``). At the top a
+capture leaves 3,072 of the 43,956 flops unknown (512 of 4,814 in the
 lane alone), so patterns must not expect a value from them.
 
 6. Memory BIST
@@ -344,7 +344,7 @@ simulation (``tests/checks.rst``, section 9).
 
 Each lane's engine is busy for 2,562 core cycles, about 2.42 us at
 943 ps (``pit_top_bist.log``, on the final netlists of the hand-off of
-``4751adc``). The interface specification, section 6.1, rounds this to
+``c1cb4b4``). The interface specification, section 6.1, rounds this to
 about 2,600 cycles. The table below gives the results of a passing run.
 
 .. table:: Results of a passing run
@@ -479,9 +479,10 @@ The table below lists each open row of ``signoff/pending``.
                                    ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
                                    every marker on an SRAM supply pin. With the real SRAM layout
                                    merged the enclosures join the pins.
-   ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 9.1 and 11.9 ps ahead
-                                   of the registers' mean arrival instead of about 40 ps (routed,
-                                   SS). Hold repair covers their inputs and the lane signs off.
+   ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 0.2 and 5.3 ps after
+                                   the registers' mean arrival instead of about 40 ps before it
+                                   (routed, SS). Hold repair covers their inputs and the lane signs
+                                   off.
                                    Three layouts that moved them early were not kept
                                    (``runs/lane_macro_clock.rst``). The kept layout meets every
                                    port budget of the lane.
