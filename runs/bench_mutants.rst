@@ -92,3 +92,42 @@ queue entry's gate inverted. The third was new:
                                         catches it in ``test=errors``, and leaves the
                                         two survivors of the known classes.
    ===================================  ====================================================
+
+The lane's draw
+===============
+
+The lane's mutants are drawn from the lane's RTL and run through the
+top's bench. The clean-clone ``make signoff`` of ``796f297`` passed the
+lane's mutant check with five survivors, of which four were also in the
+draw of release 1.0, whose RTL of these lines is the same:
+
+.. table:: Lane survivors
+
+   ===================================  ====================================================
+   Mutant                               Outcome
+   ===================================  ====================================================
+   ``abuf_ce[0]`` stuck at 1            changes no output: an SRAM enabled in a cycle
+   (``pit_lane.sv`` line 440)           without an access reads a word that nothing takes
+                                        and writes nothing, since its write enable is
+                                        separate; it costs power only
+   ``~test_mode`` stuck at 1 in an      changes no output outside test mode, where the
+   SRAM's enable (``pit_sram_256x64``   bench never runs the core; scan shift with the
+   line 33)                             SRAMs is not simulated
+   ``bist_sel ? bist_ce : func_ce``     as ``abuf_ce``: the enable held on reads unused
+   stuck at 1 (``pit_sram_256x64``      words
+   line 33)
+   ``s3_valid`` stuck at 1 in the       changes no output: the stage's data is taken only
+   ingress (``pit_ingress.sv`` line     behind the checked-sector flags that a later valid
+   322)                                 stage sets
+   ``slot_free`` stuck at 1 in the      new: the abort beat overwrote a PI beat that the
+   egress's abort load (``pit_egress``  drive had not taken. The ``errors`` run gained a
+   line 237)                            case in which the drive holds ready low for six
+                                        cycles before each of a sector's last beats, so
+                                        the PI beat waits in the lane while the next
+                                        sector aborts. A scratch copy of the RTL with the
+                                        mutant fails it (lost PI beat, then misframed
+                                        sectors); the RTL passes (3,194 checks)
+   ===================================  ====================================================
+
+The reasoning for the four outcomes that change no output was not
+checked by a proof.
