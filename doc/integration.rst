@@ -382,14 +382,15 @@ must match this array for the IR figures below to hold.
 
 Power is taken at SS (0.63 V, 100 C) over the merged phase of the
 testbench run ``workload``, in which all six lanes merge one-sector runs
-at full rate. The window runs from 15,099 ns, when every lane has sent
-its eighth sector of the phase, to 21,733 ns, when the first lane sends
-its last (6,686 ns from 15,047 ns). The specification's IR limit is 3% per rail at 1.25
+at full rate. The window runs from 14,984 ns to 21,730 ns (6,746 ns),
+between the testbench's ``merged_power_from_ns`` and
+``merged_power_to_ns`` figures, which bound the merged one-sector phase
+of two-run commands while all six lanes are busy. The specification's IR limit is 3% per rail at 1.25
 times that power, which is 2.4% at it, shared as 2.0% for the top grid
 and 0.4% for each lane (block specification, section 6). The "lane run"
 and the "top run" are the two sign-offs of the release run, the
-clean-clone ``make signoff`` of release 1.0 at ``4751adc``
-(``runs/release_1.0.rst``, ``runs/pit_lane_signoff.txt``,
+clean-clone ``make signoff`` of release 1.1 at ``79966f8``
+(``runs/release_1.1.rst``, ``runs/pit_lane_signoff.txt``,
 ``runs/pit_top_signoff.txt``). The table below gives the figures.
 
 .. table:: Power and static IR drop
@@ -397,9 +398,9 @@ clean-clone ``make signoff`` of release 1.0 at ``4751adc``
    ===========================  ================================  ===========  ==========
    Figure                       Value                             Limit        Run
    ===========================  ================================  ===========  ==========
-   lane power, merged phase     70.0 mW                                        lane run
-   block power, merged phase    447.3 mW, 420 mW of it in the                  top run
-                                six lanes at 70.0 mW each
+   lane power, merged phase     70.1 mW                                        lane run
+   block power, merged phase    449.0 mW, 420.6 mW of it in the                top run
+                                six lanes at 70.1 mW each
    lane IR drop                 0.33% VDD, 0.35% VSS              0.4%         lane run
    top IR drop                  1.52% VDD, 1.63% VSS, bumps to    2.0%         top run
                                 lane pins
@@ -461,7 +462,7 @@ the LEF puts them.
 The block is not signed off. In the release run the lane gives SIGNOFF
 PASS in all three modes, and the top gives SIGNOFF OPEN with 27 checks
 passed and ``drc`` open on its ``tool:`` row alone
-(``runs/release_1.0.rst``).
+(``runs/release_1.1.rst``).
 
 The table below lists each open row of ``signoff/pending``.
 
@@ -470,8 +471,9 @@ The table below lists each open row of ``signoff/pending``.
    ==============================  =================================================================
    Item                            Figure and reason
    ==============================  =================================================================
-   ``pit_top:drc:rule/M4.W.3``     2,902 markers in the top run, 2,984 with another window draw
-                                   (``--seed 2``), all on SRAM supply pins. The SRAM cells are empty
+   ``pit_top:drc:rule/M4.W.3``     2,796 markers in the top run, all on SRAM supply pins; on the
+                                   top of release 1.0 another window draw (``--seed 2``) gave
+                                   2,984, all on SRAM supply pins. The SRAM cells are empty
                                    (section 8). The lane's sign-off draws their LEF pins, the top's
                                    does not, so the lanes' M4 via enclosures on those pins stand
                                    alone, at a width that the rule forbids. Naming the SRAM's LEF and Liberty at the

@@ -28,7 +28,11 @@ at bc3fc56 are both levels rebuilt with 32 run slots, which were not
 kept (command_depth.rst); their timing is the flow's, and the lane's
 area is the sign-off's cell area. The row at 4751adc is the top of
 release 1.0 (its lane is that of 31cc797), with the flow's timing and
-the sign-off's cell area.
+the sign-off's cell area. The rows at 0103772 are both levels rebuilt
+with 32 run slots and the counters of open runs per command; their
+layouts are those of release 1.1 (``79966f8``), whose clean build gave
+the same DEFs. Their timing is the flow's, and the area the sign-off's
+cell area.
 
 .. table:: Runs
 
@@ -67,6 +71,13 @@ the sign-off's cell area.
    bc3fc56    pit_top    routed, ECO     +0.6        0            +10.5       --         0     --
    bc3fc56    pit_top    hold stage      +4.6        0            +10.3       --         0     --
    4751adc    pit_top    routed, ECO     +4.0        0            +9.1        --         0     9,555
+   0103772    pit_lane   clock tree      +19.3       0            +10.1       --         --    --
+   0103772    pit_lane   global route    -95.6       <0           +4.1        --         --    --
+   0103772    pit_lane   routed, ECO     +19.5       0            +10.1       --         0     3,589
+   0103772    pit_top    clock tree      -62.6       -265.5       +5.2        --         --    --
+   0103772    pit_top    global route    +21.0       0            +0.8        --         --    --
+   0103772    pit_top    routed, ECO     +21.1       0            +3.3        --         0     --
+   0103772    pit_top    hold stage      +17.2       0            +3.5        --         0     10,759
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -89,5 +100,6 @@ The records below each cover a run that decided something.
    ``top_drc_probe.rst``       the top's M4.W.3 markers, SRAM views and seeds
    ``command_depth.rst``       command and run table depth against DMA latency
    ``release_1.0.rst``         clean-clone sign-off of release 1.0
+   ``release_1.1.rst``         clean-clone sign-off of release 1.1
    ``handoff_readback.txt``    hand-off views read back against the netlists
    ==========================  ================================================

@@ -129,5 +129,9 @@ draw of release 1.0, whose RTL of these lines is the same:
                                         sectors); the RTL passes (3,194 checks)
    ===================================  ====================================================
 
+In the release run of ``79966f8`` the lane's draw is the same and
+leaves only the first four, and the top's leaves only its two known
+survivors (``runs/release_1.1.rst``).
+
 The reasoning for the four outcomes that change no output was not
 checked by a proof.
