@@ -292,6 +292,90 @@ top-route: $(TOP)/final.done
 top-gds: $(TOP)/final.gds
 
 # ---------------------------------------------------------------------
+# pit_top ECO
+# ---------------------------------------------------------------------
+# A functional change to the routed top, as patches in eco/. The
+# patches are applied to a copy of the RTL and testbench, whose
+# synthesis is the reference of equivalence, and the stage script edits
+# the routed database of the base top in place of a new layout.
+ECO         := $(BUILD)/pit_top_eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
+ECO_SDC     := constraints/pit_top_func.sdc constraints/pit_top_shift.sdc constraints/pit_top_mbist.sdc
+
+# $(call idcode,FILE): the TAP's IDCODE value in a source file
+idcode = $$(sed -n "s/.*IDCODE_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/0x\1/p" $(1) | tr -d _)
+
+$(ECO)/src.sha: FORCE
+	$(call hash_inputs,$@,$(shell git ls-files rtl tb) design.json $(ECO_PATCHES) scripts/eco_sources.py,)
+
+$(ECO)/src.done: $(ECO)/src.sha
+	@echo "== pit_top eco sources"
+	@rm -rf $@ $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@python3 scripts/eco_sources.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
+	@touch $@
+
+$(ECO)/synth.sha: $(ECO)/src.done $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
+	$(call hash_inputs,$@,$(ECO)/src.sha $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
+
+$(ECO)/synth.done: private export SYNTH_TOP        := pit_top
+$(ECO)/synth.done: private export SYNTH_OUT        := $(ECO)/synth
+$(ECO)/synth.done: private export SYNTH_SOURCES    := $(ECO_SOURCES)
+$(ECO)/synth.done: private export SYNTH_SDC        := constraints/pit_top_flow.sdc
+$(ECO)/synth.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(ECO)/synth.done: private export SYNTH_BLACKBOXES := pit_lane
+$(ECO)/synth.done: private export SYNTH_KEEP       := pit_clock_mux
+$(ECO)/synth.done: private export MACRO_LEFS       := $(SRAM_LEF) $(LANE_LEF)
+$(ECO)/synth.done: private export DONT_USE         := $(DONT_USE_TOP)
+$(ECO)/synth.done: $(ECO)/synth.sha
+	@echo "== pit_top eco synth"
+	@rm -f $@
+	@mkdir -p $(ECO)/synth
+	@$(call synthesize,$(ECO)/synth)
+	@cp $(ECO)/synth/pit_top.v $(ECO)/synth.v
+	@touch $@
+
+# The stage starts from a copy of the base top's final database and
+# writes its own final database, netlist, DEF and parasitics.
+$(ECO)/final.sha: $(TOP)/final.done $(ECO)/src.done FORCE
+	$(call hash_inputs,$@,$(TOP)/final.odb $(TOP)/final.spef flow/eco_idcode_top.tcl $(ECO_SDC) \
+	    $(TOP_TREE_INPUTS) flow/scan_chains.tcl rtl/top/pit_tap.sv $(ECO_SRC)/rtl/top/pit_tap.sv,$(THREADS))
+
+$(ECO)/final.done: $(ECO)/final.sha
+	@echo "== pit_top eco"
+	@rm -f $@
+	@cp $(TOP)/final.odb $(ECO)/start.odb
+	@ECO_IDCODE_FROM=$(call idcode,rtl/top/pit_tap.sv) ECO_IDCODE_TO=$(call idcode,$(ECO_SRC)/rtl/top/pit_tap.sv) \
+	    ECO_START_SPEF=$(TOP)/final.spef FLOW_LEVEL=pit_top FLOW_STAGE=final FLOW_FROM=start FLOW_BUILD=$(ECO) \
+	    $(call layout,flow/eco_idcode_top.tcl,$(ECO)/final.log)
+	@rm -f $(ECO)/start.odb
+	@grep "^eco" $(ECO)/final.log
+	@touch $@
+
+$(ECO)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
+$(ECO)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
+$(ECO)/%.done: DONT_USE   := $(DONT_USE_TOP)
+
+$(ECO)/final.gds: $(ECO)/final.done $(LANE)/final.gds
+	@echo "== pit_top eco gds"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(ECO)/final.lyt
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pit_top -rd in_def=$(ECO)/final.def \
+	    -rd in_files="$(GDS_CELLS) $(LANE)/final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/final.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 \
+	    || { tail -20 $(ECO)/gds.log; exit 1; }
+
+.PHONY: eco-sources eco-synth eco eco-gds
+eco-sources: $(ECO)/src.done
+eco-synth: $(ECO)/synth.done
+eco: $(ECO)/final.done
+eco-gds: $(ECO)/final.gds
+
+# ---------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------
 # A small picture of each placed level for runs/.
@@ -319,35 +403,41 @@ pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.
 # ---------------------------------------------------------------------
 # The targets that sign-off does not measure, one script each, on the
 # last layout of each level (tests/checks.rst).
-CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+#
+# The top that they judge is the base top unless CHECK_TOP names the
+# ECO's (make checks-eco), with its own sign-off folder and outputs.
+CHECK_LEFS        := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+CHECK_TOP         ?= $(TOP)
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pit_top
+CHECK_OUT         ?= $(BUILD)
 CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
               checks-channels checks-scan checks-bad-cases checks-scan-shift checks-bist-netlists \
               checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad checks-sram-pins
 
 checks-xprop:
-	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck
+	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(CHECK_OUT)/checks/xcheck
 
-checks-xprop-netlists: $(LANE)/final.done $(TOP)/final.done
-	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(BUILD)/checks/xcheck_netlists \
-	    $(LANE)/final.v $(TOP)/final.v
+checks-xprop-netlists: $(LANE)/final.done $(CHECK_TOP)/final.done
+	SIMULATE="$(XCHECK_SIMULATE)" scripts/check_xprop.sh --out $(CHECK_OUT)/checks/xcheck_netlists \
+	    $(LANE)/final.v $(CHECK_TOP)/final.v
 
-checks-slvt: $(LANE)/final.done $(TOP)/final.done
+checks-slvt: $(LANE)/final.done $(CHECK_TOP)/final.done
 	python3 scripts/check_slvt.py $(LANE)/final.def $(CHECK_LEFS)
-	python3 scripts/check_slvt.py $(TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
+	python3 scripts/check_slvt.py $(CHECK_TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
 
-checks-hold: $(LANE)/final.done $(TOP)/final.done
+checks-hold: $(LANE)/final.done $(CHECK_TOP)/final.done
 	python3 scripts/check_hold_area.py $(LANE)/final.def $(CHECK_LEFS)
-	python3 scripts/check_hold_area.py $(TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
+	python3 scripts/check_hold_area.py $(CHECK_TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
 
 checks-utilisation: $(LANE)/taps.done
 	python3 scripts/check_utilisation.py $(LANE)/taps.def $(CHECK_LEFS)
 
-checks-channels: $(TOP)/final.done
-	python3 scripts/check_channels.py $(TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
+checks-channels: $(CHECK_TOP)/final.done
+	python3 scripts/check_channels.py $(CHECK_TOP)/final.def $(CHECK_LEFS) $(LANE_LEF)
 
-checks-scan: $(LANE)/final.done $(TOP)/final.done
+checks-scan: $(LANE)/final.done $(CHECK_TOP)/final.done
 	python3 scripts/check_scan_chains.py --chains 8 $(LANE)/final.v
-	python3 scripts/check_scan_chains.py --chains 6 --lane pit_lane $(TOP)/final.v
+	python3 scripts/check_scan_chains.py --chains 6 --lane pit_lane $(CHECK_TOP)/final.v
 
 checks-bad-cases:
 	CELL_LEFS="$(CHECK_LEFS)" SRAM_LEF="$(SRAM_LEF)" SIMULATE="$(XCHECK_SIMULATE)" scripts/check_bad_cases.sh
@@ -355,23 +445,23 @@ checks-bad-cases:
 # The SRAMs inside the lanes have no layout, so at the top sign-off's
 # deck sees the via enclosures on their M4 supply pins without the pins
 # and marks them under M4.W.3. This holds every such marker to a pin.
-checks-sram-pins: $(LANE)/final.done $(TOP)/final.done
-	python3 scripts/check_sram_pins.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt \
-	    $(TOP)/final.def $(LANE)/final.def $(SRAM_LEF)
+checks-sram-pins: $(LANE)/final.done $(CHECK_TOP)/final.done
+	python3 scripts/check_sram_pins.py M4.W.3 $(CHECK_TOP_SIGNOFF)/drc/violations.txt \
+	    $(CHECK_TOP)/final.def $(LANE)/final.def $(SRAM_LEF)
 
 # Scan shift through every chain, and the memory BIST started over the
 # TAP, on the final netlists of both levels together.
-GATE := $(BUILD)/gate
+GATE := $(CHECK_OUT)/gate
 
-checks-scan-shift: $(LANE)/final.done $(TOP)/final.done
+checks-scan-shift: $(LANE)/final.done $(CHECK_TOP)/final.done
 	SIMULATE="$(GATE_SIMULATE)" python3 scripts/check_scan_shift.py --out $(GATE)/scan_lane \
 	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan
 	SIMULATE="$(GATE_SIMULATE)" python3 scripts/check_scan_shift.py --out $(GATE)/scan_top \
-	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --top $(TOP)/final.v $(TOP)/pit_top.scan
+	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --top $(CHECK_TOP)/final.v $(CHECK_TOP)/pit_top.scan
 
-checks-bist-netlists: $(LANE)/final.done $(TOP)/final.done
+checks-bist-netlists: $(LANE)/final.done $(CHECK_TOP)/final.done
 	SIMULATE="$(GATE_SIMULATE)" scripts/check_bist_netlists.sh --out $(GATE)/bist \
-	    $(TOP)/final.v $(LANE)/final.v
+	    $(CHECK_TOP)/final.v $(LANE)/final.v
 
 # $(call expect_miss,FOLDER,NAME,STATUS,REASON,COMMAND): the check must
 # end with STATUS and print a line that matches REASON.
@@ -385,7 +475,7 @@ else \
 fi
 endef
 
-checks-gate-bad-cases: $(LANE)/final.done $(TOP)/final.done
+checks-gate-bad-cases: $(LANE)/final.done $(CHECK_TOP)/final.done
 	$(call expect_miss,$(GATE),scan_si_retied,1,SI of u_bist.address\[1\],SIMULATE="$(GATE_SIMULATE)" \
 	    python3 scripts/check_scan_shift.py --out $(GATE)/scan_si_retied \
 	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --netlist-edit tests/cases/bad/scan_si_retied.sed)
@@ -400,32 +490,31 @@ checks-gate-bad-cases: $(LANE)/final.done $(TOP)/final.done
 	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --bench-edit tests/cases/bad/scan_en_stuck.sed)
 	$(call expect_miss,$(GATE),bist_stuck_bit,1,BIST FAIL 1 of 48 macros failed: lane 3 macro 5$$,SIMULATE="$(GATE_SIMULATE)" \
 	    scripts/check_bist_netlists.sh --out $(GATE)/bist_stuck_bit \
-	    --sram-model tests/cases/bad/bist_fakeram_stuck_bit.sv $(TOP)/final.v $(LANE)/final.v)
+	    --sram-model tests/cases/bad/bist_fakeram_stuck_bit.sv $(CHECK_TOP)/final.v $(LANE)/final.v)
 
 # Both levels' final netlists timed flat in every mode, at the slow
 # corner on sign-off's slow extraction and at the fast corner on its fast
 # one, so the figures are those of the parasitics that sign-off judged.
 # LIB_SLOW and LIB_FAST reach the script through the environment.
-FLAT          := $(BUILD)/flat
+FLAT          := $(CHECK_OUT)/flat
 LANE_SIGNOFF  := $(BUILD)/signoff/pit_lane
-TOP_SIGNOFF   := $(BUILD)/signoff/pit_top
 flat_timing    = FLAT_TIMER="$(FLAT_TIMER)" python3 scripts/check_flat_timing.py \
-                 --top $(TOP) --lane $(LANE) --macro-lib $(SRAM_LIB)
+                 --top $(CHECK_TOP) --lane $(LANE) --macro-lib $(SRAM_LIB)
 
-checks-flat-timing: $(LANE)/final.done $(TOP)/final.done
+checks-flat-timing: $(LANE)/final.done $(CHECK_TOP)/final.done
 	@failed=0; \
 	$(flat_timing) --out $(FLAT)/slow --corner slow \
-	    --top-spef $(TOP_SIGNOFF)/parasitics/SS.spef --lane-spef $(LANE_SIGNOFF)/parasitics/SS.spef \
+	    --top-spef $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef --lane-spef $(LANE_SIGNOFF)/parasitics/SS.spef \
 	    || failed=1; \
 	$(flat_timing) --out $(FLAT)/fast --corner fast \
-	    --top-spef $(TOP_SIGNOFF)/parasitics/FF.spef --lane-spef $(LANE_SIGNOFF)/parasitics/FF.spef \
+	    --top-spef $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef --lane-spef $(LANE_SIGNOFF)/parasitics/FF.spef \
 	    || failed=1; \
 	[ $$failed -eq 0 ]
 
 # The failing cases, at the slow corner in func on the flow's SPEF: a
 # clock 200 ps tighter must miss (exit 1), and an exception on RTL names,
 # a lane SPEF cut in half and a missing lane SPEF must stop it (exit 2).
-checks-flat-timing-bad: $(LANE)/final.done $(TOP)/final.done
+checks-flat-timing-bad: $(LANE)/final.done $(CHECK_TOP)/final.done
 	@rm -rf $(FLAT)/bad
 	@mkdir -p $(FLAT)/bad
 	@awk '/^\*D_NET/ { nets++ } nets <= 12000' $(LANE)/final.spef > $(FLAT)/bad/half.spef
@@ -438,16 +527,44 @@ checks-flat-timing-bad: $(LANE)/final.done $(TOP)/final.done
 	$(call expect_miss,$(FLAT)/bad,flat_no_spef,2,missing .*absent.spef,$(flat_timing) \
 	    --out $(FLAT)/bad/no_spef --corner slow --mode func --lane-spef $(FLAT)/bad/absent.spef)
 
-# Each check runs even if an earlier one failed.
-checks:
-	@failed=0; \
-	for check in $(CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; failed=$$((failed + 1)); }; \
-	done; \
-	echo "checks: $$failed failed"; \
-	[ $$failed -eq 0 ]
+# Each check runs even if an earlier one failed. BUILT_HOLD may carry
+# -o options for the levels' stamps, which make does not pass on.
+# $(call run_checks,NAME,CHECKS,VARIABLES)
+define run_checks
+@failed=0; \
+for check in $(2); do \
+    $(MAKE) --no-print-directory $(BUILT_HOLD) $$check $(3) || { echo "FAIL  $$check"; failed=$$((failed + 1)); }; \
+done; \
+echo "$(1): $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
 
-.PHONY: checks $(CHECKS)
+checks:
+	$(call run_checks,checks,$(CHECKS),)
+
+# The checks that judge the top, on the ECO's top with its own sign-off
+CHECKS_ECO := checks-xprop-netlists checks-slvt checks-hold checks-channels checks-scan \
+              checks-scan-shift checks-bist-netlists checks-flat-timing checks-sram-pins \
+              checks-eco-bad
+
+# The ECO stage must stop, without editing, when the IDCODE that it is
+# told the base captures is not the one that the base's logic holds
+# (bit 1 set as well).
+checks-eco-bad: $(TOP)/final.done
+	@rm -rf $(ECO)/bad
+	@mkdir -p $(ECO)/bad/stage
+	@ln -s $(abspath $(TOP)/final.odb) $(ECO)/bad/stage/start.odb
+	$(call expect_miss,$(ECO)/bad,eco_idcode_wrong,1,IDCODE capture terms found,\
+	    (ECO_DRY_RUN=1 ECO_IDCODE_FROM=0x100A7003 ECO_IDCODE_TO=0x200A7001 ECO_START_SPEF=$(TOP)/final.spef \
+	    FLOW_LEVEL=pit_top FLOW_STAGE=final FLOW_FROM=start FLOW_BUILD=$(ECO)/bad/stage \
+	    MACRO_LIBS="$(SRAM_LIB) $(LANE_LIB)" DONT_USE="$(DONT_USE_TOP)" \
+	    $(call layout,flow/eco_idcode_top.tcl,$(ECO)/bad/stage/final.log)))
+
+checks-eco:
+	$(call run_checks,checks-eco,$(CHECKS_ECO), \
+	    CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/pit_top_eco CHECK_OUT=$(ECO)/checks)
+
+.PHONY: checks checks-eco checks-eco-bad $(CHECKS)
 
 # ---------------------------------------------------------------------
 # SRAM clock arrival
@@ -480,22 +597,70 @@ bumps: $(TOP)/final.done
 
 .PHONY: bumps lane-power
 
-# Both levels from scratch, the sign-off command on each, then the
-# project's checks. Every part runs; the target fails if any did. The
-# sign-off figures are recorded in runs/signoff.csv, to be committed
-# with the layout that made them.
+# Both levels and the ECO from scratch, the sign-off command on each,
+# the project's checks on both tops, and the hand-off. Every part runs;
+# the target fails if any did. The lane's sign-off runs beside the top's
+# build, and the two tops' sign-offs side by side, each at half the
+# threads. Once the levels are built, the steps after them hold the
+# levels' stamps (-o), so that parallel calls of make never rebuild or
+# rehash a level.
+SIGNOFF_HALF := signoff run -j $(shell echo $$(( $(THREADS) / 2 )))
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+BUILT        := $(foreach stamp,$(LANE)/final.done $(LANE)/taps.done $(LANE)/views_slow.done \
+                    $(LANE)/views_typical.done $(LANE)/views_fast.done $(TOP)/final.done \
+                    $(ECO)/src.done $(ECO)/synth.done $(ECO)/final.done,-o $(stamp))
+
+# $(call signoff_in_background,NAME): one configuration, its output
+# into a log of its own
+signoff_in_background = $(SIGNOFF_HALF) signoff/$(1).toml --out $(BUILD)/signoff/$(1) \
+                        > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
+# A whole run writes about 25 GB into the build folder (runs/README.rst),
+# so it does not start with less free space than this.
+SIGNOFF_SPACE_GB ?= 40
+
 signoff:
-	rm -rf $(LANE) $(TOP)
+	rm -rf $(LANE) $(TOP) $(ECO) $(BUILD)/signoff/pit_lane $(BUILD)/signoff/pit_top \
+	    $(BUILD)/signoff/pit_top_eco $(SIGNOFF_LOGS) $(HANDOFF)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@free=$$(df -BG --output=avail $(SIGNOFF_LOGS) | tail -1 | tr -dc 0-9); \
+	echo "signoff: $$free GB free for the build, $(SIGNOFF_SPACE_GB) GB needed"; \
+	[ $$free -ge $(SIGNOFF_SPACE_GB) ]
 	@failed=0; \
 	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory top-gds || failed=$$((failed + 1)); \
-	$(SIGNOFF) signoff/pit_lane.toml --record --out $(BUILD)/signoff/pit_lane || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory lane-power || failed=$$((failed + 1)); \
-	$(SIGNOFF) signoff/pit_top.toml --record --out $(BUILD)/signoff/pit_top || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
+	$(call signoff_in_background,pit_lane) & lane=$$!; \
+	$(MAKE) --no-print-directory top-gds eco-synth eco-gds || failed=$$((failed + 1)); \
+	wait $$lane || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/pit_lane.log; \
+	$(MAKE) --no-print-directory $(BUILT) lane-power || failed=$$((failed + 1)); \
+	$(call signoff_in_background,pit_top) & top=$$!; \
+	$(call signoff_in_background,pit_top_eco) & eco=$$!; \
+	wait $$top || failed=$$((failed + 1)); \
+	wait $$eco || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/pit_top.log $(SIGNOFF_LOGS)/pit_top_eco.log; \
+	$(MAKE) --no-print-directory $(BUILT) checks BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory $(BUILT) checks-eco BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & checks_eco=$$!; \
+	wait $$checks || failed=$$((failed + 1)); \
+	wait $$checks_eco || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
+	$(MAKE) --no-print-directory $(BUILT) handoff handoff-readback handoff-readback-bad BUILT_HOLD="$(BUILT)" \
+	    || failed=$$((failed + 1)); \
 	echo "signoff: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
+# The sign-off figures of the named configurations into
+# runs/signoff.csv, as a step of its own after a change that moves
+# them. ONLY narrows the run to some checks, whose figures alone are
+# renewed.
+RECORD ?= pit_lane pit_top pit_top_eco
+
+record:
+	@for name in $(RECORD); do \
+	    $(SIGNOFF) signoff/$$name.toml --record $(if $(ONLY),--only $(ONLY)) \
+	        --out $(BUILD)/signoff/$$name || exit 1; \
+	done
+
+.PHONY: record
 .PHONY: signoff
 
 # ---------------------------------------------------------------------
