@@ -13,6 +13,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift mbist
 HANDOFF_THREADS := 4
 
+# The top that is handed off is the ECO's, with its final database,
+# netlist, GDS and chain file, and the outputs of its project checks.
+HANDOFF_TOP_BUILD ?= $(ECO)
+HANDOFF_CHECK_OUT ?= $(ECO)/checks
+HANDOFF_GATE      := $(HANDOFF_CHECK_OUT)/gate
+
 handoff_libs_slow    := $(LIB_SLOW)
 handoff_libs_typical := $(LIB_TYP)
 handoff_libs_fast    := $(LIB_FAST)
@@ -26,6 +32,9 @@ handoff_rules_fast    := $(KIT_DIR)/rcx_patterns.rules
 # ---------------------------------------------------------------------
 # Parasitics and top views
 # ---------------------------------------------------------------------
+handoff_build_pit_lane = $(LANE)
+handoff_build_pit_top  = $(HANDOFF_TOP_BUILD)
+
 # $(call handoff_corner,LEVEL,CORNER,LIBS,PREREQUISITES[,VIEWS_SDC]):
 # one session a corner, which extracts the level's final database and,
 # given the views' constraints, writes its LEF and Liberty.
@@ -35,7 +44,7 @@ $(HANDOFF_WORK)/$(1)_$(2).done: $(4) flow/handoff_views.tcl $(5)
 	@rm -f $$@
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/$(1)
 	@HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) \
-	    HANDOFF_DB=$(BUILD)/$(1)/final.odb HANDOFF_LIBS="$(strip $(3))" \
+	    HANDOFF_DB=$(handoff_build_$(1))/final.odb HANDOFF_LIBS="$(strip $(3))" \
 	    HANDOFF_RULES=$(handoff_rules_$(2)) $(if $(5),HANDOFF_SDC=$(5)) \
 	    $$(call layout,flow/handoff_views.tcl,$(HANDOFF_WORK)/$(1)_$(2).log)
 	@touch $$@
@@ -46,13 +55,14 @@ endef
 # even when make is told to leave the stamp alone (-o).
 $(LANE)/final.odb $(LANE)/final.v $(LANE)/pit_lane.scan: $(LANE)/final.done ;
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/pit_top.scan: $(TOP)/final.done ;
+$(ECO)/final.odb $(ECO)/final.v $(ECO)/pit_top.scan: $(ECO)/final.done ;
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_lane,$(corner), \
     $(handoff_libs_$(corner)) $(SRAM_LIB),$(LANE)/final.odb)))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_top,$(corner), \
     $(handoff_libs_$(corner)) $(SRAM_LIB) $(LANE)/views/pit_lane_$(corner).lib, \
-    $(TOP)/final.odb $(LANE)/views_$(corner).done,constraints/pit_top_views.sdc)))
+    $(HANDOFF_TOP_BUILD)/final.odb $(LANE)/views_$(corner).done,constraints/pit_top_views.sdc)))
 
 # The sessions keep to their own thread count, whatever the flow's.
 $(HANDOFF_WORK)/%.done: private override THREADS := $(HANDOFF_THREADS)
@@ -68,11 +78,11 @@ $(1): $(3)
 endef
 
 $(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.gds,$(LANE)/final.gds,$(LANE)/final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.gds,$(TOP)/final.gds,$(TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.gds,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.v,$(LANE)/final.v,$(LANE)/final.v))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.v,$(TOP)/final.v,$(TOP)/final.v))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.v,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_TOP_BUILD)/final.v))
 $(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.scan,$(LANE)/pit_lane.scan,$(LANE)/pit_lane.scan))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.scan,$(TOP)/pit_top.scan,$(TOP)/pit_top.scan))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top.scan,$(HANDOFF_TOP_BUILD)/pit_top.scan,$(HANDOFF_TOP_BUILD)/pit_top.scan))
 $(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane.lef,$(LANE)/views/pit_lane.lef,$(LANE)/views_slow.done))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane_$(corner).lib, \
     $(LANE)/views/pit_lane_$(corner).lib,$(LANE)/views_$(corner).done)))
@@ -80,30 +90,48 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_LANE)/p
 # ---------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------
-# Each mode's constraints with the port budgets that they source
-# written in, so that one file a mode stands alone.
-$(HANDOFF)/%.sdc: scripts/handoff.py
-	@mkdir -p $(dir $@)
-	@python3 scripts/handoff.py sdc constraints/$(notdir $@) $@
+# Each mode's constraints as the timer applied them on the level's final
+# database with the hand-off parasitics, so that every port budget
+# carries its number and reference register and the file stands alone.
+# $(call handoff_sdc,LEVEL,MODE,LANE_VIEWS)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(handoff_build_$(1))/final.odb $(HANDOFF)/$(1)/$(1)_slow.spef \
+        $(HANDOFF)/$(1)/$(1)_fast.spef $(if $(3),$(HANDOFF_LANE)/pit_lane_slow.lib $(HANDOFF_LANE)/pit_lane_fast.lib) \
+        constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc flow/handoff_sdc.tcl scripts/handoff.py
+	@echo "== handoff $(1) $(2) constraints"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_OUT=$(HANDOFF_WORK)/$(1)_$(2) HANDOFF_DB=$(handoff_build_$(1))/final.odb \
+	    HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc \
+	    HANDOFF_LIBS_SLOW="$(strip $(LIB_SLOW) $(SRAM_LIB) $(if $(3),$(HANDOFF_LANE)/pit_lane_slow.lib))" \
+	    HANDOFF_LIBS_FAST="$(strip $(LIB_FAST) $(SRAM_LIB) $(if $(3),$(HANDOFF_LANE)/pit_lane_fast.lib))" \
+	    HANDOFF_SPEF_SLOW=$(HANDOFF)/$(1)/$(1)_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF)/$(1)/$(1)_fast.spef \
+	    $$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log)
+	@python3 scripts/handoff.py sdc --mode-sdc constraints/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).applied $$@
+endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_LANE)/pit_lane_$(mode).sdc: \
-    constraints/pit_lane_$(mode).sdc constraints/pit_lane_ports.sdc))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_TOP)/pit_top_$(mode).sdc: \
-    constraints/pit_top_$(mode).sdc constraints/pit_top_ports.sdc))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,pit_lane,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,pit_top,$(mode),lane)))
+
+$(HANDOFF_LANE)/%.sdc $(HANDOFF_TOP)/%.sdc: private override THREADS := $(HANDOFF_THREADS)
 
 # ---------------------------------------------------------------------
 # Test
 # ---------------------------------------------------------------------
-# The scan shift and the BIST run on the final netlists are run afresh
-# for each hand-off. The chain tables take each chain's length and
-# polarity from the shift simulation that checked them.
-$(HANDOFF_WORK)/checks.done: checks-scan-shift checks-bist-netlists
-	@mkdir -p $(HANDOFF_WORK)
-	@touch $@
+# The scan shift and the BIST on the final netlists of the lane and the
+# handed-off top, as the project checks of that top run them. The chain
+# tables take each chain's length and polarity from the shift
+# simulation that checked them.
+handoff_checks = $(MAKE) --no-print-directory $(BUILT_HOLD) $(1) CHECK_TOP=$(HANDOFF_TOP_BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT)
 
-$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane_scan_shift.log,$(GATE)/scan_lane/sim.log,$(HANDOFF_WORK)/checks.done))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top_scan_shift.log,$(GATE)/scan_top/sim.log,$(HANDOFF_WORK)/checks.done))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top_bist.log,$(GATE)/bist/sim.log,$(HANDOFF_WORK)/checks.done))
+$(HANDOFF_GATE)/scan_lane/sim.log $(HANDOFF_GATE)/scan_top/sim.log &: $(LANE)/final.v $(HANDOFF_TOP_BUILD)/final.v
+	@$(call handoff_checks,checks-scan-shift)
+
+$(HANDOFF_GATE)/bist/sim.log: $(LANE)/final.v $(HANDOFF_TOP_BUILD)/final.v
+	@$(call handoff_checks,checks-bist-netlists)
+
+$(eval $(call handoff_copy,$(HANDOFF_LANE)/pit_lane_scan_shift.log,$(HANDOFF_GATE)/scan_lane/sim.log,$(HANDOFF_GATE)/scan_lane/sim.log))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top_scan_shift.log,$(HANDOFF_GATE)/scan_top/sim.log,$(HANDOFF_GATE)/scan_top/sim.log))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/pit_top_bist.log,$(HANDOFF_GATE)/bist/sim.log,$(HANDOFF_GATE)/bist/sim.log))
 
 $(HANDOFF_LANE)/pit_lane_chains.tsv: $(HANDOFF_LANE)/pit_lane.scan $(HANDOFF_LANE)/pit_lane_scan_shift.log scripts/handoff.py
 	@python3 scripts/handoff.py chains --scan $< --log $(word 2,$^) --out $@
@@ -148,9 +176,13 @@ handoff_readback = READBACK_TIMER="$(FLAT_TIMER)" python3 scripts/handoff.py rea
 handoff-readback: $(HANDOFF)/manifest.tsv
 	@$(handoff_readback) --out $(HANDOFF)/readback
 
-# The lane's slow Liberty without the pin lane_idle must fail it.
+# The lane's slow Liberty without the pin lane_idle must fail it, and so
+# must its func constraints with the host stream's input budget 10 ps
+# longer at hst_tvalid.
 handoff-readback-bad: $(HANDOFF)/manifest.tsv
 	$(call expect_miss,$(HANDOFF_WORK),readback_lib_pin,1,pins differ.*lane_idle,$(handoff_readback) \
 	    --out $(HANDOFF_WORK)/readback_lib_pin --level pit_lane --lib-edit tests/cases/bad/handoff_lib_pin_removed.sed)
+	$(call expect_miss,$(HANDOFF_WORK),readback_sdc_budget,1,func: hst_tvalid setup slow slack.*differ by -10\.0,$(handoff_readback) \
+	    --out $(HANDOFF_WORK)/readback_sdc_budget --level pit_lane --sdc-edit tests/cases/bad/handoff_sdc_budget_changed.sed)
 
 .PHONY: handoff handoff-readback handoff-readback-bad

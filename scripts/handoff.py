@@ -19,7 +19,9 @@ ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("pit_lane", "pit_top")
 CORNERS = {"slow": "LIB_SLOW", "fast": "LIB_FAST"}
 LANES = 6
+MODES = ("func", "shift", "mbist")
 TIMER_SCRIPT = "scripts/handoff_readback.tcl"
+CONSTRAINTS_SCRIPT = "scripts/handoff_constraints.tcl"
 TIME_LIMIT_S = 1800
 
 # Worst port slack of the view against that of the netlist with SPEF.
@@ -30,6 +32,15 @@ TIME_LIMIT_S = 1800
 SLACK_OPTIMISM_PS  = 5.0
 SLACK_PESSIMISM_PS = 20.0
 PORT_DIFFERENCE_PS = 10.0
+
+# Each mode's hand-off constraints against the same mode's constraints
+# read with the sign-off helper, on one netlist and its parasitics
+CONSTRAINTS_DIFFERENCE_PS = 0.1
+
+# The top links its lanes by their timing models, into which the case
+# analysis on test_mode and scan_en runs. The timer warns of that at its
+# first update, which the helper starts while the constraints are read.
+MODEL_WARNING = "STA-3793"
 
 # The one warning that a view may give, on the reset bound to the clear
 # pins of registers (an exception with an empty list), since a timing
@@ -47,23 +58,32 @@ def need(path):
 # Constraints
 # ---------------------------------------------------------------------
 def write_sdc(arguments):
-    """A mode's constraints with each project file that they source written in."""
-    source = need(arguments.mode_sdc)
-    lines = []
-    inlined = 0
-    for line in source.read_text().splitlines():
-        match = re.fullmatch(r"source\s+(constraints/\S+\.sdc)", line.strip())
-        if not match:
-            lines.append(line)
-            continue
-        body = need(ROOT / match.group(1)).read_text().splitlines()
-        if len(body) < 4 or not body[0].startswith("# ====") or not body[3].startswith("# ===="):
-            raise CannotRun(f"{match.group(1)} has no banner")
-        lines += [f"# {match.group(1)}, written in"] + body[4:]
-        inlined += 1
-    if not inlined:
-        raise CannotRun(f"{source} sources no project constraints")
-    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    """The constraints that the timer applied, with the hand-off's header and units."""
+    applied = need(arguments.applied).read_text().splitlines()
+    level = Path(arguments.out).stem.rsplit("_", 1)[0]
+    start = next((index for index, line in enumerate(applied) if line.strip() == f"current_design {level}"), None)
+    if start is None:
+        raise CannotRun(f"{arguments.applied} names no current_design {level}")
+    # With both corners' libraries loaded, the timer names the driving
+    # cell's library, which a session of one corner would not find. The
+    # constraints name none.
+    body = [re.sub(r" -library \S+", "", line) if line.startswith("set_driving_cell ") else line
+            for line in applied[start:]]
+    for number, line in enumerate(body, start + 1):
+        if re.match(r"\s*source\b", line) or re.search(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b", line):
+            raise CannotRun(f"{arguments.applied}:{number} still calls the helper: {line.strip()[:80]}")
+    delays = [line for line in body if re.match(r"set_(input|output)_delay\s", line)]
+    if not delays:
+        raise CannotRun(f"{arguments.applied} sets no port delays")
+    referenced = sum("-reference_pin" in line for line in delays)
+    header = [
+        f"# {Path(arguments.out).name}: {level} constraints as applied from {arguments.mode_sdc}",
+        "# Port budgets count from the register clock pin named by -reference_pin, the one",
+        "# nearest the mean clock arrival of the final layout at the slow and fast corners.",
+        "set_units -time ps -capacitance fF",
+    ]
+    Path(arguments.out).write_text("\n".join(header + body) + "\n")
+    print(f"{Path(arguments.out).name}: {len(delays)} port delays, {referenced} with a reference pin")
     return 0
 
 
@@ -414,12 +434,12 @@ def write_wrapper(path, level, ports):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def run_timer(command, environment, folder):
+def run_timer(command, environment, folder, script=TIMER_SCRIPT):
     start = time.monotonic()
     log_path = folder / "timer.log"
     with open(log_path, "w") as log:
         try:
-            status = subprocess.run(command + [TIMER_SCRIPT], cwd=ROOT, env=environment, stdout=log,
+            status = subprocess.run(command + [script], cwd=ROOT, env=environment, stdout=log,
                                     stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S).returncode
         except subprocess.TimeoutExpired:
             raise CannotRun(f"no answer after {TIME_LIMIT_S} s, log in {log_path}")
@@ -524,7 +544,10 @@ def readback_level(level, handoff, out, arguments, command, report):
     # Timer sessions: the views under a wrapper, the netlist with its SPEF
     wrapper = out / f"{level}_wrapper.v"
     write_wrapper(wrapper, level, ports)
-    sdc = need(folder / f"{level}_func.sdc")
+    # The view holds no register to refer to, so both kinds take the
+    # func constraints as they read before the tree, where the helper
+    # gives each budget its clock alone.
+    sdc = need(ROOT / "constraints" / f"{level}_func.sdc")
     results = {}
     for corner, variable in CORNERS.items():
         kit = os.environ.get(variable, "").split()
@@ -613,12 +636,120 @@ def readback_level(level, handoff, out, arguments, command, report):
     return misses
 
 
+def read_constraints_session(path):
+    """Whether the helper was read, the messages, and each port's slacks by corner."""
+    result = {"ports": {}, "messages": [], "helper": None, "end": False}
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["port"] and len(words) == 7:
+            result["ports"][words[1]] = {("slow", "setup"): slack(words[3]), ("slow", "hold"): slack(words[4]),
+                                         ("fast", "setup"): slack(words[5]), ("fast", "hold"): slack(words[6])}
+        elif words[:1] == ["message"]:
+            result["messages"].append(line.split(None, 1)[1])
+        elif words[:1] == ["helper"] and len(words) == 2:
+            result["helper"] = int(words[1])
+        elif words == ["end"]:
+            result["end"] = True
+        else:
+            raise CannotRun(f"unparsed line {number} of {path}: {line[:80]}")
+    if not result["end"] or result["helper"] is None or not result["ports"]:
+        raise CannotRun(f"{path} is incomplete")
+    return result
+
+
+def readback_constraints(level, handoff, out, arguments, command, report):
+    """Port slacks under each mode's hand-off constraints against the constraints with the helper."""
+    folder = handoff / level
+    misses = []
+    libs = {}
+    for corner, variable in CORNERS.items():
+        kit = os.environ.get(variable, "").split()
+        if not kit:
+            raise CannotRun(f"{variable} is not set")
+        libs[corner] = [str(need(path)) for path in kit + arguments.macro_lib]
+        if level == "pit_top":
+            libs[corner].append(str(need(handoff / "pit_lane" / f"pit_lane_{corner}.lib")))
+    common = dict(os.environ, READBACK_LEVEL=level, READBACK_NETLIST=str(need(folder / f"{level}.v")),
+                  READBACK_LIBS_SLOW=" ".join(libs["slow"]), READBACK_LIBS_FAST=" ".join(libs["fast"]),
+                  READBACK_SPEF_SLOW=str(need(folder / f"{level}_slow.spef")),
+                  READBACK_SPEF_FAST=str(need(folder / f"{level}_fast.spef")))
+
+    for mode in MODES:
+        alone = need(folder / f"{level}_{mode}.sdc")
+        if arguments.sdc_edit and level == "pit_lane" and mode == "func":
+            copy = out / alone.name
+            shutil.copy(alone, copy)
+            apply_edit(copy, arguments.sdc_edit)
+            alone = copy
+        calls = [line.strip() for line in alone.read_text().splitlines()
+                 if re.match(r"\s*source\b", line) or re.search(r"\bat_mean_arrival\b|\bmean_clock_arrival\b", line)]
+        if calls:
+            misses.append(f"{mode}: {alone.name} still calls the helper: {calls[0][:80]}")
+
+        results = {}
+        for kind, sdc in (("helper", need(ROOT / "constraints" / f"{level}_{mode}.sdc")), ("alone", alone)):
+            session = out / f"{level}_{mode}_{kind}"
+            session.mkdir(parents=True, exist_ok=True)
+            (session / "ports.txt").unlink(missing_ok=True)
+            environment = dict(common, READBACK_SDC=str(sdc), READBACK_OUT=str(session))
+            seconds = run_timer(command, environment, session, CONSTRAINTS_SCRIPT)
+            results[kind] = read_constraints_session(session / "ports.txt")
+            passed = 0
+            for message in results[kind]["messages"]:
+                if level == "pit_top" and MODEL_WARNING in message:
+                    passed += 1
+                    continue
+                misses.append(f"{mode} {kind}: the timer warned while reading the constraints: {message}")
+            report.append(f"{level}: {mode:<5} {kind:<6} {sdc.name}, {len(results[kind]['ports'])} ports in {seconds:.0f} s"
+                          + (f", {MODEL_WARNING} on the lane models passed" if passed else ""))
+        if results["helper"]["helper"] != 1:
+            raise CannotRun(f"{mode}: the constraints of the mode did not read the helper")
+        if results["alone"]["helper"] != 0:
+            misses.append(f"{mode}: {alone.name} read the helper")
+
+        helper, own = results["helper"]["ports"], results["alone"]["ports"]
+        for label, group in (("with the helper alone", set(helper) - set(own)), ("in the hand-off alone", set(own) - set(helper))):
+            if group:
+                misses.append(f"{mode}: {len(group)} ports timed {label}: " + " ".join(sorted(group)[:6]))
+        both = sorted(set(helper) & set(own))
+        largest = (0.0, None, None)
+        compared = 0
+        for port in both:
+            for key in helper[port]:
+                first, second = helper[port][key], own[port][key]
+                if (first is None) != (second is None):
+                    misses.append(f"{mode}: {port} {key[1]} {key[0]} timed by one file alone"
+                                  f" (helper {first}, hand-off {second})")
+                    continue
+                if first is None:
+                    continue
+                compared += 1
+                gap = second - first
+                if abs(gap) > abs(largest[0]):
+                    largest = (gap, port, key)
+                if abs(gap) > CONSTRAINTS_DIFFERENCE_PS:
+                    misses.append(f"{mode}: {port} {key[1]} {key[0]} slack hand-off {second:+.4f} ps,"
+                                  f" helper {first:+.4f} ps, differ by {gap:+.4f} ps")
+        for corner in CORNERS:
+            for check in ("setup", "hold"):
+                worst_helper = worst(helper[port][(corner, check)] for port in both)
+                worst_own = worst(own[port][(corner, check)] for port in both)
+                report.append(f"{level}: {mode:<5} {corner:<4} {check:<5} worst port slack  helper {shown(worst_helper)} ps"
+                              f"  hand-off {shown(worst_own)} ps")
+        gap, port, key = largest
+        report.append(f"{level}: {mode:<5} {len(both)} ports, {compared} slacks compared, largest difference"
+                      f" {abs(gap):.4f} ps" + (f" ({port} {key[1]} {key[0]})" if port else "")
+                      + f", limit {CONSTRAINTS_DIFFERENCE_PS} ps")
+    return misses
+
+
 def readback(arguments):
     os.chdir(ROOT)
     command = shlex.split(os.environ.get("READBACK_TIMER", ""))
     if not command:
         raise CannotRun("READBACK_TIMER is not set")
     need(TIMER_SCRIPT)
+    need(CONSTRAINTS_SCRIPT)
     handoff = Path(arguments.handoff)
     check_manifest(handoff)
     out = Path(arguments.out)
@@ -626,9 +757,11 @@ def readback(arguments):
     out.mkdir(parents=True)
 
     report = [
-        "readback: port slacks under each level's func constraints count from the clock's edge at the port in",
-        "readback: the view and in the netlist alike, since a view holds no register to refer to. Sign-off's",
-        "readback: budgets count from the mean register arrival, so these figures compare with each other only.",
+        "readback: port slacks of the views under each level's func constraints count from the clock's edge at",
+        "readback: the port in the view and in the netlist alike, since a view holds no register to refer to.",
+        "readback: Sign-off's budgets count from the mean register arrival, so these figures compare with each",
+        "readback: other only. Each mode's hand-off constraints are then read on the netlist with its SPEF at",
+        "readback: both corners, beside the mode's constraints with the helper, budgets from the built tree.",
     ]
     failed = []
     if not arguments.level:
@@ -638,6 +771,7 @@ def readback(arguments):
             failed.append("gds")
     for level in arguments.level or LEVELS:
         misses = readback_level(level, handoff, out, arguments, command, report)
+        misses += readback_constraints(level, handoff, out, arguments, command, report)
         report += [f"{level}: MISS {miss}" for miss in misses]
         if misses:
             failed.append(level)
@@ -656,7 +790,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     sdc = commands.add_parser("sdc", help="a mode's constraints standing alone")
-    sdc.add_argument("mode_sdc")
+    sdc.add_argument("--mode-sdc", required=True)
+    sdc.add_argument("applied")
     sdc.add_argument("out")
 
     chains = commands.add_parser("chains", help="chain table with lengths and polarities")
@@ -677,6 +812,7 @@ def main():
     back.add_argument("--macro-lib", action="append", required=True)
     back.add_argument("--level", action="append", choices=LEVELS)
     back.add_argument("--lib-edit", help="sed script applied to a copy of the lane's slow Liberty")
+    back.add_argument("--sdc-edit", help="sed script applied to a copy of the lane's func constraints")
 
     arguments = parser.parse_args()
     return {"sdc": write_sdc, "chains": write_chains, "manifest": write_manifest,
