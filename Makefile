@@ -395,7 +395,12 @@ runs/pit_top_placed.png: $(TOP)/detail_place.done
 runs/pit_top_routed.png: $(TOP)/final.done
 	@$(call picture,$(TOP)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
-pictures: runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.png runs/pit_top_routed.png
+# The ECO's corner of the top strip: the TAP and the tie cell whose net
+# now also reaches the gate of IDCODE bit 28
+runs/pit_top_eco.png: $(ECO)/final.done
+	@PICTURE_AREA="236 0 306 42" PICTURE_NETS="_048017_ _048059_ _049625_ eco_idcode_d_29" $(call picture,$(ECO)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
+
+pictures: runs/pit_top_eco.png runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.png runs/pit_top_routed.png
 .PHONY: pictures
 
 # ---------------------------------------------------------------------
@@ -622,30 +627,38 @@ SIGNOFF_SPACE_GB ?= 40
 signoff:
 	rm -rf $(LANE) $(TOP) $(ECO) $(BUILD)/signoff/pit_lane $(BUILD)/signoff/pit_top \
 	    $(BUILD)/signoff/pit_top_eco $(SIGNOFF_LOGS) $(HANDOFF)
+	@$(MAKE) --no-print-directory signoff-steps
+
+# The steps of make signoff on the build folder as it stands
+signoff-steps:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@free=$$(df -BG --output=avail $(SIGNOFF_LOGS) | tail -1 | tr -dc 0-9); \
 	echo "signoff: $$free GB free for the build, $(SIGNOFF_SPACE_GB) GB needed"; \
 	[ $$free -ge $(SIGNOFF_SPACE_GB) ]
 	@failed=0; \
 	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
+	echo "== $$(date -u +%H:%M) lane sign-off beside the top's build"; \
 	$(call signoff_in_background,pit_lane) & lane=$$!; \
 	$(MAKE) --no-print-directory top-gds eco-synth eco-gds || failed=$$((failed + 1)); \
 	wait $$lane || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_LOGS)/pit_lane.log; \
 	$(MAKE) --no-print-directory $(BUILT) lane-power || failed=$$((failed + 1)); \
+	echo "== $$(date -u +%H:%M) sign-off of both tops"; \
 	$(call signoff_in_background,pit_top) & top=$$!; \
 	$(call signoff_in_background,pit_top_eco) & eco=$$!; \
 	wait $$top || failed=$$((failed + 1)); \
 	wait $$eco || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_LOGS)/pit_top.log $(SIGNOFF_LOGS)/pit_top_eco.log; \
+	echo "== $$(date -u +%H:%M) checks of both tops"; \
 	$(MAKE) --no-print-directory $(BUILT) checks BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory $(BUILT) checks-eco BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & checks_eco=$$!; \
 	wait $$checks || failed=$$((failed + 1)); \
 	wait $$checks_eco || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
+	echo "== $$(date -u +%H:%M) hand-off"; \
 	$(MAKE) --no-print-directory $(BUILT) handoff handoff-readback handoff-readback-bad BUILT_HOLD="$(BUILT)" \
 	    || failed=$$((failed + 1)); \
-	echo "signoff: $$failed parts failed"; \
+	echo "== $$(date -u +%H:%M) signoff: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
 # The sign-off figures of the named configurations into
@@ -660,8 +673,7 @@ record:
 	        --out $(BUILD)/signoff/$$name || exit 1; \
 	done
 
-.PHONY: record
-.PHONY: signoff
+.PHONY: signoff signoff-steps record
 
 # ---------------------------------------------------------------------
 # Continuous integration
