@@ -34,3 +34,21 @@ pit_top,setup_slack_ns,0.024547
 pit_top,synth_cells,46777
 pit_top,timed_endpoints,129928
 pit_top,wire_length_um,884692
+pit_top_eco,bench_merged_power_from_ns,14984
+pit_top_eco,bench_merged_power_to_ns,21730
+pit_top_eco,bench_merged_sector_cycles,260
+pit_top_eco,bench_merged_sector_cycles_slow_dma,258
+pit_top_eco,bench_sector_cycles,260
+pit_top_eco,cell_area_um2,10759.3
+pit_top_eco,core_area_um2,157388
+pit_top_eco,die_area_um2,159244
+pit_top_eco,excepted_endpoints,6320
+pit_top_eco,exceptions,34
+pit_top_eco,hold_slack_ns,0.003458
+pit_top_eco,max_delays_ns,10.943
+pit_top_eco,period_ns,0.943
+pit_top_eco,power_mw,449.018
+pit_top_eco,setup_slack_ns,0.023265
+pit_top_eco,synth_cells,46665
+pit_top_eco,timed_endpoints,129928
+pit_top_eco,wire_length_um,884792
