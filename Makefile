@@ -415,6 +415,7 @@ CHECK_LEFS        := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 CHECK_TOP         ?= $(TOP)
 CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pit_top
 CHECK_OUT         ?= $(BUILD)
+CHECK_TAP_RTL     ?= rtl/top/pit_tap.sv
 CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
               checks-channels checks-scan checks-bad-cases checks-scan-shift checks-bist-netlists \
               checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad checks-sram-pins
@@ -465,7 +466,7 @@ checks-scan-shift: $(LANE)/final.done $(CHECK_TOP)/final.done
 	    --lane $(LANE)/final.v $(LANE)/pit_lane.scan --top $(CHECK_TOP)/final.v $(CHECK_TOP)/pit_top.scan
 
 checks-bist-netlists: $(LANE)/final.done $(CHECK_TOP)/final.done
-	SIMULATE="$(GATE_SIMULATE)" scripts/check_bist_netlists.sh --out $(GATE)/bist \
+	SIMULATE="$(GATE_SIMULATE)" scripts/check_bist_netlists.sh --out $(GATE)/bist --tap-rtl $(CHECK_TAP_RTL) \
 	    $(CHECK_TOP)/final.v $(LANE)/final.v
 
 # $(call expect_miss,FOLDER,NAME,STATUS,REASON,COMMAND): the check must
@@ -554,8 +555,9 @@ CHECKS_ECO := checks-xprop-netlists checks-slvt checks-hold checks-channels chec
 
 # The ECO stage must stop, without editing, when the IDCODE that it is
 # told the base captures is not the one that the base's logic holds
-# (bit 1 set as well).
-checks-eco-bad: $(TOP)/final.done
+# (bit 1 set as well), and the BIST run on the ECO's netlist must fail
+# when it expects the base's IDCODE.
+checks-eco-bad: $(TOP)/final.done $(ECO)/final.done $(LANE)/final.done
 	@rm -rf $(ECO)/bad
 	@mkdir -p $(ECO)/bad/stage
 	@ln -s $(abspath $(TOP)/final.odb) $(ECO)/bad/stage/start.odb
@@ -564,10 +566,14 @@ checks-eco-bad: $(TOP)/final.done
 	    FLOW_LEVEL=pit_top FLOW_STAGE=final FLOW_FROM=start FLOW_BUILD=$(ECO)/bad/stage \
 	    MACRO_LIBS="$(SRAM_LIB) $(LANE_LIB)" DONT_USE="$(DONT_USE_TOP)" \
 	    $(call layout,flow/eco_idcode_top.tcl,$(ECO)/bad/stage/final.log)))
+	$(call expect_miss,$(ECO)/bad,bist_base_idcode,1,IDCODE read 200a7001,SIMULATE="$(GATE_SIMULATE)" \
+	    scripts/check_bist_netlists.sh --out $(ECO)/bad/bist --tap-rtl rtl/top/pit_tap.sv \
+	    $(ECO)/final.v $(LANE)/final.v)
 
 checks-eco:
 	$(call run_checks,checks-eco,$(CHECKS_ECO), \
-	    CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/pit_top_eco CHECK_OUT=$(ECO)/checks)
+	    CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/pit_top_eco CHECK_OUT=$(ECO)/checks \
+	    CHECK_TAP_RTL=$(ECO_SRC)/rtl/top/pit_tap.sv)
 
 .PHONY: checks checks-eco checks-eco-bad $(CHECKS)
 

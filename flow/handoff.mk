@@ -17,6 +17,7 @@ HANDOFF_THREADS := 4
 # netlist, GDS and chain file, and the outputs of its project checks.
 HANDOFF_TOP_BUILD ?= $(ECO)
 HANDOFF_CHECK_OUT ?= $(ECO)/checks
+HANDOFF_TAP_RTL   ?= $(ECO_SRC)/rtl/top/pit_tap.sv
 HANDOFF_GATE      := $(HANDOFF_CHECK_OUT)/gate
 
 handoff_libs_slow    := $(LIB_SLOW)
@@ -121,7 +122,8 @@ $(HANDOFF_LANE)/%.sdc $(HANDOFF_TOP)/%.sdc: private override THREADS := $(HANDOF
 # handed-off top, as the project checks of that top run them. The chain
 # tables take each chain's length and polarity from the shift
 # simulation that checked them.
-handoff_checks = $(MAKE) --no-print-directory $(BUILT_HOLD) $(1) CHECK_TOP=$(HANDOFF_TOP_BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT)
+handoff_checks = $(MAKE) --no-print-directory $(BUILT_HOLD) $(1) CHECK_TOP=$(HANDOFF_TOP_BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT) \
+                 CHECK_TAP_RTL=$(HANDOFF_TAP_RTL)
 
 $(HANDOFF_GATE)/scan_lane/sim.log $(HANDOFF_GATE)/scan_top/sim.log &: $(LANE)/final.v $(HANDOFF_TOP_BUILD)/final.v
 	@$(call handoff_checks,checks-scan-shift)

@@ -132,7 +132,7 @@ module pit_top_bist_tb;
     localparam logic [3:0]  IR_IDCODE      = 4'h1;
     localparam logic [3:0]  IR_BIST_START  = 4'h8;
     localparam logic [3:0]  IR_BIST_STATUS = 4'h9;
-    localparam logic [31:0] IDCODE         = 32'h100A_7001;
+    localparam logic [31:0] IDCODE         = pit_bist_expect::IDCODE;
     localparam logic [11:0] REG_STATUS     = 12'h00C;
     localparam logic [11:0] REG_BIST_FAIL0 = 12'h010;
     localparam logic [11:0] REG_BIST_FAIL1 = 12'h014;
