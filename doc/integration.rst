@@ -38,20 +38,31 @@ and SPEF. The table below lists the files of each level.
    SPEF                  ``LEVEL_{slow,typical,fast}``   the flow's extraction of the final layout, the
                          ``.spef``                       same parasitics in all three because the kit's
                                                          rules have one process corner
-   SDC                   ``LEVEL_{func,shift,mbist}``    constraints of each mode with the port budgets
-                         ``.sdc``                        written in
+   SDC                   ``LEVEL_{func,shift,mbist}``    constraints of each mode as applied on the final
+                         ``.sdc``                        layout, every port budget with its reference
    scan definitions      ``LEVEL.scan``,                 every chain element in shift order, and each
                          ``LEVEL_chains.tsv``            chain's length, lockup latches and polarity
    simulation logs       ``LEVEL_scan_shift.log``,       scan shift through every chain and the March
                          ``pit_top_bist.log``            C- run over the TAP, on the final netlists
    ====================  ==============================  ==============================================
 
-The SDC files still source the sign-off command's SDC helper, which
-places each port budget against the register clock pin nearest the mean
-clock arrival. A chip flow without that helper must supply the
-reference itself (section 2).
+Each SDC file stands alone. The project's constraints place every port
+budget against the register clock pin nearest the mean clock arrival of
+the built tree, which the sign-off command's SDC helper finds. The
+hand-off files are written by the timer after it has read those
+constraints on the final database with the hand-off SPEF at SS and FF
+together, so each ``set_input_delay`` and ``set_output_delay`` carries
+its number in ps and the chosen pin as ``-reference_pin``, and no file
+sources anything. The pin is the one nearest the mean at both corners,
+whereas sign-off, which times one corner a session, may take another pin
+at each corner.
 
-``make handoff-readback`` links each level's LEF and Liberty under an
+``make handoff-readback`` reads each mode's file back on the level's
+netlist and SPEF at both corners, beside the mode's constraints read with
+the helper, and requires the worst setup and hold slack at every port to
+agree within 0.1 ps.
+
+It also links each level's LEF and Liberty under an
 empty wrapper and times its ports against the func constraints at SS and
 FF, beside the level's netlist with its SPEF. The pins agree by name and
 direction (1,688 at the lane, 4,168 at the top). The view puts each port
@@ -73,6 +84,56 @@ port are given in the table below (``build/handoff/readback/report.txt``,
 
 Hold at ``cpl_in`` should therefore be checked with the netlist and its
 SPEF rather than with the view alone.
+
+1.1 Top of release 1.2
+----------------------
+
+Release 1.2 changes the IDCODE version from 1 to 2 (interface
+specification section 3) and nothing else. It is made as an ECO on the
+routed top of release 1.1, which make rebuilds byte for byte from the
+unchanged RTL and scripts, and the lanes are those of release 1.1. The
+hand-off's top is the ECO's database (``build/pit_top_eco``), which
+``make eco`` writes from the base top's ``final.odb`` after ``make
+top-gds``. ``make signoff`` builds and signs off both tops.
+
+The RTL and testbench changes stand as patches in ``eco/``, which make
+applies to a copy of the sources under the build folder. The copy's
+synthesis is the reference that equivalence compares the ECO's netlist
+with. The stage script ``flow/eco_idcode_top.tcl`` finds the IDCODE
+capture term as the net that reaches the next-state logic of every
+``u_tap.dr_shift`` bit that captures a 1 in the old value and of no bit
+that captures a 0. It then makes two edits.
+
+* Bit 28 falls. The one gate input of its next-state logic that takes
+  the capture term (pin C of an AO221) is tied to the net of an existing
+  tie-low cell, 83.7 um away in the strip.
+* Bit 29 rises. A new OR2 between its old next-state net and its flop
+  adds the capture term. The gate stands in three fill cells 4.0 um from
+  the flop, the run of fill cells of its width with the fewest wires of
+  other nets over it on M1 to M3.
+
+The change is not metal-only because bit 29 needs the capture term in
+its next state, and the base holds no spare gate. Its next-state logic
+is an OA222 and an inverter, which can take the term only through a
+gate of its own. One cell was therefore added, and none was moved. The
+four nets that the edits touch were routed with every other net near
+them held as fixed wiring, since the router otherwise moved four
+neighbouring nets as well. The table below gives the ECO's plan.
+
+.. table:: IDCODE ECO
+
+   ====================  =========
+   Figure                Plan
+   ====================  =========
+   cells added           1
+   cells removed         0
+   cells moved           0
+   nets routed again     4
+   fill cells removed    3
+   ====================  =========
+
+The worst slack of every mode at both corners is unchanged by the ECO on
+the flow's extraction (func setup +21.1 ps at SS, hold +3.3 ps at FF).
 
 2. Clocks
 =========
@@ -201,8 +262,17 @@ loaded with 2.0 fF. The table below gives the figures of func and mbist
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck``. Its 8000 ps
 budget is the time before the next rising edge, which leaves the block
 12000 ps from the falling edge. In func and mbist ``test_mode`` and
-``scan_en`` are held at 0 by case analysis and ``scan_out`` is sampled by
-nothing, so those rows only bound the block's own paths.
+``scan_en`` are held at 0 by case analysis, so the rows of the scan
+inputs only bound the block's own paths.
+
+Outside shift nothing is meant to sample ``scan_out``. In func and
+mbist the chip must not sample it on ``core_clk``. A chip that does
+must leave the block at least 95% of the core period, which is at most
+5% (47 ps) outside. Releases 1.1 and 1.2 meet that budget by 0.1 ps
+at SS, on the path from the lockup latch ``u_lane5/scan_lockup_7`` to
+``scan_out[5]``, and this is their thinnest setup margin (flat timing,
+``runs/release_1.2.rst``). In shift the scan budgets of the shift table
+below apply.
 
 In shift (``pit_top_shift.sdc``) ``scan_clk`` times every port that
 ``core_clk`` and ``apb_pclk`` time in the other modes, with the same
@@ -317,7 +387,8 @@ APB. The table below lists the TAP instructions that it uses
    ======  ================  ======  ==============================================
    Code    Name              DR      Use
    ======  ================  ======  ==============================================
-   0x1     ``IDCODE``        32      captures 0x100A7001
+   0x1     ``IDCODE``        32      captures 0x100A7001 in release 1.1 and
+                                     0x200A7001 in release 1.2
    0x8     ``BIST_START``    1       Update-DR with bit 0 at 1 requests a start
    0x9     ``BIST_STATUS``   52      bit 0 running, 1 done, 2 refused, 3 pass,
                                      bit ``4 + 8l + m`` fail of macro ``m`` of lane ``l``

@@ -386,15 +386,31 @@ selects the bypass register.
    ======  ===============  ======  ==========================================
    Code    Name             DR      Function
    ======  ===============  ======  ==========================================
-   0x1     ``IDCODE``       32      captures 0x100A7001
+   0x1     ``IDCODE``       32      captures the identification below
    0x8     ``BIST_START``   1       Update-DR with bit 0 = 1 requests a memory
                                     BIST start; captures 0
    0x9     ``BIST_STATUS``  52      captures the status below
    0xF     ``BYPASS``       1       captures 0
    ======  ===============  ======  ==========================================
 
-Data registers shift least significant bit first. The ``BIST_STATUS``
-register captures the fields in the table below.
+Data registers shift least significant bit first. The ``IDCODE``
+register captures the fields in the table below. Release 1.2 differs
+from release 1.1 in the version field alone, and the rest of this
+specification holds for both.
+
+.. table:: IDCODE data register
+
+   ==========  ==================  ============  ============
+   Bits        Field               Release 1.1   Release 1.2
+   ==========  ==================  ============  ============
+   31 to 28    version             0x1           0x2
+   27 to 12    part number         0x00A7        0x00A7
+   11 to 1     manufacturer        0x000         0x000
+   0           fixed               1             1
+   31 to 0     whole register      0x100A7001    0x200A7001
+   ==========  ==================  ============  ============
+
+The ``BIST_STATUS`` register captures the fields in the table below.
 
 .. table:: BIST_STATUS data register
 
