@@ -69,7 +69,7 @@ direction (1,688 at the lane, 4,168 at the top). The view puts each port
 net's whole capacitance on the pin, so it reads setup slightly worse and
 hold slightly better than the netlist. The largest differences at one
 port are given in the table below (``build/handoff/readback/report.txt``,
-``make handoff-readback`` on the hand-off of ``c1cb4b4``).
+``make handoff-readback`` on the hand-off of the release run of ``164ad2c``).
 
 .. table:: View against netlist, largest difference at one port
 
@@ -134,6 +134,12 @@ neighbouring nets as well. The table below gives the ECO's plan.
 
 The worst slack of every mode at both corners is unchanged by the ECO on
 the flow's extraction (func setup +21.1 ps at SS, hold +3.3 ps at FF).
+In the release run's sign-off the ECO top's worst setup slack is +23.3
+ps against the base top's +24.5 ps, on the same host input path far from
+the change, and hold is +3.5 ps on both. The sign-off's ``frozen`` check
+counted 1 cell added, none removed or moved and 4 nets routed again, as
+planned, and equivalence proved all 15,170 registers against the patched
+RTL's synthesis (``runs/release_1.2.rst``).
 
 2. Clocks
 =========
@@ -173,7 +179,7 @@ which means that the chip's tree reaches the block's clock ports earlier
 than the neighbouring registers by the block's insertion delay. The
 hand-off Liberty carries that insertion as clock-tree-path arcs. The
 table below gives them for a rising edge at 0 ps input transition
-(``pit_top_slow.lib``, ``pit_top_fast.lib``, hand-off of ``c1cb4b4``).
+(``pit_top_slow.lib``, ``pit_top_fast.lib``, hand-off of the release run of ``164ad2c``).
 
 .. table:: Insertion delay at the top's clock ports
 
@@ -326,7 +332,7 @@ resets. The top has six chains. Top chain ``j`` runs from
 to ``scan_out[j]``. The TAP and both stages of each reset synchroniser
 are not scanned. The table below gives the chains as
 ``build/handoff/pit_top/pit_top_chains.tsv`` lists them in the hand-off
-of ``c1cb4b4``.
+of the release run of ``164ad2c``.
 
 .. table:: Top scan chains
 
@@ -369,7 +375,7 @@ A scan test is run as follows.
 The shift simulation of the final netlists loads every chain, captures
 once and unloads, and passes on both levels (1,935 shift clock cycles on
 the lane alone, 22,107 on the top, ``pit_lane_scan_shift.log`` and
-``pit_top_scan_shift.log``, hand-off of ``c1cb4b4``). At the top a
+``pit_top_scan_shift.log``, hand-off of the release run of ``164ad2c``). At the top a
 capture leaves 3,072 of the 43,956 flops unknown (512 of 4,814 in the
 lane alone), so patterns must not expect a value from them.
 
@@ -415,7 +421,7 @@ simulation (``tests/checks.rst``, section 9).
 
 Each lane's engine is busy for 2,562 core cycles, about 2.42 us at
 943 ps (``pit_top_bist.log``, on the final netlists of the hand-off of
-``c1cb4b4``). The interface specification, section 6.1, rounds this to
+``164ad2c``). The interface specification, section 6.1, rounds this to
 about 2,600 cycles. The table below gives the results of a passing run.
 
 .. table:: Results of a passing run
@@ -459,10 +465,11 @@ between the testbench's ``merged_power_from_ns`` and
 of two-run commands while all six lanes are busy. The specification's IR limit is 3% per rail at 1.25
 times that power, which is 2.4% at it, shared as 2.0% for the top grid
 and 0.4% for each lane (block specification, section 6). The "lane run"
-and the "top run" are the two sign-offs of the release run, the
-clean-clone ``make signoff`` of release 1.1 at ``79966f8``
-(``runs/release_1.1.rst``, ``runs/pit_lane_signoff.txt``,
-``runs/pit_top_signoff.txt``). The table below gives the figures.
+and the "top run" are the sign-offs of the lane and the ECO top in the
+release run, the clean-clone ``make signoff`` of release 1.2 at
+``164ad2c`` (``runs/release_1.2.rst``, ``runs/pit_lane_signoff.txt``,
+``runs/pit_top_eco_signoff.txt``). The base top gives the same figures.
+The table below gives the figures.
 
 .. table:: Power and static IR drop
 
@@ -531,35 +538,35 @@ the LEF puts them.
 =============================
 
 The block is not signed off. In the release run the lane gives SIGNOFF
-PASS in all three modes, and the top gives SIGNOFF OPEN with 27 checks
-passed and ``drc`` open on its ``tool:`` row alone
-(``runs/release_1.1.rst``).
+PASS in all three modes, and the base top and the ECO top give SIGNOFF
+OPEN with 29 and 30 checks passed and ``drc`` open on its ``tool:`` row
+alone (``runs/release_1.2.rst``).
 
 The table below lists each open row of ``signoff/pending``.
 
 .. table:: Open sign-off items
 
-   ==============================  =================================================================
-   Item                            Figure and reason
-   ==============================  =================================================================
-   ``pit_top:drc:rule/M4.W.3``     2,796 markers in the top run, all on SRAM supply pins; on the
-                                   top of release 1.0 another window draw (``--seed 2``) gave
-                                   2,984, all on SRAM supply pins. The SRAM cells are empty
-                                   (section 8). The lane's sign-off draws their LEF pins, the top's
-                                   does not, so the lanes' M4 via enclosures on those pins stand
-                                   alone, at a width that the rule forbids. Naming the SRAM's LEF and Liberty at the
-                                   top changed nothing. This is a fault of the sign-off command, and
-                                   ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
-                                   every marker on an SRAM supply pin. With the real SRAM layout
-                                   merged the enclosures join the pins.
-   ``lane_macro_clock``            Two of each lane's upper SRAMs are clocked 0.2 and 5.3 ps after
-                                   the registers' mean arrival instead of about 40 ps before it
-                                   (routed, SS). Hold repair covers their inputs and the lane signs
-                                   off.
-                                   Three layouts that moved them early were not kept
-                                   (``runs/lane_macro_clock.rst``). The kept layout meets every
-                                   port budget of the lane.
-   ==============================  =================================================================
+   ================================  =================================================================
+   Item                              Figure and reason
+   ================================  =================================================================
+   ``pit_top:drc:rule/M4.W.3``,      2,796 markers in each top run, all on SRAM supply pins; on the
+   ``pit_top_eco:drc:rule/M4.W.3``   top of release 1.0 another window draw (``--seed 2``) gave
+                                     2,984, all on SRAM supply pins. The SRAM cells are empty
+                                     (section 8). The lane's sign-off draws their LEF pins, the top's
+                                     does not, so the lanes' M4 via enclosures on those pins stand
+                                     alone, at a width that the rule forbids. Naming the SRAM's
+                                     LEF and Liberty at the top changed nothing. This is a fault of the sign-off command, and
+                                     ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
+                                     every marker on an SRAM supply pin. With the real SRAM layout
+                                     merged the enclosures join the pins.
+   ``lane_macro_clock``              Two of each lane's upper SRAMs are clocked 0.2 and 5.3 ps after
+                                     the registers' mean arrival instead of about 40 ps before it
+                                     (routed, SS). Hold repair covers their inputs and the lane signs
+                                     off.
+                                     Three layouts that moved them early were not kept
+                                     (``runs/lane_macro_clock.rst``). The kept layout meets every
+                                     port budget of the lane.
+   ================================  =================================================================
 
 The drive DMA bounds the merged rate (interface specification, section
 2.4). The rate of one drive sector per 260 cycles per lane holds for

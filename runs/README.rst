@@ -32,7 +32,11 @@ the sign-off's cell area. The rows at 0103772 are both levels rebuilt
 with 32 run slots and the counters of open runs per command; their
 layouts are those of release 1.1 (``79966f8``), whose clean build gave
 the same DEFs. Their timing is the flow's, and the area the sign-off's
-cell area.
+cell area. The rows of the IDCODE ECO are its stage on the routed top of
+release 1.1, with the flow's timing in the worst of the sign-off modes.
+The first routed eight nets against the ECO's plan of four, since the
+router moved four neighbours, and the second, the layout of release
+1.2, changed only the planned nets (``eco_idcode.rst``).
 
 .. table:: Runs
 
@@ -78,6 +82,8 @@ cell area.
    0103772    pit_top    global route    +21.0       0            +0.8        --         --    --
    0103772    pit_top    routed, ECO     +21.1       0            +3.3        --         0     --
    0103772    pit_top    hold stage      +17.2       0            +3.5        --         0     10,759
+   66aab2d    pit_top    IDCODE ECO      +21.1       0            +3.3        --         0     --
+   aefb23f    pit_top    IDCODE ECO      +21.1       0            +3.3        --         0     10,759
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The records below each cover a run that decided something.
@@ -101,5 +107,7 @@ The records below each cover a run that decided something.
    ``command_depth.rst``       command and run table depth against DMA latency
    ``release_1.0.rst``         clean-clone sign-off of release 1.0
    ``release_1.1.rst``         clean-clone sign-off of release 1.1
+   ``eco_idcode.rst``          the IDCODE ECO on the routed top, its routing
+   ``release_1.2.rst``         clean-clone sign-off of release 1.2 with the ECO
    ``handoff_readback.txt``    hand-off views read back against the netlists
    ==========================  ================================================

@@ -16,36 +16,42 @@ macros each) under a top level (`pit_top`).
 <img src="runs/pit_lane_routed.png" alt="routed pit_lane" width="160">
 <img src="runs/pit_top_routed.png" alt="routed pit_top" width="640">
 
-The pictures are the routed lane and top of release 1.1. The lane has
-its eight macros in two columns with their pins facing the centre, and
-the stream logic and the completion-bus stage in the band along its
-south edge. The top has the six lanes in a row over the strip of its own
-logic, with the completion-bus buffer columns at the west and east
-edges.
+The pictures are the routed lane and top of release 1.1, whose layouts
+release 1.2 keeps. The lane has its eight macros in two columns with
+their pins facing the centre, and the stream logic and the
+completion-bus stage in the band along its south edge. The top has the
+six lanes in a row over the strip of its own logic, with the
+completion-bus buffer columns at the west and east edges.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `79966f8` (tag `v1.1`). `make signoff` in a clean clone
-of it, with an empty build folder, built both levels and signed off the
-lane; the disk then filled during the top's sign-off, and the top's
-sign-off and the project's checks were run again in the same clone on
-the same build (`runs/release_1.1.rst`; "release run" below). An
-uninterrupted clean-clone `make signoff` of `796f297`, the same RTL and
-flow with one testbench case fewer, ended with 0 parts failed and the
-same layouts and figures. Release 1.0 (`4751adc`, tag `v1.0`, `runs/release_1.0.rst`)
-held 16 run slots; release 1.1 holds 32 run slots and 32 open commands,
-so the merged rate stands up to 700 core cycles of drive DMA latency.
+Release 1.2 is commit `164ad2c`. It reports IDCODE 0x200A7001 (version
+2) in place of 0x100A7001, and nothing else of the function changes.
+The change is an ECO on the routed top of release 1.1: the RTL,
+testbench, constraints and flow scripts stay as released, make rebuilds
+the base layouts byte for byte, and `flow/eco_idcode_top.tcl` edits the
+routed base top by one OR gate, one rewired gate input and four nets
+(`runs/eco_idcode.rst`, doc/integration.rst section 1.1). The ECO top
+is the hand-off's top.
+
+One uninterrupted `make signoff` in a clean clone, with the locked limits
+beside it and an empty build folder, built and signed off the lane, the
+base top and the ECO top, ran the project's checks on both tops and
+built and read back the hand-off (`runs/release_1.2.rst`, "release run"
+below). It ran from 10:15 to 13:16 UTC on 2026-12-25 and ended with 0
+parts failed, with `lock` and `record` judged and passing in each
+configuration.
 
 - `pit_lane` is signed off: SIGNOFF PASS in all three modes.
-- `pit_top` is not signed off: SIGNOFF OPEN, 27 checks passed. Its one
-  open check is `drc`, whose 2,796 markers all lie on the SRAMs' supply
-  pins inside the lanes (a `tool:` row).
-- Open items, each in `signoff/pending`: the top's DRC markers on the
-  SRAMs' supply pins (a `tool:` row) and the clock arrival at two of the
+- `pit_top` and `pit_top_eco` are not signed off: SIGNOFF OPEN, with
+  `drc` open on its `tool:` row alone, whose 2,796 markers all lie on the
+  SRAMs' supply pins inside the lanes.
+- Open items, each in `signoff/pending`: the tops' DRC markers on the
+  SRAMs' supply pins (`tool:` rows) and the clock arrival at two of the
   lane's SRAMs (a target missed three times).
 
-The clone has no locked limits beside it, so its runs report `lock` as
-not applicable; `signoff lock` in the working repository passes.
+Release 1.1 is commit `79966f8` (`runs/release_1.1.rst`) and release 1.0
+is commit `4751adc` (`runs/release_1.0.rst`).
 
 ## Targets and measured results
 
@@ -53,38 +59,42 @@ Each figure names the commit and the run that produced it. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, hold also at the fast corner. Figures on paths through the
 macros rest on their typical-only view and are estimates. "Release run"
-is the clean-clone `make signoff` of `79966f8` (`runs/release_1.1.rst`,
-with excerpts in `runs/pit_lane_signoff.txt` and
-`runs/pit_top_signoff.txt`).
+is the clean-clone `make signoff` of `164ad2c` (`runs/release_1.2.rst`,
+with excerpts in `runs/pit_lane_signoff.txt`, `runs/pit_top_signoff.txt`
+and `runs/pit_top_eco_signoff.txt`). "Top" is the ECO top that is handed
+off, and the base top gives the same figures but where stated.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| drive sector rate, plain | at most 260 cycles | 260, also for commands of one run | `79966f8`, release run, `bench_sector_cycles` | met |
+| drive sector rate, plain | at most 260 cycles | 260, also for commands of one run | `164ad2c`, release run, `bench_sector_cycles` | met |
 | drive sector rate, merged | at most 260 cycles | 260 (258.0 for commands of one run merging one sector) | same run, `bench_merged_sector_cycles` | met |
 | merged rate at the stated DMA latency | 260 cycles at read + acknowledgement of 700 cycles | 258, at 692 + 8 and at 400 + 300 | same run, `bench_merged_sector_cycles_slow_dma` | met |
-| testbench | 11 runs pass | 11 pass | `79966f8`, release run, bench | met |
-| coverage | 90% lines and branches | passes (3 of 3) | `79966f8`, release run | met |
-| mutants | 85% of 30, 70% of 20 control | passes (2 of 2) at both levels | `79966f8`, release run; survivors in `runs/bench_mutants.rst` | met |
-| lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `79966f8`, release run | met |
-| lane setup and hold | not negative | +20.9 ps, +9.9 ps | `79966f8`, release run | met |
-| lane static IR drop, merged power | 0.4% | 0.33% VDD, 0.35% VSS at 70.1 mW | `79966f8`, release run | met |
-| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, `drc` open (`tool:`) | `79966f8`, release run | open, `tool:` |
-| top setup and hold | not negative | +24.5 ps setup (SS), +3.5 ps hold (FF) | `79966f8`, release run, slack (66 of 66) | met |
-| top static IR drop, bumps to lane pins | 2.0% | 1.52% VDD, 1.63% VSS | `79966f8`, release run, ir, lanes at 70.1 mW | met |
-| block power at SS, merged phase | estimate 300 mW | 449.0 mW, 420.6 mW of it in the six lanes | `79966f8`, release run, power | estimate |
-| top DRC | no marker | 2,796 M4.W.3 markers, all on SRAM supply pins | `79966f8`, release run; `make checks-sram-pins` | open, `tool:` |
-| top's own cells | plan: 47,000 | 46,777 synthesized (ceiling 48,000) | `79966f8`, release run, size | met |
-| flat timing, every mode, SS and FF | not negative | setup +0.1 ps (SS), hold +3.5 ps (FF) | `79966f8`, release run, `make checks-flat-timing` | met |
-| scan shift with capture, final netlists | every chain intact, scan_en rule held | lane 8 chains of 601 and 602, top 6 of 7,326 | `79966f8`, release run, `make checks-scan-shift` | met |
-| March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | `79966f8`, release run, `make checks-bist-netlists` | met |
-| X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | `79966f8`, release run, `make checks-xprop-netlists` | met |
-| channels between partitions | at most 12 um | 10.8 um | `79966f8`, release run, `make checks-channels` | met |
-| SLVT share | at most 25% | lane 0.49%, top 4.81% | `79966f8`, release run, `make checks-slvt` | met |
-| hold buffers | under 8% of cell area | lane 4.66%, top 6.05% | `79966f8`, release run, `make checks-hold` | met |
-| scan chains | 8 per lane, 6 at top, within 3% | lane 601 to 602, top 2,512 own flops each | `79966f8`, release run, `make checks-scan` | met |
+| testbench | 11 runs pass | 11 pass, with IDCODE 0x200A7001 on the ECO top | `164ad2c`, release run, bench | met |
+| coverage | 90% lines and branches | passes (3 of 3) | `164ad2c`, release run | met |
+| mutants | 85% of 30, 70% of 20 control | passes (2 of 2) at every level | `164ad2c`, release run; survivors in `runs/bench_mutants.rst` | met |
+| lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `164ad2c`, release run | met |
+| lane setup and hold | not negative | +20.9 ps, +9.9 ps | `164ad2c`, release run | met |
+| lane static IR drop, merged power | 0.4% | 0.33% VDD, 0.35% VSS at 70.1 mW | `164ad2c`, release run | met |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN, `drc` open (`tool:`) alone: base top 29 passed, ECO top 30 passed | `164ad2c`, release run | open, `tool:` |
+| ECO: frozen start, cells and nets | 0 cells moved; 1 added, 0 removed, 4 nets rerouted (ECO plan) | placement, pins, pin order, outline and clock tree unchanged; 1, 0, 0 and 4 | `164ad2c`, release run, frozen and goals | met |
+| ECO: equivalence to the patched RTL | every point proved | 15,170 registers and 1,679 outputs proved | `164ad2c`, release run, equiv and rtl | met |
+| top setup and hold | not negative | +23.3 ps setup (SS; base top +24.5 ps), +3.5 ps hold (FF) | `164ad2c`, release run, slack (66 of 66) | met |
+| top static IR drop, bumps to lane pins | 2.0% | 1.52% VDD, 1.63% VSS | `164ad2c`, release run, ir, lanes at 70.1 mW | met |
+| block power at SS, merged phase | estimate 300 mW | 449.0 mW, 420.6 mW of it in the six lanes | `164ad2c`, release run, power | estimate |
+| top DRC | no marker | 2,796 M4.W.3 markers, all on SRAM supply pins | `164ad2c`, release run; `make checks-sram-pins`, `make checks-eco` | open, `tool:` |
+| top's own cells | plan: 47,000 | 46,665 synthesized (base 46,777; ceiling 48,000) | `164ad2c`, release run, size | met |
+| flat timing, every mode, SS and FF | not negative | setup +0.1 ps (SS, `u_lane5/scan_lockup_7` to `scan_out[5]`, the thinnest margin), hold +3.5 ps (FF) | `164ad2c`, release run, `make checks-flat-timing`, `make checks-eco` | met |
+| scan shift with capture, final netlists | every chain intact, scan_en rule held | lane 8 chains of 601 and 602, top 6 of 7,326 | `164ad2c`, release run, `make checks-scan-shift` | met |
+| March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | `164ad2c`, release run, `make checks-bist-netlists` | met |
+| X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | `164ad2c`, release run, `make checks-xprop-netlists` | met |
+| channels between partitions | at most 12 um | 10.8 um | `164ad2c`, release run, `make checks-channels` | met |
+| SLVT share | at most 25% | lane 0.49%, top 4.81% | `164ad2c`, release run, `make checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 4.66%, top 6.05% | `164ad2c`, release run, `make checks-hold` | met |
+| scan chains | 8 per lane, 6 at top, within 3% | lane 601 to 602, top 2,512 own flops each | `164ad2c`, release run, `make checks-scan` | met |
 | SRAM clock arrival in the lane | about 40 ps ahead of the registers | 5.3 ps behind to 49.7 ps ahead; upper SRAMs of the odd column 0.2 and 5.3 ps behind (routed, SS, sign-off parasitics) | lane of `796f297`, layout identical to the release run's; `make lane-sram-arrival`, `runs/lane_macro_clock.rst` | open, three attempts |
-| lane starting utilisation | 50% within 5 points | 48.06% | `79966f8`, release run, `make checks-utilisation` | met |
-| hand-off views read back | pins agree, slacks follow | pins agree (1,688 and 4,168), slacks within 12.9 ps at one port | `c1cb4b4` (same layouts), `make handoff-readback` (`runs/handoff_readback.txt`) | met |
+| lane starting utilisation | 50% within 5 points | 48.06% | `164ad2c`, release run, `make checks-utilisation` | met |
+| hand-off views read back | pins agree, slacks follow | pins agree (1,688 and 4,168), slacks within 12.9 ps at one port | `164ad2c`, release run, `make handoff-readback` | met |
+| hand-off SDC stands alone | each mode's port slacks as with the constraints | every port within 0.0000 ps, both levels, three modes, SS and FF | `164ad2c`, release run, `make handoff-readback` | met |
 
 ## Status
 
@@ -94,9 +104,10 @@ three modes, the lane's sign-off, the top's timing in every mode, its
 IR drop at the merged phase's power, its hold-buffer area
 (`runs/top_hold_area.rst`), equivalence and the RTL comparison, the
 drive DMA latency bound of the merged rate (700 core cycles,
-`runs/command_depth.rst`), the hand-off views (`make handoff`, read
-back by `make handoff-readback`, doc/integration.rst section 1) and the
-integration notes.
+`runs/command_depth.rst`), the IDCODE ECO (`runs/eco_idcode.rst`), the
+hand-off views with stand-alone SDC (`make handoff`, read back by `make
+handoff-readback`, doc/integration.rst section 1) and the integration
+notes.
 
 **RTL changes after the freeze at `92f6bb0`.** The command table holds
 16 open commands (`3e9aebf`), because design review R1's own case,
@@ -106,18 +117,19 @@ with 5-bit run ids (`0103772`), because 16 run slots held the merged
 rate only up to 110 cycles of drive DMA latency; the run table retires
 one run a cycle and the command table counts each command's open runs,
 which keeps the top at 46,777 synthesized cells against the ceiling of
-48,000 (`runs/command_depth.rst`).
+48,000 (`runs/command_depth.rst`). Release 1.2's IDCODE change stands as
+patches in `eco/` over the RTL and testbench of release 1.1.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's DRC (`tool:`). The SRAM's cell is empty in both levels' GDS,
+- The tops' DRC (`tool:`). The SRAM's cell is empty in both levels' GDS,
   pins included. The lane's own sign-off takes it as its LEF pins, but
   the top's does not, so the M4 enclosures of the lane's via stacks on
   the SRAMs' supply pins stand alone under M4.W.3. Naming the SRAM's LEF
   and Liberty under the top's `[[macro]]` left every marker in place
   (`runs/top_drc_probe.rst`). `scripts/check_sram_pins.py`
   (`make checks-sram-pins`) stands in and places all 2,796 markers of
-  the release run on SRAM supply pins.
+  each top in the release run on SRAM supply pins.
 - The upper two SRAMs of the lane's odd column are clocked 0.2 and 5.3 ps
   after the registers instead of about 40 ps before them. Three layouts
   that moved them early were not kept (`runs/lane_macro_clock.rst`).
@@ -125,7 +137,8 @@ Open, each in `signoff/pending` with its figure:
 
 The flat func-mode setup slack at the slow corner is +0.1 ps, on the
 lane's scan-out port to the top's `scan_out`, the thinnest margin of the
-release.
+release. doc/integration.rst section 4.1 states what the chip must
+guarantee at that port outside shift.
 
 The scan shift and BIST checks are zero-delay simulations, so shift hold
 across the partitions rests on the sign-off's timing.
@@ -138,14 +151,17 @@ across the partitions rests on the sign-off's timing.
 | `make lane-route` | the lane's clock tree, routing, ECO, fill, GDS and views |
 | `make top-place` | synthesis to placement of `pit_top`, on the lane's views |
 | `make top-gds` | the top's clock tree, routing, ECO, fill and merged GDS |
-| `make signoff` | every level from a clean build, then the sign-off (recorded in `runs/signoff.csv`) and the project's checks |
+| `make eco` | the IDCODE ECO on the routed base top, into `build/pit_top_eco` (`make eco-gds` streams it) |
+| `make signoff` | every level and the ECO from a clean build, the sign-off of each, the project's checks on both tops and the hand-off |
+| `make record` | the sign-off of the configurations in `RECORD` with its figures written into `runs/signoff.csv` |
 | `make bumps` | the top's IR feed points, written from its routed grid into `signoff/pit_top.bumps.toml` |
 | `make lane-power` | the lanes' power at the top, written from the lane's sign-off into `signoff/pit_top.lane_power.toml` |
 | `make lane-sram-arrival` | the routed lane's SRAM clock arrival against its registers, on the parasitics of the lane's sign-off |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest |
-| `make handoff-readback` | each level's LEF and Liberty timed against its netlist |
+| `make handoff` | the hand-off views of the lane and the ECO top in `build/handoff`, with a manifest |
+| `make handoff-readback` | each level's LEF and Liberty timed against its netlist, and each mode's SDC against the constraints |
 | `make pictures` | the layout pictures in `runs/` |
-| `make checks` | the project's own checks |
+| `make checks` | the project's own checks, on the base top |
+| `make checks-eco` | the checks that judge the top, on the ECO top |
 | `python3 scripts/count_top_units.py build/pit_top/synth.v` | the top's cells and flops by unit (doc/plan.rst section 2.4) |
 | `make ci` | the test command of CI, run by `.ci/run` |
 
