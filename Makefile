@@ -9,6 +9,14 @@ SHELL   := /bin/bash
 THREADS ?= 8
 BUILD   ?= build
 
+# Speed grade: empty for the 1.06 GHz release, 1150 for the 1.15 GHz
+# grade. A grade's levels build in folders of their own
+# (build/pit_lane_1150, build/pit_top_1150) from release 1.2's sources,
+# with the grade's constraints and settings files and the same stage
+# scripts.
+GRADE ?=
+G     := $(if $(GRADE),_$(GRADE))
+
 # ---------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------
@@ -43,6 +51,14 @@ design_files = $(shell python3 scripts/design_files.py $(1))
 LANE_SOURCES ?= $(call design_files,designs/pit_lane.json)
 TOP_SOURCES  ?= $(call design_files,design.json)
 
+# A grade builds release 1.2's sources: the copy of the RTL that make
+# eco-sources patches with eco/.
+ECO_SRC := $(BUILD)/pit_top_eco/src
+grade_sources = $(if $(G),$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(1)),$(1))
+LANE_BUILD_SOURCES := $(call grade_sources,$(LANE_SOURCES))
+TOP_BUILD_SOURCES  := $(call grade_sources,$(TOP_SOURCES))
+GRADE_SOURCES_DONE := $(if $(G),$(BUILD)/pit_top_eco/src.done)
+
 # ---------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------
@@ -58,16 +74,18 @@ define hash_inputs
 endef
 
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS,INPUTS[,SCRIPT]): the script
-# is flow/STAGE.tcl unless named.
+# is flow/STAGE.tcl unless named. The level's folder and settings file
+# carry the grade's name.
 define layout_stage
-$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).done FORCE
-	$$(call hash_inputs,$$@,$(BUILD)/$(1)/$(3).odb $(or $(5),flow/$(2).tcl) $(4),$(THREADS))
+$(BUILD)/$(1)$(G)/$(2).sha: $(BUILD)/$(1)$(G)/$(3).done FORCE
+	$$(call hash_inputs,$$@,$(BUILD)/$(1)$(G)/$(3).odb $(or $(5),flow/$(2).tcl) $(4),$(THREADS))
 
-$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha
-	@echo "== $(1) $(2)"
+$(BUILD)/$(1)$(G)/$(2).done: $(BUILD)/$(1)$(G)/$(2).sha
+	@echo "== $(1)$(G) $(2)"
 	@rm -f $$@
-	@FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_FROM=$(3) FLOW_BUILD=$(BUILD)/$(1) \
-	    $$(call layout,$(or $(5),flow/$(2).tcl),$(BUILD)/$(1)/$(2).log)
+	@FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_FROM=$(3) FLOW_BUILD=$(BUILD)/$(1)$(G) \
+	    FLOW_SETTINGS=flow/$(1)$(G)_settings.tcl \
+	    $$(call layout,$(or $(5),flow/$(2).tcl),$(BUILD)/$(1)$(G)/$(2).log)
 	@touch $$@
 endef
 
@@ -77,25 +95,27 @@ FORCE:
 # ---------------------------------------------------------------------
 # pit_lane
 # ---------------------------------------------------------------------
-LANE   := $(BUILD)/pit_lane
-LANE_SDC := constraints/pit_lane_flow.sdc constraints/pit_lane_ports.sdc
+LANE     := $(BUILD)/pit_lane$(G)
+LANE_SDC := constraints/pit_lane$(G)_flow.sdc constraints/pit_lane_ports.sdc
 
-LANE_FLOW_INPUTS := flow/open.tcl flow/pit_lane_settings.tcl $(LANE_SDC) $(LAYOUT_HOOKS)
+# A grade's settings file reads the release's and changes some settings.
+LANE_SETTINGS    := flow/pit_lane_settings.tcl $(if $(G),flow/pit_lane$(G)_settings.tcl)
+LANE_FLOW_INPUTS := flow/open.tcl $(LANE_SETTINGS) $(LANE_SDC) $(LAYOUT_HOOKS)
 
-$(LANE)/synth.sha: FORCE
-	$(call hash_inputs,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE_LANE))
+$(LANE)/synth.sha: $(GRADE_SOURCES_DONE) FORCE
+	$(call hash_inputs,$@,$(LANE_BUILD_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE_LANE))
 
 $(LANE)/synth.done: private export SYNTH_TOP        := pit_lane
 $(LANE)/synth.done: private export SYNTH_OUT        := $(LANE)/synth
-$(LANE)/synth.done: private export SYNTH_SOURCES    := $(LANE_SOURCES)
-$(LANE)/synth.done: private export SYNTH_SDC        := constraints/pit_lane_flow.sdc
+$(LANE)/synth.done: private export SYNTH_SOURCES    := $(LANE_BUILD_SOURCES)
+$(LANE)/synth.done: private export SYNTH_SDC        := constraints/pit_lane$(G)_flow.sdc
 $(LANE)/synth.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB)
 $(LANE)/synth.done: private export SYNTH_BLACKBOXES :=
 $(LANE)/synth.done: private export SYNTH_KEEP       :=
 $(LANE)/synth.done: private export MACRO_LEFS       := $(SRAM_LEF)
 $(LANE)/synth.done: private export DONT_USE         := $(DONT_USE_LANE)
 $(LANE)/synth.done: $(LANE)/synth.sha
-	@echo "== pit_lane synth"
+	@echo "== pit_lane$(G) synth"
 	@rm -f $@
 	@mkdir -p $(LANE)/synth
 	@$(call synthesize,$(LANE)/synth)
@@ -106,9 +126,10 @@ $(LANE)/floorplan.sha: $(LANE)/synth.done FORCE
 	$(call hash_inputs,$@,$(LANE)/synth.v flow/floorplan.tcl $(LANE_FLOW_INPUTS),$(THREADS))
 
 $(LANE)/floorplan.done: $(LANE)/floorplan.sha
-	@echo "== pit_lane floorplan"
+	@echo "== pit_lane$(G) floorplan"
 	@rm -f $@
 	@FLOW_LEVEL=pit_lane FLOW_STAGE=floorplan FLOW_FROM=synth FLOW_BUILD=$(LANE) \
+	    FLOW_SETTINGS=flow/pit_lane$(G)_settings.tcl \
 	    $(call layout,flow/floorplan.tcl,$(LANE)/floorplan.log)
 	@touch $@
 
@@ -123,19 +144,20 @@ $(eval $(call layout_stage,pit_lane,global_route,cts,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,detail_route,global_route,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,eco,detail_route,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,final,eco,$(LANE_FLOW_INPUTS)))
-$(eval $(call layout_stage,pit_lane,views_slow,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
-$(eval $(call layout_stage,pit_lane,views_typical,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
-$(eval $(call layout_stage,pit_lane,views_fast,final,$(LANE_FLOW_INPUTS) constraints/pit_lane_views.sdc,flow/views.tcl))
+LANE_VIEWS_SDC := constraints/pit_lane$(G)_views.sdc
+$(eval $(call layout_stage,pit_lane,views_slow,final,$(LANE_FLOW_INPUTS) $(LANE_VIEWS_SDC),flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,views_typical,final,$(LANE_FLOW_INPUTS) $(LANE_VIEWS_SDC),flow/views.tcl))
+$(eval $(call layout_stage,pit_lane,views_fast,final,$(LANE_FLOW_INPUTS) $(LANE_VIEWS_SDC),flow/views.tcl))
 
 export MACRO_LEFS MACRO_LIBS FLOW_SDC DONT_USE
 $(LANE)/%.done: MACRO_LEFS := $(SRAM_LEF)
 $(LANE)/%.done: MACRO_LIBS := $(SRAM_LIB)
-$(LANE)/%.done: FLOW_SDC   := constraints/pit_lane_flow.sdc
+$(LANE)/%.done: FLOW_SDC   := constraints/pit_lane$(G)_flow.sdc
 $(LANE)/%.done: DONT_USE   := $(DONT_USE_LANE)
 # The settings of single targets are private, so that the stages that a
 # target depends on, when make builds them on its way, keep their own
 # constraints, libraries and corners.
-$(LANE)/views_%.done: FLOW_SDC := constraints/pit_lane_views.sdc
+$(LANE)/views_%.done: FLOW_SDC := $(LANE_VIEWS_SDC)
 $(LANE)/views_slow.done:    private export FLOW_CORNER := slow
 $(LANE)/views_slow.done:    private export FLOW_LIBS   := $(LIB_SLOW)
 $(LANE)/views_typical.done: private export FLOW_CORNER := typical
@@ -144,13 +166,13 @@ $(LANE)/views_fast.done:    private export FLOW_CORNER := fast
 $(LANE)/views_fast.done:    private export FLOW_LIBS   := $(LIB_FAST)
 
 $(LANE)/equivalence.sha: $(LANE)/check.done FORCE
-	$(call hash_inputs,$@,$(LANE)/check.v $(LANE_SOURCES) $(EQ_JOB),$(LIB_SLOW))
+	$(call hash_inputs,$@,$(LANE)/check.v $(LANE_BUILD_SOURCES) $(EQ_JOB),$(LIB_SLOW))
 
-$(LANE)/equivalence.done: private export SYNTH_SOURCES    := $(LANE_SOURCES)
+$(LANE)/equivalence.done: private export SYNTH_SOURCES    := $(LANE_BUILD_SOURCES)
 $(LANE)/equivalence.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB)
 $(LANE)/equivalence.done: private export SYNTH_BLACKBOXES :=
 $(LANE)/equivalence.done: $(LANE)/equivalence.sha
-	@echo "== pit_lane equivalence"
+	@echo "== pit_lane$(G) equivalence"
 	@rm -rf $@ $(LANE)/equivalence
 	@mkdir -p $(LANE)/equivalence/in
 	@cp $(LANE)/check.v $(LANE)/equivalence/in/net.v
@@ -174,7 +196,7 @@ lane-layout-check: $(LANE)/scan.done $(LANE)/detail_place.done
 GDS_CELLS := $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds)
 
 $(LANE)/final.gds: $(LANE)/final.done
-	@echo "== pit_lane gds"
+	@echo "== pit_lane$(G) gds"
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF),<lef-files>$(lef)</lef-files>)|' \
 	    $(KIT_DIR)/KLayout/asap7.lyt > $(LANE)/final.lyt
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pit_lane -rd in_def=$(LANE)/final.def \
@@ -201,27 +223,29 @@ lane-views: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fas
 # ---------------------------------------------------------------------
 # The lanes are hardened: synthesis and layout take their abstract and
 # timing views, never their logic.
-TOP       := $(BUILD)/pit_top
-TOP_SDC   := constraints/pit_top_flow.sdc constraints/pit_top_ports.sdc
+TOP       := $(BUILD)/pit_top$(G)
+TOP_SDC   := constraints/pit_top$(G)_flow.sdc constraints/pit_top_ports.sdc
 LANE_LEF  := $(LANE)/views/pit_lane.lef
 LANE_LIB  := $(LANE)/views/pit_lane_slow.lib
 
-TOP_FLOW_INPUTS := flow/open.tcl flow/pit_top_settings.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LAYOUT_HOOKS)
+TOP_SETTINGS    := flow/pit_top_settings.tcl $(if $(G),flow/pit_top$(G)_settings.tcl)
+TOP_FLOW_INPUTS := flow/open.tcl $(TOP_SETTINGS) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LAYOUT_HOOKS)
 
-$(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
-	$(call hash_inputs,$@,$(TOP_SOURCES) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
+$(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done \
+                  $(GRADE_SOURCES_DONE) FORCE
+	$(call hash_inputs,$@,$(TOP_BUILD_SOURCES) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
 
 $(TOP)/synth.done: private export SYNTH_TOP        := pit_top
 $(TOP)/synth.done: private export SYNTH_OUT        := $(TOP)/synth
-$(TOP)/synth.done: private export SYNTH_SOURCES    := $(TOP_SOURCES)
-$(TOP)/synth.done: private export SYNTH_SDC        := constraints/pit_top_flow.sdc
+$(TOP)/synth.done: private export SYNTH_SOURCES    := $(TOP_BUILD_SOURCES)
+$(TOP)/synth.done: private export SYNTH_SDC        := constraints/pit_top$(G)_flow.sdc
 $(TOP)/synth.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
 $(TOP)/synth.done: private export SYNTH_BLACKBOXES := pit_lane
 $(TOP)/synth.done: private export SYNTH_KEEP       := pit_clock_mux
 $(TOP)/synth.done: private export MACRO_LEFS       := $(SRAM_LEF) $(LANE_LEF)
 $(TOP)/synth.done: private export DONT_USE         := $(DONT_USE_TOP)
 $(TOP)/synth.done: $(TOP)/synth.sha
-	@echo "== pit_top synth"
+	@echo "== pit_top$(G) synth"
 	@rm -f $@
 	@mkdir -p $(TOP)/synth
 	@$(call synthesize,$(TOP)/synth)
@@ -232,9 +256,10 @@ $(TOP)/floorplan.sha: $(TOP)/synth.done FORCE
 	$(call hash_inputs,$@,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_FLOW_INPUTS),$(THREADS))
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.sha
-	@echo "== pit_top floorplan"
+	@echo "== pit_top$(G) floorplan"
 	@rm -f $@
 	@FLOW_LEVEL=pit_top FLOW_STAGE=floorplan FLOW_FROM=synth FLOW_BUILD=$(TOP) \
+	    FLOW_SETTINGS=flow/pit_top$(G)_settings.tcl \
 	    $(call layout,flow/floorplan_top.tcl,$(TOP)/floorplan.log)
 	@touch $@
 
@@ -246,7 +271,7 @@ $(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS) 
 
 # From the clock tree on, each stage opens both corners and both modes.
 TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl flow/bus_column_top.tcl \
-                   constraints/pit_top_shift.sdc $(LANE)/views/pit_lane_fast.lib
+                   constraints/pit_top$(G)_shift.sdc $(LANE)/views/pit_lane_fast.lib
 
 $(eval $(call layout_stage,pit_top,cts,detail_place,$(TOP_TREE_INPUTS),flow/cts_top.tcl))
 $(eval $(call layout_stage,pit_top,global_route,cts,$(TOP_TREE_INPUTS),flow/global_route_top.tcl))
@@ -260,21 +285,21 @@ $(eval $(call layout_stage,pit_top,final,hold,$(TOP_TREE_INPUTS),flow/final_top.
 $(TOP)/hold.sha: $(TOP)/eco.rcx.spef
 
 $(TOP)/eco.rcx.spef: $(TOP)/eco.done flow/extract_rcx.tcl
-	@echo "== pit_top eco extraction"
+	@echo "== pit_top$(G) eco extraction"
 	@RCX_DEF=$(TOP)/eco.def RCX_SPEF=$@ MACRO_LEFS="$(SRAM_LEF) $(LANE_LEF)" \
 	    openroad -exit -no_splash -threads $(THREADS) flow/extract_rcx.tcl > $(TOP)/eco.rcx.log 2>&1 \
 	    || { tail -20 $(TOP)/eco.rcx.log; exit 1; }
 
 $(TOP)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
 $(TOP)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
-$(TOP)/%.done: FLOW_SDC   := constraints/pit_top_flow.sdc
+$(TOP)/%.done: FLOW_SDC   := constraints/pit_top$(G)_flow.sdc
 $(TOP)/%.done: DONT_USE   := $(DONT_USE_TOP)
-$(TOP)/%.done: export SHIFT_SDC := constraints/pit_top_shift.sdc
+$(TOP)/%.done: export SHIFT_SDC := constraints/pit_top$(G)_shift.sdc
 
 # GDS: the top streamed with the kit's cells and the routed lane's GDS,
 # whose cell stands in for each lane's abstract.
 $(TOP)/final.gds: $(TOP)/final.done $(LANE)/final.gds
-	@echo "== pit_top gds"
+	@echo "== pit_top$(G) gds"
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    $(KIT_DIR)/KLayout/asap7.lyt > $(TOP)/final.lyt
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pit_top -rd in_def=$(TOP)/final.def \
@@ -299,7 +324,6 @@ top-gds: $(TOP)/final.gds
 # synthesis is the reference of equivalence, and the stage script edits
 # the routed database of the base top in place of a new layout.
 ECO         := $(BUILD)/pit_top_eco
-ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
 ECO_SDC     := constraints/pit_top_func.sdc constraints/pit_top_shift.sdc constraints/pit_top_mbist.sdc
@@ -319,6 +343,9 @@ $(ECO)/src.done: $(ECO)/src.sha
 	@python3 scripts/eco_sources.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
 	@touch $@
 
+# The ECO belongs to the release: under a grade only its sources are
+# made.
+ifeq ($(G),)
 $(ECO)/synth.sha: $(ECO)/src.done $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
 	$(call hash_inputs,$@,$(ECO)/src.sha $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
 
@@ -369,11 +396,29 @@ $(ECO)/final.gds: $(ECO)/final.done $(LANE)/final.gds
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 \
 	    || { tail -20 $(ECO)/gds.log; exit 1; }
 
-.PHONY: eco-sources eco-synth eco eco-gds
-eco-sources: $(ECO)/src.done
+.PHONY: eco-synth eco eco-gds
 eco-synth: $(ECO)/synth.done
 eco: $(ECO)/final.done
 eco-gds: $(ECO)/final.gds
+endif
+
+.PHONY: eco-sources grade-designs
+eco-sources: $(ECO)/src.done
+
+# Design files of the 1.15 GHz grade: release 1.2's, as make
+# eco-sources writes them, at the grade's core period, beside the
+# patched sources that they name.
+GRADE_DESIGNS := $(ECO_SRC)/pit_lane_1150.json $(ECO_SRC)/design_1150.json
+
+$(ECO_SRC)/pit_lane_1150.json: $(ECO)/src.done designs/pit_lane.json scripts/eco_sources.py scripts/grade_design.py
+	python3 scripts/eco_sources.py designs/pit_lane.json $(ECO_SRC) \
+	    | python3 scripts/grade_design.py - --period 0.869 --sdc constraints/pit_lane_1150_func.sdc > $@
+
+$(ECO_SRC)/design_1150.json: $(ECO)/src.done scripts/grade_design.py
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json --period 0.869 \
+	    --sdc constraints/pit_top_1150_func.sdc > $@
+
+grade-designs: $(GRADE_DESIGNS)
 
 # ---------------------------------------------------------------------
 # Pictures
@@ -601,10 +646,10 @@ lane-sram-arrival: $(LANE)/final.done
 # Lane power over the merged window, from the lane's own sign-off, for
 # the top's IR drop.
 lane-power:
-	python3 scripts/lane_power.py $(BUILD)/signoff/pit_lane/report.json signoff/pit_top.lane_power.toml
+	python3 scripts/lane_power.py $(BUILD)/signoff/pit_lane$(G)/report.json signoff/pit_top$(G).lane_power.toml
 
 bumps: $(TOP)/final.done
-	python3 scripts/bump_sources.py $(TOP)/final.def signoff/pit_top.bumps.toml
+	python3 scripts/bump_sources.py $(TOP)/final.def signoff/pit_top$(G).bumps.toml
 
 .PHONY: bumps lane-power
 

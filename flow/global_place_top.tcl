@@ -21,6 +21,13 @@ global_placement -timing_driven -density $place_density
 # clock root and before each lane's entry. Flops behind a clock gate
 # belong to the gate's root, since in shift the gates are open and one
 # root is one domain.
+#
+# With scan_tail set, each chain ends on the segment's flop nearest the
+# lane's last scan output instead of on the lane itself. Outside shift
+# the lane's scan output then runs only to that flop, on half a period
+# from the falling edge of the lane's end latch, and the top's scan_out
+# port is driven from a flop on a whole period, however far the port
+# lies from the lane.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -115,6 +122,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
     set strip [lrange $flops $first $last]
+    set lane  [$block findInst [lindex $lane_names $chain]]
+
+    # The tail flop: the segment's flop nearest the lane's last scan
+    # output, other than a synchroniser's first stage.
+    set tail ""
+    if {[info exists scan_tail] && $scan_tail} {
+        set box [[$lane findITerm "scan_out\[7\]"] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach entry $strip {
+            set inst [lindex $entry 0]
+            if {[string match $sync_first [$inst getName]]} continue
+            set distance [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set tail $inst
+            }
+        }
+        set strip [lsearch -all -inline -not -index 0 $strip $tail]
+    }
 
     # One run up and down the segment for each clock root, so that the
     # chain changes root as seldom as it can.
@@ -158,7 +186,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # Into the lane, through its chains in series, and out.
-    set lane [$block findInst [lindex $lane_names $chain]]
     lassign [lockup $block $from $clock] latch from
     lassign [centre [lindex [lindex $order end] 0]] x y
     $latch setLocation $x $y
@@ -173,6 +200,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set from [fresh_net $block "[$lane getName]_scan_out_$part"]
             $pin connect $from
         }
+    }
+    if {$tail ne ""} {
+        [$tail findITerm SI] connect $from
+        set from [[$tail findITerm QN] getNet]
+        incr count
     }
     set output [$block findBTerm "scan_out\[$chain\]"]
     set net [$output getNet]
@@ -190,7 +222,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $output disconnect
     $output connect $from
     odb::dbNet_destroy $net
-    puts "scan: chain $chain has $count top flops, then [$lane getName]"
+    if {$tail ne ""} {
+        puts "scan: chain $chain has $count top flops, [$lane getName] before the last, [$tail getName]"
+    } else {
+        puts "scan: chain $chain has $count top flops, then [$lane getName]"
+    }
 }
 puts "scan: $latches lockup latches"
 global_connect

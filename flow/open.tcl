@@ -6,7 +6,12 @@
 set level   $::env(FLOW_LEVEL)
 set stage   $::env(FLOW_STAGE)
 set build   $::env(FLOW_BUILD)
-source flow/${level}_settings.tcl
+# A speed grade names its own settings file, which reads the level's.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/${level}_settings.tcl
+}
 source $::env(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------------
@@ -50,8 +55,12 @@ if {$stage eq "floorplan"} {
     read_db $build/$::env(FLOW_FROM).odb
 }
 
-# Layout repairs take the cells that synthesis takes.
+# Layout repairs take the cells that synthesis takes, and those that a
+# grade's settings free for layout alone, with their reason.
 set_dont_use $::env(DONT_USE)
+if {[info exists layout_may_use]} {
+    unset_dont_use $layout_may_use
+}
 
 # Behind a built tree the port budgets count from the registers' mean
 # clock arrival, which the constraints find when clock_tree_built is set.

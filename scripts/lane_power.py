@@ -14,6 +14,7 @@ Exit 0 written, 2 when the report has no power figure of a window.
 """
 
 import json
+import os
 import sys
 
 
@@ -41,10 +42,11 @@ def main():
     if not texts:
         fail(f"{sys.argv[1]} has no total power item")
     window = check.get("figures", {}).get("workload_ns", {}).get("value")
-    layout = report.get("inputs", {}).get("build/pit_lane/final.def", "unknown")
+    layouts = [digest for path, digest in report.get("inputs", {}).items() if path.endswith("/final.def")]
+    layout = layouts[0] if len(layouts) == 1 else "unknown"
     with open(sys.argv[2], "w") as out:
         out.write("# " + "=" * 69 + "\n")
-        out.write("# pit_top.lane_power.toml\n")
+        out.write(f"# {os.path.basename(sys.argv[2])}\n")
         out.write("# Lane power at the top, written by scripts/lane_power.py\n")
         out.write("# " + "=" * 69 + "\n")
         out.write(f"# From the lane's sign-off report: {texts[0]}, over {window} ns,\n")

@@ -1,0 +1,35 @@
+# =====================================================================
+# pit_lane_1150_func.sdc
+# Lane constraints, functional mode at the 1.15 GHz grade
+# =====================================================================
+# The 1.06 GHz file with the core period at 869 ps and the bounds that
+# equal one core period; every port budget comes from the same ports
+# file as there, as the same share of the period.
+
+set_units -time ps -capacitance fF
+
+# ---------------------------------------------------------------------
+# Core clock
+# ---------------------------------------------------------------------
+set clock  core_clk
+set period 869.0
+
+create_clock -name $clock -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 28.0 [get_clocks $clock]
+set_clock_uncertainty -hold  8.0  [get_clocks $clock]
+
+# ---------------------------------------------------------------------
+# Test pins
+# ---------------------------------------------------------------------
+# Functional use holds both test pins low: every scan flop takes its
+# functional data, and the SRAMs follow their own enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------
+# Interfaces
+# ---------------------------------------------------------------------
+# Outside shift nothing samples the scan outputs, which then follow the
+# last flop of each chain, so they keep nearly the whole period.
+set scan_share 0.05
+source constraints/pit_lane_ports.sdc
