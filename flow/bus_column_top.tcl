@@ -27,9 +27,11 @@ proc check_bus_columns {} {
         set net [$term getNet]
         set cells 0
         set reached 0
+        set why "no lane within 8 cells"
         for {set depth 0} {$depth < 8} {incr depth} {
             set pins [$net getITerms]
             if {[llength $pins] != 2 - ($depth == 0)} {
+                set why "net [$net getName] has [llength $pins] pins"
                 break
             }
             set next {}
@@ -47,6 +49,7 @@ proc check_bus_columns {} {
             incr cells
             set box [$next getBBox]
             if {[$box xMax] > $west && [$box xMin] < $east} {
+                set why "[$next getName] stands at x [ord::dbu_to_microns [$box xMin]] um"
                 break
             }
             set net ""
@@ -60,7 +63,7 @@ proc check_bus_columns {} {
             }
         }
         if {!$reached || $cells < 1} {
-            puts "bus column: $name reaches its lane through $cells column cells, or leaves the column"
+            puts "bus column: $name reaches its lane through $cells column cells, or leaves the column: $why"
             incr bad
         }
     }

@@ -31,18 +31,24 @@ proc scan_successor {net} {
     return ""
 }
 
+# A chain's last flop may also drive logic and function ports, so a
+# scan output found on any branch comes first.
 proc scan_port {net} {
+    set found ""
     foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+        set name [$bterm getName]
+        if {[string match scan_out* $name]} { return $name }
+        if {$found eq ""} { set found $name }
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-            set found [scan_port [[$inst findITerm Y] getNet]]
-            if {$found ne ""} { return $found }
+            set name [scan_port [[$inst findITerm Y] getNet]]
+            if {[string match scan_out* $name]} { return $name }
+            if {$found eq ""} { set found $name }
         }
     }
-    return ""
+    return $found
 }
 
 set scan_file [open $build/$level.scan w]
