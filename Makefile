@@ -137,7 +137,7 @@ $(eval $(call layout_stage,pit_lane,taps,floorplan,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,grid,taps,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,scan,grid,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,global_place,scan,$(LANE_FLOW_INPUTS)))
-$(eval $(call layout_stage,pit_lane,detail_place,global_place,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,detail_place,global_place,$(LANE_FLOW_INPUTS) flow/spare_cells.tcl flow/scan_chains.tcl))
 $(eval $(call layout_stage,pit_lane,check,detail_place,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,cts,detail_place,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,global_route,cts,$(LANE_FLOW_INPUTS)))
@@ -267,7 +267,7 @@ $(eval $(call layout_stage,pit_top,taps,floorplan,$(TOP_FLOW_INPUTS),flow/taps_t
 $(eval $(call layout_stage,pit_top,grid,taps,$(TOP_FLOW_INPUTS),flow/grid_top.tcl))
 $(eval $(call layout_stage,pit_top,scan,grid,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_top,global_place,scan,$(TOP_FLOW_INPUTS),flow/global_place_top.tcl))
-$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS) flow/bus_column_top.tcl,flow/detail_place_top.tcl))
+$(eval $(call layout_stage,pit_top,detail_place,global_place,$(TOP_FLOW_INPUTS) flow/bus_column_top.tcl flow/spare_cells.tcl flow/scan_chains.tcl,flow/detail_place_top.tcl))
 
 # From the clock tree on, each stage opens both corners and both modes.
 TOP_TREE_INPUTS := $(TOP_FLOW_INPUTS) flow/open_top.tcl flow/bus_column_top.tcl \
@@ -458,9 +458,9 @@ pictures: runs/pit_top_eco.png runs/pit_lane_placed.png runs/pit_lane_routed.png
 # ECO's (make checks-eco), with its own sign-off folder and outputs.
 CHECK_LEFS        := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 CHECK_TOP         ?= $(TOP)
-CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pit_top
-CHECK_OUT         ?= $(BUILD)
-CHECK_TAP_RTL     ?= rtl/top/pit_tap.sv
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pit_top$(G)
+CHECK_OUT         ?= $(if $(G),$(TOP)/checks,$(BUILD))
+CHECK_TAP_RTL     ?= $(if $(G),$(ECO_SRC)/rtl/top/pit_tap.sv,rtl/top/pit_tap.sv)
 CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
               checks-channels checks-scan checks-bad-cases checks-scan-shift checks-bist-netlists \
               checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad checks-sram-pins
@@ -548,9 +548,9 @@ checks-gate-bad-cases: $(LANE)/final.done $(CHECK_TOP)/final.done
 # one, so the figures are those of the parasitics that sign-off judged.
 # LIB_SLOW and LIB_FAST reach the script through the environment.
 FLAT          := $(CHECK_OUT)/flat
-LANE_SIGNOFF  := $(BUILD)/signoff/pit_lane
+LANE_SIGNOFF  := $(BUILD)/signoff/pit_lane$(G)
 flat_timing    = FLAT_TIMER="$(FLAT_TIMER)" python3 scripts/check_flat_timing.py \
-                 --top $(CHECK_TOP) --lane $(LANE) --macro-lib $(SRAM_LIB)
+                 --top $(CHECK_TOP) --lane $(LANE) --macro-lib $(SRAM_LIB) $(if $(GRADE),--grade $(GRADE))
 
 checks-flat-timing: $(LANE)/final.done $(CHECK_TOP)/final.done
 	@failed=0; \
@@ -570,7 +570,7 @@ checks-flat-timing-bad: $(LANE)/final.done $(CHECK_TOP)/final.done
 	@mkdir -p $(FLAT)/bad
 	@awk '/^\*D_NET/ { nets++ } nets <= 12000' $(LANE)/final.spef > $(FLAT)/bad/half.spef
 	$(call expect_miss,$(FLAT)/bad,flat_tight,1,func +slow +setup +-[1-9][0-9]{2}\.,$(flat_timing) \
-	    --out $(FLAT)/bad/tight --corner slow --mode func=tests/cases/bad/flat_func_tight.sdc)
+	    --out $(FLAT)/bad/tight --corner slow --mode func=tests/cases/bad/flat_func_tight$(G).sdc)
 	$(call expect_miss,$(FLAT)/bad,flat_rtl_names,2,warned while reading the constraints.*address_reg,$(flat_timing) \
 	    --out $(FLAT)/bad/rtl_names --corner slow --mode func=tests/cases/bad/flat_func_rtl_names.sdc)
 	$(call expect_miss,$(FLAT)/bad,flat_half_spef,2,no parasitics,$(flat_timing) \
@@ -627,16 +627,27 @@ checks-eco:
 # ---------------------------------------------------------------------
 # The routed lane's SRAM clock pins against the registers' mean arrival,
 # on the slow parasitics of the lane's sign-off (runs/lane_macro_clock.rst).
-LANE_SIGNOFF_DIR ?= $(BUILD)/signoff/pit_lane
+LANE_SIGNOFF_DIR ?= $(BUILD)/signoff/pit_lane$(G)
 
 lane-sram-arrival: $(LANE)/final.done
 	@cp $(LANE_SIGNOFF_DIR)/parasitics/SS.spef $(LANE)/signoff_ss.spef
-	@FLOW_LEVEL=pit_lane FLOW_STAGE=final FLOW_FROM=final FLOW_BUILD=$(LANE) \
-	    SPEF_NAME=signoff_ss.spef MACRO_LIBS="$(SRAM_LIB)" FLOW_SDC=constraints/pit_lane_flow.sdc \
+	@FLOW_LEVEL=pit_lane FLOW_STAGE=final FLOW_FROM=final FLOW_BUILD=$(LANE) FLOW_SETTINGS=flow/pit_lane$(G)_settings.tcl \
+	    SPEF_NAME=signoff_ss.spef MACRO_LIBS="$(SRAM_LIB)" FLOW_SDC=constraints/pit_lane$(G)_flow.sdc \
 	    $(call layout,flow/sram_arrival.tcl,$(LANE)/sram_arrival.log)
 	@grep "^routed:" $(LANE)/sram_arrival.log
 
-.PHONY: lane-sram-arrival
+# The worst setup paths of the routed lane on the slow parasitics of its
+# sign-off, grouped by cause (runs/grade_1150_lane.rst).
+PATH_COUNT ?= 300
+
+lane-paths: $(LANE)/final.done
+	@cp $(LANE_SIGNOFF_DIR)/parasitics/SS.spef $(LANE)/signoff_ss.spef
+	@FLOW_LEVEL=pit_lane FLOW_STAGE=final FLOW_FROM=final FLOW_BUILD=$(LANE) FLOW_SETTINGS=flow/pit_lane$(G)_settings.tcl \
+	    SPEF_NAME=signoff_ss.spef MACRO_LIBS="$(SRAM_LIB)" FLOW_SDC=constraints/pit_lane$(G)_func.sdc PATH_COUNT=$(PATH_COUNT) \
+	    $(call layout,flow/worst_paths.tcl,$(LANE)/worst_paths.log)
+	@python3 scripts/path_groups.py $(LANE)/worst_paths.txt
+
+.PHONY: lane-sram-arrival lane-paths
 
 # ---------------------------------------------------------------------
 # Sign-off

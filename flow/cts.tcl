@@ -222,6 +222,7 @@ puts "scan: chains reordered by leaf, $leaf_changes changes of leaf"
 # constraints are read again with the tree built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+early_input_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

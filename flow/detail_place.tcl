@@ -4,12 +4,31 @@
 # =====================================================================
 
 source flow/open.tcl
+if {[info exists spare_groups]} { source flow/spare_cells.tcl }
 
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# A grade may keep some ports' buffers in a region, as its settings say.
+if {[info exists region_ports]} {
+    foreach {pattern region_name} $region_ports {
+        set group [$block findGroup $region_name]
+        set count 0
+        foreach port [get_ports $pattern] {
+            set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $group addInst [$iterm getInst]
+                    incr count
+                }
+            }
+        }
+        puts "region: $count port buffers of $pattern join $region_name"
+    }
+}
 repair_design
 detailed_placement
 

@@ -4,6 +4,7 @@
 # =====================================================================
 
 source flow/open.tcl
+if {[info exists spare_groups]} { source flow/spare_cells.tcl }
 source flow/bus_column_top.tcl
 
 # ---------------------------------------------------------------------

@@ -69,6 +69,19 @@ set ::clock_tree_built [expr {$stage in $built_stages || [string match views_* $
 
 # The constraints' warnings are kept for the check after placement.
 tee -file $build/$stage.sdc.log [list read_sdc $::env(FLOW_SDC)]
+
+# A level's settings may have the flow repair hold on some inputs with
+# their data a margin earlier than the constraints say, so that the
+# level asks less hold of the level above. The views are written from
+# their own constraints alone.
+proc early_input_margin {} {
+    global early_inputs stage
+    if {[info exists early_inputs] && ![string match views_* $stage]} {
+        lassign $early_inputs clock margin ports
+        set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$margin}] [get_ports $ports]
+    }
+}
+early_input_margin
 source $::env(KIT_DIR)/setRC.tcl
 set block [ord::get_db_block]
 

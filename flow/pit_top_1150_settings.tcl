@@ -17,3 +17,40 @@ source flow/pit_top_settings.tcl
 # miss by about 37 ps at 869 ps. From the flop, scan_out has a whole
 # period.
 set scan_tail 1
+
+# ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+# Spare gates for metal-only ECOs. Each group is placed at the centroid
+# of the registers that its patterns match, and its flops take their
+# clock. The mix follows the counts of the routed top netlist, led by
+# INV, AO32, NAND2, AND2, AO221, AND3 and NOR2, with four flops a group
+# for the state of the dispatcher and the switches. The tree stage
+# removes every BUF whose output is unloaded, so none is a spare. An AND2
+# or OR2 with its inputs joined serves as a buffer.
+set spare_mix {
+    INVx1_ASAP7_75t_R     4
+    NAND2x1_ASAP7_75t_R   7
+    NOR2x1_ASAP7_75t_R    6
+    AND2x2_ASAP7_75t_R    4
+    OR2x2_ASAP7_75t_R     3
+    AND3x1_ASAP7_75t_R    2
+    AO21x1_ASAP7_75t_R    2
+    AO22x1_ASAP7_75t_R    3
+    AO32x1_ASAP7_75t_R    4
+    AO221x1_ASAP7_75t_R   3
+    AO222x2_ASAP7_75t_R   2
+    OAI22x1_ASAP7_75t_R   2
+    XOR2x2_ASAP7_75t_R    2
+    DFFHQNx1_ASAP7_75t_R  4
+}
+set spare_groups [list \
+    dispatcher  {u_dispatcher.*}                                                 $spare_mix \
+    write_path  {u_write_switch.* g_port*.u_write_slice.*}                       $spare_mix \
+    read_path   {u_read_switch.* g_port*.u_read_slice.* g_port*.u_old_slice.*}  $spare_mix \
+    registers   {u_registers.* u_apb_bridge.* u_bist_control.* u_tap.*}         $spare_mix \
+]
+# A tie drives at most spare_tie_loads inputs, so that each tie net
+# stays within a few cells of its loads.
+set spare_tie       TIELOx1_ASAP7_75t_R
+set spare_tie_loads 24
