@@ -5,7 +5,7 @@
 
 # Included at the end of the Makefile, since its rules name the levels'
 # folders, libraries and checks.
-HANDOFF         := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff$(G)
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_LANE    := $(HANDOFF)/pit_lane
 HANDOFF_TOP     := $(HANDOFF)/pit_top
@@ -13,10 +13,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift mbist
 HANDOFF_THREADS := 4
 
-# The top that is handed off is the ECO's, with its final database,
-# netlist, GDS and chain file, and the outputs of its project checks.
-HANDOFF_TOP_BUILD ?= $(ECO)
-HANDOFF_CHECK_OUT ?= $(ECO)/checks
+# The top that is handed off is the ECO's at 1.06 GHz and the grade's
+# own at a speed grade, with its final database, netlist, GDS and chain
+# file, and the outputs of its project checks. Both run release 1.2's
+# TAP. A grade's hand-off stands in build/handoff_GRADE.
+HANDOFF_TOP_BUILD ?= $(if $(G),$(TOP),$(ECO))
+HANDOFF_CHECK_OUT ?= $(HANDOFF_TOP_BUILD)/checks
 HANDOFF_TAP_RTL   ?= $(ECO_SRC)/rtl/top/pit_tap.sv
 HANDOFF_GATE      := $(HANDOFF_CHECK_OUT)/gate
 
@@ -63,7 +65,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_lane,$(corn
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_top,$(corner), \
     $(handoff_libs_$(corner)) $(SRAM_LIB) $(LANE)/views/pit_lane_$(corner).lib, \
-    $(HANDOFF_TOP_BUILD)/final.odb $(LANE)/views_$(corner).done,constraints/pit_top_views.sdc)))
+    $(HANDOFF_TOP_BUILD)/final.odb $(LANE)/views_$(corner).done,constraints/pit_top$(G)_views.sdc)))
 
 # The sessions keep to their own thread count, whatever the flow's.
 $(HANDOFF_WORK)/%.done: private override THREADS := $(HANDOFF_THREADS)
@@ -94,20 +96,25 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_LANE)/p
 # Each mode's constraints as the timer applied them on the level's final
 # database with the hand-off parasitics, so that every port budget
 # carries its number and reference register and the file stands alone.
+# A grade's mode file where it has one: the lane's shift mode keeps the
+# 1.06 GHz file, as the scan clock does not change.
+# $(call handoff_mode_sdc,LEVEL,MODE)
+handoff_mode_sdc = $(firstword $(wildcard constraints/$(1)$(G)_$(2).sdc) constraints/$(1)_$(2).sdc)
+
 # $(call handoff_sdc,LEVEL,MODE,LANE_VIEWS)
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(handoff_build_$(1))/final.odb $(HANDOFF)/$(1)/$(1)_slow.spef \
         $(HANDOFF)/$(1)/$(1)_fast.spef $(if $(3),$(HANDOFF_LANE)/pit_lane_slow.lib $(HANDOFF_LANE)/pit_lane_fast.lib) \
-        constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc flow/handoff_sdc.tcl scripts/handoff.py
+        $(call handoff_mode_sdc,$(1),$(2)) constraints/$(1)_ports.sdc flow/handoff_sdc.tcl scripts/handoff.py
 	@echo "== handoff $(1) $(2) constraints"
 	@mkdir -p $(HANDOFF_WORK)
 	@HANDOFF_OUT=$(HANDOFF_WORK)/$(1)_$(2) HANDOFF_DB=$(handoff_build_$(1))/final.odb \
-	    HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc \
+	    HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(1),$(2)) \
 	    HANDOFF_LIBS_SLOW="$(strip $(LIB_SLOW) $(SRAM_LIB) $(if $(3),$(HANDOFF_LANE)/pit_lane_slow.lib))" \
 	    HANDOFF_LIBS_FAST="$(strip $(LIB_FAST) $(SRAM_LIB) $(if $(3),$(HANDOFF_LANE)/pit_lane_fast.lib))" \
 	    HANDOFF_SPEF_SLOW=$(HANDOFF)/$(1)/$(1)_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF)/$(1)/$(1)_fast.spef \
 	    $$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log)
-	@python3 scripts/handoff.py sdc --mode-sdc constraints/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).applied $$@
+	@python3 scripts/handoff.py sdc --mode-sdc $(call handoff_mode_sdc,$(1),$(2)) $(HANDOFF_WORK)/$(1)_$(2).applied $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,pit_lane,$(mode))))
@@ -173,7 +180,7 @@ handoff: $(HANDOFF)/manifest.tsv
 # netlist with the hand-off SPEF. LIB_SLOW and LIB_FAST reach the script
 # through the environment.
 handoff_readback = READBACK_TIMER="$(FLAT_TIMER)" python3 scripts/handoff.py readback \
-                   --handoff $(HANDOFF) --tech-lef $(TECH_LEF) --macro-lib $(SRAM_LIB)
+                   --handoff $(HANDOFF) --tech-lef $(TECH_LEF) --macro-lib $(SRAM_LIB) $(if $(GRADE),--grade $(GRADE))
 
 handoff-readback: $(HANDOFF)/manifest.tsv
 	@$(handoff_readback) --out $(HANDOFF)/readback
@@ -185,6 +192,6 @@ handoff-readback-bad: $(HANDOFF)/manifest.tsv
 	$(call expect_miss,$(HANDOFF_WORK),readback_lib_pin,1,pins differ.*lane_idle,$(handoff_readback) \
 	    --out $(HANDOFF_WORK)/readback_lib_pin --level pit_lane --lib-edit tests/cases/bad/handoff_lib_pin_removed.sed)
 	$(call expect_miss,$(HANDOFF_WORK),readback_sdc_budget,1,func: hst_tvalid setup slow slack.*differ by -10\.0,$(handoff_readback) \
-	    --out $(HANDOFF_WORK)/readback_sdc_budget --level pit_lane --sdc-edit tests/cases/bad/handoff_sdc_budget_changed.sed)
+	    --out $(HANDOFF_WORK)/readback_sdc_budget --level pit_lane --sdc-edit tests/cases/bad/handoff_sdc_budget_changed$(G).sed)
 
 .PHONY: handoff handoff-readback handoff-readback-bad

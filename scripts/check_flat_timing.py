@@ -77,16 +77,16 @@ def check_models(masters, modules, libraries):
         raise CannotRun(f"no timing model for {', '.join(unknown[:5])}")
 
 
-def lane_reference(path):
+def lane_reference(path, name="pit_lane"):
     """The lane's own sign-off slack, in ps."""
     figures = {}
     with open(need(path)) as handle:
         for row in csv.DictReader(handle):
-            if row.get("name") == "pit_lane":
+            if row.get("name") == name:
                 figures[row["figure"]] = float(row["value"]) * 1000.0
     for figure in ("setup_slack_ns", "hold_slack_ns"):
         if figure not in figures:
-            raise CannotRun(f"{path} has no pit_lane {figure}")
+            raise CannotRun(f"{path} has no {name} {figure}")
     return {"setup": figures["setup_slack_ns"], "hold": figures["hold_slack_ns"]}
 
 
@@ -240,6 +240,8 @@ def main():
     parser.add_argument("--mode", action="append", help="NAME or NAME=SDC; default every mode")
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS))
     parser.add_argument("--lane-figures", default="runs/signoff.csv")
+    parser.add_argument("--grade", default="", help="speed grade, such as 1150: its own mode constraints "
+                        "where it has them, and its lane's figures")
     arguments = parser.parse_args()
 
     os.chdir(ROOT)
@@ -250,6 +252,9 @@ def main():
     modes = {}
     for entry in arguments.mode or MODES:
         name, _, sdc = entry.partition("=")
+        own = Path(f"constraints/pit_top_{arguments.grade}_{name}.sdc")
+        if not sdc and arguments.grade and own.exists():
+            sdc = str(own)
         modes[name] = need(sdc or f"constraints/pit_top_{name}.sdc")
     corners = arguments.corner or list(CORNERS)
 
@@ -259,7 +264,8 @@ def main():
     parasitics = [need(arguments.top_spef or top / "final.spef"), need(arguments.lane_spef or lane / "final.spef")]
     macro_libs = [need(path) for path in arguments.macro_lib]
     need(SCRIPT)
-    reference = lane_reference(arguments.lane_figures)
+    reference = lane_reference(arguments.lane_figures,
+                               f"pit_lane_{arguments.grade}" if arguments.grade else "pit_lane")
 
     masters, modules = netlist_masters(netlists)
     libraries = {}

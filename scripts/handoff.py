@@ -657,6 +657,15 @@ def read_constraints_session(path):
     return result
 
 
+def mode_constraints(level, mode, grade):
+    """A mode's constraints: the grade's own file where it has one."""
+    if grade:
+        own = ROOT / "constraints" / f"{level}_{grade}_{mode}.sdc"
+        if own.exists():
+            return own
+    return ROOT / "constraints" / f"{level}_{mode}.sdc"
+
+
 def readback_constraints(level, handoff, out, arguments, command, report):
     """Port slacks under each mode's hand-off constraints against the constraints with the helper."""
     folder = handoff / level
@@ -687,7 +696,7 @@ def readback_constraints(level, handoff, out, arguments, command, report):
             misses.append(f"{mode}: {alone.name} still calls the helper: {calls[0][:80]}")
 
         results = {}
-        for kind, sdc in (("helper", need(ROOT / "constraints" / f"{level}_{mode}.sdc")), ("alone", alone)):
+        for kind, sdc in (("helper", need(mode_constraints(level, mode, arguments.grade))), ("alone", alone)):
             session = out / f"{level}_{mode}_{kind}"
             session.mkdir(parents=True, exist_ok=True)
             (session / "ports.txt").unlink(missing_ok=True)
@@ -813,6 +822,7 @@ def main():
     back.add_argument("--level", action="append", choices=LEVELS)
     back.add_argument("--lib-edit", help="sed script applied to a copy of the lane's slow Liberty")
     back.add_argument("--sdc-edit", help="sed script applied to a copy of the lane's func constraints")
+    back.add_argument("--grade", default="", help="speed grade whose constraints files come first, such as 1150")
 
     arguments = parser.parse_args()
     return {"sdc": write_sdc, "chains": write_chains, "manifest": write_manifest,
