@@ -428,16 +428,16 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WI
           MACRO_LEFS="$(4)" openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
           || { tail -5 $(BUILD)/$(notdir $(2)).log; exit 1; }
 
-runs/pit_lane_placed.png: $(LANE)/detail_place.done
+runs/pit_lane$(G)_placed.png: $(LANE)/detail_place.done
 	@$(call picture,$(LANE)/detail_place.def,$@,400,$(SRAM_LEF))
 
-runs/pit_lane_routed.png: $(LANE)/final.done
+runs/pit_lane$(G)_routed.png: $(LANE)/final.done
 	@$(call picture,$(LANE)/final.def,$@,400,$(SRAM_LEF))
 
-runs/pit_top_placed.png: $(TOP)/detail_place.done
+runs/pit_top$(G)_placed.png: $(TOP)/detail_place.done
 	@$(call picture,$(TOP)/detail_place.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
-runs/pit_top_routed.png: $(TOP)/final.done
+runs/pit_top$(G)_routed.png: $(TOP)/final.done
 	@$(call picture,$(TOP)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
 # The ECO's corner of the top strip: the TAP and the tie cell whose net
@@ -445,7 +445,9 @@ runs/pit_top_routed.png: $(TOP)/final.done
 runs/pit_top_eco.png: $(ECO)/final.done
 	@PICTURE_AREA="236 0 306 42" PICTURE_NETS="_048017_ _048059_ _049625_ eco_idcode_d_29" $(call picture,$(ECO)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
-pictures: runs/pit_top_eco.png runs/pit_lane_placed.png runs/pit_lane_routed.png runs/pit_top_placed.png runs/pit_top_routed.png
+# A grade's pictures carry its name (make GRADE=1150 pictures).
+pictures: $(if $(G),,runs/pit_top_eco.png) runs/pit_lane$(G)_placed.png runs/pit_lane$(G)_routed.png \
+          runs/pit_top$(G)_placed.png runs/pit_top$(G)_routed.png
 .PHONY: pictures
 
 # ---------------------------------------------------------------------
@@ -646,6 +648,7 @@ lane-paths: $(LANE)/final.done
 	    SPEF_NAME=signoff_ss.spef MACRO_LIBS="$(SRAM_LIB)" FLOW_SDC=constraints/pit_lane$(G)_func.sdc PATH_COUNT=$(PATH_COUNT) \
 	    $(call layout,flow/worst_paths.tcl,$(LANE)/worst_paths.log)
 	@python3 scripts/path_groups.py $(LANE)/worst_paths.txt
+	@cat $(LANE)/worst_sram_paths.txt
 
 .PHONY: lane-sram-arrival lane-paths
 
