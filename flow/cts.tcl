@@ -58,6 +58,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A level's settings may stand the SRAM's buffer over the nearest
+# pair of M5 supply straps instead of on the tree buffer, so that
+# its current reaches the straps' via stacks over the shortest
+# rails. Each choice is timed where the buffer will stand.
+proc buffer_place {buffer anchor} {
+    global macro_buffer_at_strap block m5_offset m5_pitch m5_width m5_spacing
+    set x [[$anchor getBBox] xMin]
+    set y [[$anchor getBBox] yMin]
+    if {[info exists macro_buffer_at_strap] && $macro_buffer_at_strap} {
+        set first [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu [expr {$m5_offset + $m5_width + $m5_spacing / 2.0}]]}]
+        set pitch [ord::microns_to_dbu $m5_pitch]
+        set half  [expr {[[$buffer getMaster] getWidth] / 2}]
+        set x [expr {$first + round(double($x + $half - $first) / $pitch) * $pitch - $half}]
+    }
+    $buffer setLocation $x $y
+}
+
 set buffer_master [[ord::get_db] findMaster $macro_buffer]
 set index 0
 foreach pin $macro_pins {
@@ -84,7 +101,7 @@ foreach pin $macro_pins {
     set best ""
     set best_gap 1e9
     foreach anchor $anchors {
-        $buffer setLocation [[$anchor getBBox] xMin] [[$anchor getBBox] yMin]
+        buffer_place $buffer $anchor
         [$buffer findITerm A] connect [[$anchor findITerm A] getNet]
         estimate_parasitics -placement
         set gap [expr {abs([arrival [get_pins $name]] - $target)}]
@@ -94,7 +111,7 @@ foreach pin $macro_pins {
         }
         [$buffer findITerm A] disconnect
     }
-    $buffer setLocation [[$best getBBox] xMin] [[$best getBBox] yMin]
+    buffer_place $buffer $best
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
 }
 global_connect

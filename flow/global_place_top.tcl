@@ -23,11 +23,12 @@ global_placement -timing_driven -density $place_density
 # root is one domain.
 #
 # With scan_tail set, each chain ends on the segment's flop nearest the
-# lane's last scan output instead of on the lane itself. Outside shift
-# the lane's scan output then runs only to that flop, on half a period
-# from the falling edge of the lane's end latch, and the top's scan_out
-# port is driven from a flop on a whole period, however far the port
-# lies from the lane.
+# lane's last scan output (among those that tail_known matches, if set) and a lockup latch beside the scan_out port,
+# instead of on the lane itself. Outside shift the lane's scan output
+# then runs only to that flop, on half a period from the falling edge of
+# the lane's end latch; the flop reaches the port's latch on a whole
+# period, however far the port lies from the lane, and the latch the
+# port on half a period.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -118,30 +119,56 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 
+# The tail flops: for each chain the flop nearest its lane's last scan
+# output, other than a synchroniser's first stage and, if tail_known is
+# set, among the flops that it matches, wherever they stand.
+set tails {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $total / $scan_chains}]
-    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
-    set strip [lrange $flops $first $last]
-    set lane  [$block findInst [lindex $lane_names $chain]]
-
-    # The tail flop: the segment's flop nearest the lane's last scan
-    # output, other than a synchroniser's first stage.
     set tail ""
     if {[info exists scan_tail] && $scan_tail} {
+        set lane [$block findInst [lindex $lane_names $chain]]
         set box [[$lane findITerm "scan_out\[7\]"] getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {([$box yMin] + [$box yMax]) / 2}]
         set best ""
-        foreach entry $strip {
+        foreach entry $flops {
             set inst [lindex $entry 0]
-            if {[string match $sync_first [$inst getName]]} continue
+            if {[string match $sync_first [$inst getName]] || $inst in $tails} continue
+            if {[info exists tail_known]} {
+                set known 0
+                foreach pattern $tail_known {
+                    if {[string match $pattern [$inst getName]]} { set known 1 }
+                }
+                if {!$known} continue
+            }
             set distance [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
                 set tail $inst
             }
         }
+        if {$tail eq ""} {
+            error "scan: chain $chain has no flop for its tail"
+        }
+    }
+    lappend tails $tail
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set strip [lrange $flops $first $last]
+    set lane  [$block findInst [lindex $lane_names $chain]]
+
+    # The chain's tail flop leaves its segment.
+    set tail [lindex $tails $chain]
+    if {$tail ne ""} {
         set strip [lsearch -all -inline -not -index 0 $strip $tail]
+    }
+    foreach other $tails {
+        if {$other ne $tail} {
+            set strip [lsearch -all -inline -not -index 0 $strip $other]
+        }
     }
 
     # One run up and down the segment for each clock root, so that the
@@ -201,12 +228,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $pin connect $from
         }
     }
+    set output [$block findBTerm "scan_out\[$chain\]"]
     if {$tail ne ""} {
         [$tail findITerm SI] connect $from
         set from [[$tail findITerm QN] getNet]
         incr count
+        # A lockup latch beside the port ends the chain, so that the
+        # chip's next element takes it half a shift period later; outside
+        # shift its half period holds only the few microns to the port.
+        lassign [lockup $block $from [[$tail findITerm CLK] getNet]] latch from
+        set box [$output getBBox]
+        $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $latch setPlacementStatus PLACED
     }
-    set output [$block findBTerm "scan_out\[$chain\]"]
     set net [$output getNet]
     foreach iterm [$net getITerms] {
         set tie [$iterm getInst]

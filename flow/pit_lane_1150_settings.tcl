@@ -90,3 +90,14 @@ set spare_tie_loads 24
 # stage at 869 ps. Beside its pin, the latch's long wire moves to the
 # flop-to-latch path, which has the whole period.
 set lockup_at_pin 1
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+# Each SRAM's clock buffer stands over the nearest pair of M5 supply
+# straps. Beside its tree buffer, midway between two straps, one drew
+# 2.69 mV on its VSS rail node at the merged phase's power, 0.43%
+# against the lane's 0.4% share, where the rest of the lane stayed under
+# 2.29 mV; two rows away from the tree buffer, another still drew
+# 2.59 mV (0.41%).
+set macro_buffer_at_strap 1

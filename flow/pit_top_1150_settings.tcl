@@ -10,13 +10,21 @@ source flow/pit_top_settings.tcl
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
-# Each chain ends on a top flop beside its lane's scan output. In the
-# release the chain ended in the lane, so that outside shift the lane's
-# end latch, opened on the falling edge, drove scan_out across the top
-# in half a period: flat timing met it by 0.1 ps at 943 ps, and it would
-# miss by about 37 ps at 869 ps. From the flop, scan_out has a whole
-# period.
+# Each chain ends on a top flop beside its lane's scan output, and then
+# on a lockup latch beside its scan_out port. In the release the chain
+# ended in the lane, so that outside shift the lane's end latch, opened
+# on the falling edge, drove scan_out across the top in half a period:
+# flat timing met it by 0.1 ps at 943 ps, and it would miss by about
+# 37 ps at 869 ps. The flop reaches the port's latch on a whole period,
+# and the latch the port on half a period over a few microns.
 set scan_tail 1
+
+# The tail flop is one that reset makes known: an occupancy flag of a
+# stream slice, which the RTL clears in reset (pit_stream_slice.sv).
+# Ending on the nearest flop of any kind, scan_out[1] followed a
+# dispatcher register without reset and was still unknown 76 ns after
+# reset in the netlist X check.
+set tail_known {*_slice.main_valid* *_slice.skid_valid* *_slice.skid_select*}
 
 # ---------------------------------------------------------------------
 # Spare cells
