@@ -667,31 +667,40 @@ bumps: $(TOP)/final.done
 
 .PHONY: bumps lane-power
 
-# Both levels and the ECO from scratch, the sign-off command on each,
-# the project's checks on both tops, and the hand-off. Every part runs;
-# the target fails if any did. The lane's sign-off runs beside the top's
-# build, and the two tops' sign-offs side by side, each at half the
-# threads. Once the levels are built, the steps after them hold the
-# levels' stamps (-o), so that parallel calls of make never rebuild or
-# rehash a level.
+# Both grades from scratch: the 1.06 GHz lane, top and ECO top and the
+# 1.15 GHz lane and top, the sign-off command on each, the project's
+# checks on each top, and the hand-off of both grades. Every part runs;
+# the target fails if any did. The lanes' sign-offs run beside the tops'
+# builds, the two 1.06 GHz tops' sign-offs side by side at half the
+# threads each, and the grade top's alone beside the checks of the other
+# two, so that no more than two tops are signed off at once. Once the
+# levels are built, the steps after them hold the levels' stamps (-o),
+# so that parallel calls of make never rebuild or rehash a level.
 SIGNOFF_HALF := signoff run -j $(shell echo $$(( $(THREADS) / 2 )))
+SIGNOFF_FULL := signoff run -j $(THREADS)
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-BUILT        := $(foreach stamp,$(LANE)/final.done $(LANE)/taps.done $(LANE)/views_slow.done \
-                    $(LANE)/views_typical.done $(LANE)/views_fast.done $(TOP)/final.done \
-                    $(ECO)/src.done $(ECO)/synth.done $(ECO)/final.done,-o $(stamp))
+GRADE_MAKE   := $(MAKE) --no-print-directory GRADE=1150
+built_stamps  = $(foreach stamp,$(1)/final.done $(1)/taps.done $(1)/views_slow.done \
+                    $(1)/views_typical.done $(1)/views_fast.done,-o $(stamp))
+BUILT        := $(call built_stamps,$(BUILD)/pit_lane) -o $(BUILD)/pit_top/final.done \
+                $(foreach stamp,$(ECO)/src.done $(ECO)/synth.done $(ECO)/final.done,-o $(stamp))
+BUILT_GRADE  := $(call built_stamps,$(BUILD)/pit_lane_1150) -o $(BUILD)/pit_top_1150/final.done \
+                -o $(ECO)/src.done
 
-# $(call signoff_in_background,NAME): one configuration, its output
-# into a log of its own
-signoff_in_background = $(SIGNOFF_HALF) signoff/$(1).toml --out $(BUILD)/signoff/$(1) \
+# $(call signoff_in_background,NAME[,COMMAND]): one configuration, its
+# output into a log of its own
+signoff_in_background = $(or $(2),$(SIGNOFF_HALF)) signoff/$(1).toml --out $(BUILD)/signoff/$(1) \
                         > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
-# A whole run writes about 25 GB into the build folder (runs/README.rst),
-# so it does not start with less free space than this.
-SIGNOFF_SPACE_GB ?= 40
+# A whole run of both grades writes about 35 GB into the build folder
+# (runs/README.rst), so it does not start with less free space than this.
+SIGNOFF_SPACE_GB ?= 60
+
+SIGNOFF_NAMES := pit_lane pit_top pit_top_eco pit_lane_1150 pit_top_1150
 
 signoff:
-	rm -rf $(LANE) $(TOP) $(ECO) $(BUILD)/signoff/pit_lane $(BUILD)/signoff/pit_top \
-	    $(BUILD)/signoff/pit_top_eco $(SIGNOFF_LOGS) $(HANDOFF)
+	rm -rf $(BUILD)/pit_lane $(BUILD)/pit_top $(ECO) $(BUILD)/pit_lane_1150 $(BUILD)/pit_top_1150 \
+	    $(addprefix $(BUILD)/signoff/,$(SIGNOFF_NAMES)) $(SIGNOFF_LOGS) $(BUILD)/handoff $(BUILD)/handoff_1150
 	@$(MAKE) --no-print-directory signoff-steps
 
 # The steps of make signoff on the build folder as it stands
@@ -701,27 +710,41 @@ signoff-steps:
 	echo "signoff: $$free GB free for the build, $(SIGNOFF_SPACE_GB) GB needed"; \
 	[ $$free -ge $(SIGNOFF_SPACE_GB) ]
 	@failed=0; \
+	echo "== $$(date -u +%H:%M) both lanes"; \
 	$(MAKE) --no-print-directory lane-route lane-views || failed=$$((failed + 1)); \
-	echo "== $$(date -u +%H:%M) lane sign-off beside the top's build"; \
+	$(GRADE_MAKE) lane-route lane-views grade-designs || failed=$$((failed + 1)); \
+	echo "== $$(date -u +%H:%M) lane sign-offs beside the tops' builds"; \
 	$(call signoff_in_background,pit_lane) & lane=$$!; \
+	$(call signoff_in_background,pit_lane_1150) & lane_grade=$$!; \
 	$(MAKE) --no-print-directory top-gds eco-synth eco-gds || failed=$$((failed + 1)); \
+	$(GRADE_MAKE) top-gds || failed=$$((failed + 1)); \
 	wait $$lane || failed=$$((failed + 1)); \
-	cat $(SIGNOFF_LOGS)/pit_lane.log; \
+	wait $$lane_grade || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/pit_lane.log $(SIGNOFF_LOGS)/pit_lane_1150.log; \
 	$(MAKE) --no-print-directory $(BUILT) lane-power || failed=$$((failed + 1)); \
-	echo "== $$(date -u +%H:%M) sign-off of both tops"; \
+	$(GRADE_MAKE) $(BUILT_GRADE) lane-power || failed=$$((failed + 1)); \
+	echo "== $$(date -u +%H:%M) sign-off of both 1.06 GHz tops"; \
 	$(call signoff_in_background,pit_top) & top=$$!; \
 	$(call signoff_in_background,pit_top_eco) & eco=$$!; \
 	wait $$top || failed=$$((failed + 1)); \
 	wait $$eco || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_LOGS)/pit_top.log $(SIGNOFF_LOGS)/pit_top_eco.log; \
-	echo "== $$(date -u +%H:%M) checks of both tops"; \
-	$(MAKE) --no-print-directory $(BUILT) checks BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory $(BUILT) checks-eco BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & checks_eco=$$!; \
-	wait $$checks || failed=$$((failed + 1)); \
-	wait $$checks_eco || failed=$$((failed + 1)); \
-	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
-	echo "== $$(date -u +%H:%M) hand-off"; \
+	echo "== $$(date -u +%H:%M) sign-off of the 1.15 GHz top beside the 1.06 GHz tops' checks"; \
+	$(call signoff_in_background,pit_top_1150,$(SIGNOFF_FULL)) & top_grade=$$!; \
+	$(MAKE) --no-print-directory $(BUILT) checks BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory $(BUILT) checks-eco BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	wait $$top_grade || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log $(SIGNOFF_LOGS)/pit_top_1150.log; \
+	echo "== $$(date -u +%H:%M) checks of the 1.15 GHz top beside the 1.06 GHz hand-off"; \
+	$(GRADE_MAKE) $(BUILT_GRADE) checks BUILT_HOLD="$(BUILT_GRADE)" > $(SIGNOFF_LOGS)/checks_1150.log 2>&1 & checks_grade=$$!; \
 	$(MAKE) --no-print-directory $(BUILT) handoff handoff-readback handoff-readback-bad BUILT_HOLD="$(BUILT)" \
+	    || failed=$$((failed + 1)); \
+	wait $$checks_grade || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/checks_1150.log; \
+	echo "== $$(date -u +%H:%M) hand-off of the 1.15 GHz grade"; \
+	$(GRADE_MAKE) $(BUILT_GRADE) handoff handoff-readback handoff-readback-bad BUILT_HOLD="$(BUILT_GRADE)" \
 	    || failed=$$((failed + 1)); \
 	echo "== $$(date -u +%H:%M) signoff: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
@@ -730,7 +753,7 @@ signoff-steps:
 # runs/signoff.csv, as a step of its own after a change that moves
 # them. ONLY narrows the run to some checks, whose figures alone are
 # renewed.
-RECORD ?= pit_lane pit_top pit_top_eco
+RECORD ?= pit_lane pit_top pit_top_eco pit_lane_1150 pit_top_1150
 
 record:
 	@for name in $(RECORD); do \
@@ -749,7 +772,7 @@ SIGNOFF := signoff run -j $(THREADS)
 CI_LOG  := $(BUILD)/ci
 
 CI_STEPS := ci-model ci-design-top ci-design-lane ci-lane-flow ci-lane-equivalence \
-            ci-lane-layout ci-lane-early ci-top-early
+            ci-lane-layout ci-lane-early ci-top-early ci-grade-lane-early ci-grade-top-early
 
 ci:
 	@mkdir -p $(CI_LOG)
@@ -784,6 +807,17 @@ ci-lane-early: lane-place
 
 ci-top-early: top-synth
 	$(SIGNOFF) signoff/pit_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/pit_top.early
+
+# The 1.15 GHz grade: its lane placed, and both levels judged early
+ci-grade-lane-early:
+	$(MAKE) --no-print-directory GRADE=1150 lane-place grade-designs
+	$(SIGNOFF) signoff/pit_lane_1150.toml --early $(BUILD)/pit_lane_1150/detail_place.def \
+	    --out $(BUILD)/signoff/pit_lane_1150.early
+
+ci-grade-top-early:
+	$(MAKE) --no-print-directory GRADE=1150 top-synth grade-designs
+	$(SIGNOFF) signoff/pit_top_1150.toml --early $(BUILD)/pit_top_1150/synth.v \
+	    --out $(BUILD)/signoff/pit_top_1150.early
 
 .PHONY: ci $(CI_STEPS)
 
