@@ -254,8 +254,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     $output disconnect
-    $output connect $from
     odb::dbNet_destroy $net
+    # With scan_out_gate set, an AND gate beside the port passes the
+    # chain only while scan_en is 1, so that scan_out is 0 outside shift
+    # as in the RTL, and no functional path reaches the port.
+    if {[info exists scan_out_gate]} {
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+        [$gate findITerm A] connect $from
+        [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+        set from [odb::dbNet_create $block scan_out_gate_${chain}_y]
+        [$gate findITerm Y] connect $from
+        set box [$output getBBox]
+        $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $gate setPlacementStatus PLACED
+    }
+    $output connect $from
     if {$tail ne ""} {
         puts "scan: chain $chain has $count top flops, [$lane getName] before the last, [$tail getName]"
     } else {

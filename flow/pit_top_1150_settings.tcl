@@ -10,21 +10,16 @@ source flow/pit_top_settings.tcl
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
-# Each chain ends on a top flop beside its lane's scan output, and then
-# on a lockup latch beside its scan_out port. In the release the chain
-# ended in the lane, so that outside shift the lane's end latch, opened
-# on the falling edge, drove scan_out across the top in half a period:
-# flat timing met it by 0.1 ps at 943 ps, and it would miss by about
-# 37 ps at 869 ps. The flop reaches the port's latch on a whole period,
-# and the latch the port on half a period over a few microns.
-set scan_tail 1
-
-# The tail flop is one that reset makes known: an occupancy flag of a
-# stream slice, which the RTL clears in reset (pit_stream_slice.sv).
-# Ending on the nearest flop of any kind, scan_out[1] followed a
-# dispatcher register without reset and was still unknown 76 ns after
-# reset in the netlist X check.
-set tail_known {*_slice.main_valid* *_slice.skid_valid* *_slice.skid_select*}
+# Each chain's scan_out passes an AND gate with scan_en beside its
+# port, so that outside shift scan_out is 0, as the RTL ties it, and no
+# functional path reaches the port. In release 1.2 the lane's end latch,
+# opened on the falling edge, drove scan_out across the top in half a
+# period: flat timing met it by 0.1 ps at 943 ps, and it would miss by
+# about 37 ps at 869 ps. Ending the chains on a top flop and a latch
+# beside the port instead (scan_tail) made scan_out follow that flop in
+# functional use, which the testbench's check that scan_out stays 0
+# failed on the final netlist.
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # ---------------------------------------------------------------------
 # Spare cells

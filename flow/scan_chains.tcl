@@ -42,7 +42,8 @@ proc scan_port {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && ([regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                || [string match scan_out_gate_* [$inst getName]])} {
             set name [scan_port [[$inst findITerm Y] getNet]]
             if {[string match scan_out* $name]} { return $name }
             if {$found eq ""} { set found $name }

@@ -16,6 +16,23 @@ pit_lane,setup_slack_ns,0.020876
 pit_lane,synth_cells,18710
 pit_lane,timed_endpoints,37665
 pit_lane,wire_length_um,274388
+pit_lane_1150,bench_merged_power_from_ns,13825
+pit_lane_1150,bench_merged_power_to_ns,20041
+pit_lane_1150,bench_merged_sector_cycles,260
+pit_lane_1150,bench_merged_sector_cycles_slow_dma,258
+pit_lane_1150,bench_sector_cycles,260
+pit_lane_1150,cell_area_um2,3770.58
+pit_lane_1150,core_area_um2,17545.3
+pit_lane_1150,die_area_um2,18175.9
+pit_lane_1150,excepted_endpoints,0
+pit_lane_1150,exceptions,5
+pit_lane_1150,hold_slack_ns,0.012704
+pit_lane_1150,period_ns,0.869
+pit_lane_1150,power_mw,73.7998
+pit_lane_1150,setup_slack_ns,0.037021
+pit_lane_1150,synth_cells,18817
+pit_lane_1150,timed_endpoints,37665
+pit_lane_1150,wire_length_um,246549
 pit_top,bench_merged_power_from_ns,14984
 pit_top,bench_merged_power_to_ns,21730
 pit_top,bench_merged_sector_cycles,260

@@ -47,7 +47,7 @@ def read_netlist(path):
 
 
 def next_hops(net, instances, sinks, lanes):
-    """Chain elements that net feeds, through plain buffers."""
+    """Chain elements that net feeds, through plain buffers and a scan output gate."""
     found = []
     pending = [net]
     seen = set()
@@ -68,6 +68,9 @@ def next_hops(net, instances, sinks, lanes):
                 out = pins["scan_out"]
                 found.append(("lane", f"{inst}.scan_in[{bit}]", out[len(out) - 1 - bit]))
             elif BUFFER.match(master) and pin == "A":
+                pending.append(pins["Y"][0])
+            elif inst.startswith("scan_out_gate_") and pin == "A" and pins.get("B") == ["scan_en"]:
+                # the AND gate that passes a chain to its port only in shift
                 pending.append(pins["Y"][0])
     return found
 
