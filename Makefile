@@ -143,7 +143,7 @@ $(eval $(call layout_stage,pit_lane,cts,detail_place,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,global_route,cts,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,detail_route,global_route,$(LANE_FLOW_INPUTS)))
 $(eval $(call layout_stage,pit_lane,eco,detail_route,$(LANE_FLOW_INPUTS)))
-$(eval $(call layout_stage,pit_lane,final,eco,$(LANE_FLOW_INPUTS)))
+$(eval $(call layout_stage,pit_lane,final,eco,$(LANE_FLOW_INPUTS) flow/scan_chains.tcl))
 LANE_VIEWS_SDC := constraints/pit_lane$(G)_views.sdc
 $(eval $(call layout_stage,pit_lane,views_slow,final,$(LANE_FLOW_INPUTS) $(LANE_VIEWS_SDC),flow/views.tcl))
 $(eval $(call layout_stage,pit_lane,views_typical,final,$(LANE_FLOW_INPUTS) $(LANE_VIEWS_SDC),flow/views.tcl))
@@ -278,7 +278,7 @@ $(eval $(call layout_stage,pit_top,global_route,cts,$(TOP_TREE_INPUTS),flow/glob
 $(eval $(call layout_stage,pit_top,detail_route,global_route,$(TOP_TREE_INPUTS),flow/detail_route_top.tcl))
 $(eval $(call layout_stage,pit_top,eco,detail_route,$(TOP_TREE_INPUTS),flow/eco_top.tcl))
 $(eval $(call layout_stage,pit_top,hold,eco,$(TOP_TREE_INPUTS) $(TOP)/eco.rcx.spef,flow/hold_top.tcl))
-$(eval $(call layout_stage,pit_top,final,hold,$(TOP_TREE_INPUTS),flow/final_top.tcl))
+$(eval $(call layout_stage,pit_top,final,hold,$(TOP_TREE_INPUTS) flow/scan_chains.tcl,flow/final_top.tcl))
 
 # Parasitics of the routed ECO as sign-off extracts them, for the hold
 # stage.

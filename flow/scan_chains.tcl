@@ -52,7 +52,10 @@ proc scan_port {net} {
     return $found
 }
 
-set scan_file [open $build/$level.scan w]
+# The final stage writes the level's chain file; an earlier stage that
+# checks the chains writes its own, so that a stage run again alone
+# never leaves a chain file that the final netlist does not match.
+set scan_file [open [expr {$stage eq "final" ? "$build/$level.scan" : "$build/$stage.scan"}] w]
 puts $scan_file "# chain position instance scan_in scan_out kind clock"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

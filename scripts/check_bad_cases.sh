@@ -36,6 +36,7 @@ expect_miss hold        "1 buffers" python3 scripts/check_hold_area.py $bad/hold
 expect_miss utilisation "6.00%" python3 scripts/check_utilisation.py $bad/utilisation_low.def $CELL_LEFS
 expect_miss channels    "u_lane3 15.000 um" python3 scripts/check_channels.py $bad/channels_wide.def $bad/partition.lef
 expect_miss scan        "chain 1 ends on second_1" python3 scripts/check_scan_chains.py --chains 2 $bad/scan_unbalanced.v
+expect_miss scan_gate   "chain 0 breaks at net l0" python3 scripts/check_scan_chains.py --chains 1 $bad/scan_gate_ungated.v
 [ -n "${SRAM_LEF:-}" ] || { echo "bad cases: SRAM_LEF is not set"; exit 2; }
 expect_miss macro_pins  "(12.000, 11.200)-(12.000, 11.296) is on no SRAM" python3 scripts/check_sram_pins.py \
     M4.W.3 $bad/macro_pin_markers.txt $bad/macro_pin_top.def $bad/macro_pin_lane.def $SRAM_LEF
