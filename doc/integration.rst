@@ -594,3 +594,137 @@ slack on paths through the macros, the macros' clock arrival of
 estimates. The scan shift and BIST simulations run without delays, so
 shift hold across the partitions rests on the sign-off's timing of the
 shift mode.
+
+10. The 1.15 GHz grade
+======================
+
+The grade is the same block closed at a core period of 869 ps
+(1.15 GHz) instead of 943 ps: release 1.2's function, RTL and IDCODE
+(0x200A7001), the same outline, pins and pin places, lane places,
+supply grid and bump array, and the same scan and BIST procedure
+(sections 5 and 6), at the grade's clock. It is built by ``make
+GRADE=1150`` and handed off by ``make GRADE=1150 handoff`` into
+``build/handoff_1150``, with the same files as section 1 and a manifest
+of its own (``build/handoff_1150/manifest.tsv``). Its top is the
+grade's own layout, not the ECO top of section 1.1. Its sign-off
+configurations are ``signoff/pit_lane_1150.toml`` and
+``signoff/pit_top_1150.toml``.
+
+10.1 Clocks
+-----------
+
+Only ``core_clk`` changes, to 869.0 ps in func and mbist
+(``constraints/pit_top_1150_func.sdc``, ``pit_top_1150_mbist.sdc``).
+``apb_pclk``, ``jtag_tck`` and ``scan_clk`` keep the periods of section
+2, and the shift mode keeps its budgets. Uncertainty and derates are
+those of section 2. @@INSERTION@@
+
+10.2 Port budgets
+-----------------
+
+The shares of section 4.1 hold; the table below gives them in ps at
+869 ps (func and mbist). The shift budgets are those of section 4.1.
+
+.. table:: Port budgets of the grade, func and mbist
+
+   ==========================================  ===========  ======================  ======================
+   Ports                                       Clock        Input max (ps)          Output max (ps)
+   ==========================================  ===========  ======================  ======================
+   ``hst_``                                    core_clk     0.55 x 869 = 477.95     0.55 x 869 = 477.95
+   ``dwr_``, ``drd_``, ``cmd_``                core_clk     0.40 x 869 = 347.6      0.40 x 869 = 347.6
+   ``cpl_in``, ``cpl_out``                     core_clk     0.45 x 869 = 391.05     0.45 x 869 = 391.05
+   ``apb_``                                    apb_pclk     5000.0                  5000.0
+   ``jtag_tms``, ``jtag_tdi``                  jtag_tck     0.40 x 40000 = 16000
+   ``jtag_tdo``, ``jtag_tdo_en``               jtag_tck                             0.20 x 40000 = 8000
+   ``scan_en``, ``test_mode``, ``scan_in``     core_clk     0.40 x 869 = 347.6
+   ``scan_clk`` (stopped)                      core_clk     0.40 x 869 = 347.6
+   ``scan_out``                                core_clk                             0.05 x 869 = 43.45
+   ==========================================  ===========  ======================  ======================
+
+In the grade each top chain reaches its ``scan_out`` port through an
+AND gate with ``test_mode`` (``scan_out_gate_N``) beside the port. The
+chains are those of section 5, ending in the lanes' lockup latches, so
+in test mode ``scan_out`` changes half a ``scan_clk`` period after the
+rising edge, as in release 1.2. Outside test ``test_mode`` is 0 and
+``scan_out`` is held at 0, as the RTL ties it, so the chip sees no
+functional path at the port: the +0.1 ps margin of section 4.1 does not
+arise in the grade. ``test_mode`` is 1 for a whole scan test (section
+5), so shift and capture see the chains as in release 1.2.
+
+10.3 Power and IR drop
+----------------------
+
+Power is taken as in section 7, over the merged phase of the testbench
+run ``workload`` at the grade's clock, at SS. @@POWER@@
+
+10.4 Views
+----------
+
+The grade's hand-off has the views of section 1 for both levels, built
+from the grade's final databases. @@VIEWS@@
+
+10.5 Spare cells
+----------------
+
+Each level of the grade holds spare-cell groups for metal-only ECOs,
+placed beside the logic that they serve (block specification, section
+9.4). The 1.06 GHz layouts hold none. The table below lists them; the
+places are the groups' centres in each level's own coordinates, from
+the detailed-placement logs of the grade's build.
+
+.. table:: Spare-cell groups
+
+   =====  ============  ===================  =====  ======  ===========================================
+   Level  Group         Centre (um)          Cells  Ties    Serves
+   =====  ============  ===================  =====  ======  ===========================================
+   lane   ingress       (26.8, 60.2)         45     5       ``u_ingress``, ``u_crc_new``
+   lane   old_data      (61.7, 64.7)         45     5       ``u_old_rx``, ``u_crc_old``
+   lane   egress        (46.2, 92.5)         45     5       ``u_egress``, ``u_combine*``
+   lane   control       (41.3, 32.2)         45     5       ``u_runs``, ``u_remap``, ``u_bist``
+   lane   completion    (11.5, 17.0)         45     5       ``u_cpl_stage``
+   top    dispatcher    (207.7, 28.6)        54     6       ``u_dispatcher``
+   top    write_path    (280.0, 24.2)        54     6       ``u_write_switch``, write slices
+   top    read_path     (381.9, 31.1)        54     6       ``u_read_switch``, read and old slices
+   top    registers     (248.1, 44.4)        54     6       ``u_apb_bridge``, ``u_registers``,
+                                                            ``u_bist_control``, ``u_tap``
+   =====  ============  ===================  =====  ======  ===========================================
+
+Each lane group holds 6 NAND2x1, 6 NOR2x1, 4 AND2x2, 3 OR2x2, 3 AO21x1,
+3 AO22x1, 4 AO32x1, 2 OAI22x1, 2 AO221x1, 3 XOR2x2, 2 XNOR2x2 and 2
+DFFHQNx1, all RVT; each top group 4 INVx1, 7 NAND2x1, 6 NOR2x1, 4 AND2x2,
+3 OR2x2, 2 AND3x1, 2 AO21x1, 3 AO22x1, 4 AO32x1, 3 AO221x1, 2 AO222x2, 2
+OAI22x1, 2 XOR2x2 and 4 DFFHQNx1. In all, the lane holds 225 cells of
+24.9 um2 and the top 216 cells of 23.9 um2 of its own, and the six lanes
+1,350 more. The cells are named ``spare_GROUP_N``; each input is tied
+to a ``TIELOx1`` named ``spare_GROUP_tie_N`` on the net
+``spare_GROUP_low_N``, which serves at most 24 inputs and stands at the
+centre of its loads. Gates, ties and tie nets are dont_touch. The spare
+flops take the clock net of the registers that their group serves and
+are leaves of the clock tree, with D tied low and QN open, so a flop
+added by an ECO sits on a balanced leaf.
+
+A metal-only ECO on a routed level uses them as follows, in a scripted
+stage like ``flow/eco_idcode_top.tcl``, on the level's final database:
+
+1. Pick the spare of the needed function nearest the logic to change. A
+   NAND2 or NOR2 with both inputs joined serves as an inverter, and an
+   AND2 or OR2 as a buffer. A spare NOR2 whose inputs stay tied low
+   gives a constant 1, and a tie gives a constant 0.
+2. Disconnect the spare's inputs from its tie net and connect them, and
+   its output, to the nets of the change, with ``odb``'s iterm
+   ``disconnect`` and ``connect``. Release 1.2's IDCODE ECO would take
+   a spare OR2 of the ``registers`` group, such as ``spare_registers_4``
+   at (248.2, 43.2) um in the grade's top, about 15 um from the flop of
+   IDCODE bit 29 (``u_tap.dr_shift[29]`` at (258.1, 49.4) um), and take
+   its constant from that group's tie net, where the release's ECO
+   reached a tie 83.7 um away.
+3. Start incremental global routing, destroy the wires of every net
+   whose pins changed (``odb::dbWire_destroy``), end it and run detailed
+   routing. No cell is added, moved or resized, so only the metal and
+   via layers change.
+4. Time the result as sign-off does, check that placement, pins and the
+   clock tree are frozen (the ECO top's sign-off lists the same
+   ``[frozen]`` checks), and stream the GDS.
+
+A spare flop can also take a new register: its clock is already on the
+served clock's tree, its D is freed from the tie, and its QN is open.

@@ -391,8 +391,15 @@ from the bumps to the partitions' pins, and 0.4% for each partition's grid
 from its M6 pins to its cells, because the two drops add. Power is taken
 at the slow corner (0.63 V, 100 C).
 
-The plan estimate is about 300 mW for the block, 192 mW of it in the
-macros, 1.8 W/mm2 on average and 2.6 W/mm2 over a lane. Each VDD bump of
+The first estimate was about 300 mW for the block, 192 mW of it in the
+macros (48 x 4 mW). Release 1.2's sign-off measured 449.0 mW, because
+the SRAM's Liberty view charges its clock pin 1.345 pJ on every rising
+and every falling edge, enabled or not, and sign-off adds the 4 mW
+allowance of each macro on top of its Liberty power. Each SRAM therefore
+costs about 7 mW at 1.06 GHz, and the corrected estimates are given in
+section 9.5 for both grades. The density figures below are those of the
+first estimate, 1.8 W/mm2 on average and 2.6 W/mm2 over a lane; the IR
+limits are judged at the measured power. Each VDD bump of
 the checkerboard feeds about 5,000 um2, about 13 mW over a lane. The top
 grid therefore has M7 straps with via arrays onto every partition M6
 strap, wide M8 and M9 straps, and feed points across each bump's pad.
@@ -475,3 +482,205 @@ FF. The README compares each with its measured figure.
                                            on the final netlist
    drive sector rate                       at most 260 cycles, plain and merged
    ======================================  ===================================
+
+9. The 1.15 GHz grade
+=====================
+
+9.1 What changes
+----------------
+
+The grade is release 1.2 closed at a core period of 869 ps (1.15 GHz)
+instead of 943 ps. Its function, RTL and testbench are release 1.2's
+(release 1.1's sources with the patches in ``eco/``, as ``make
+eco-sources`` copies them), and so are the lane's footprint, the top's
+outline and lane places, the pins, the grid and the scan structure.
+Only ``core_clk`` changes, in func and mbist; ``scan_clk``, ``apb_pclk``
+and ``jtag_tck`` keep their periods, so the lane's shift mode keeps its
+constraints file. A core path has 869 - 28 = 841 ps, less the late
+derate. The grade's limits are the 1.06 GHz limits with the new period
+(``signoff/pit_lane_1150.limits.toml``, ``signoff/pit_top_1150.limits.toml``).
+
+The grade builds with ``make GRADE=1150`` into ``build/pit_lane_1150``
+and ``build/pit_top_1150``, with the same stage scripts as the release.
+Its constraints are ``constraints/pit_lane_1150_*.sdc`` and
+``constraints/pit_top_1150_*.sdc``, which set the period and source the
+release's port files. Its settings files
+(``flow/pit_lane_1150_settings.tcl``, ``flow/pit_top_1150_settings.tcl``)
+read the release's and add the settings of section 9.3, each with its
+reason. A stage script reads a new setting only where the grade sets it,
+so the release's layouts stay as they were.
+
+9.2 Lane port budgets at 869 ps
+-------------------------------
+
+The top's budgets are the specification's shares of the period: host
+55%, drive streams and command 40%, completion bus 45%, APB 5 ns. The
+lane's shares are those of section 3.2, which hold at 869 ps as derived
+below. Inside is the period less the outside share and the 28 ps of
+uncertainty.
+
+.. table:: Lane port budgets at 869 ps
+
+   =====================================  ==========  =========  =========
+   Ports                                  Outside     Outside    Inside
+   =====================================  ==========  =========  =========
+   ``hst_``                               40%         347.6 ps   493.4 ps
+   ``dwr_``, ``drd_``, ``run_``,          55%         478.0 ps   363.1 ps
+   ``done_``, ``bist_``, ``lane_idle``
+   ``cpl_in``                             55%         478.0 ps   363.1 ps
+   ``cpl_out``                            50%         434.5 ps   406.5 ps
+   ``core_rst_n``                         25%         217.3 ps   623.8 ps
+   ``scan_out`` (func, mbist)             5%          43.5 ps    797.6 ps
+   ``scan_`` (shift)                      40%         4,000 ps   of 10 ns
+   =====================================  ==========  =========  =========
+
+A completion-bus hop runs from one lane's stage register to its east pin
+(at most 0.50P - 28 = 406.5 ps), across the 10.8 um channel (about
+5 ps) and from the next lane's west pin to its stage (at most
+0.45P - 28 = 363.1 ps), 774.6 ps in all against 841 ps. At the east
+edge the last lane's 406.5 ps, about 1 um of wire and the top's 45%
+outside budget (391.1 ps) make 797.6 ps, also within 841 ps. The host
+stream's 493.4 ps inside the lane and the top's 55% outside budget
+cover the slice below the lane as at 943 ps.
+
+9.3 Implementation
+------------------
+
+The lane was placed at 869 ps with scan flops, clock gates, OCV and
+uncertainty in, and its worst paths were read and grouped by cause
+(``make lane-paths``, ``runs/grade_1150.rst``). The settings below were
+added run by run, each for the paths that it served.
+
+.. table:: Grade settings
+
+   ==============================  ===========================================================
+   Setting                         Reason
+   ==============================  ===========================================================
+   lane ``layout_may_use``         Layout repair may size the scan flops (SDFHx2, x3, x4).
+   SDFH                            Synthesis gives the completion stage x1 flops, which drove
+                                   the bus 80 um to the east pins with a 284 ps slew.
+   lane ``setup_margin`` 20 ps     Placement and the new routes took 50 ps from a repair that
+                                   had reached +15 ps before routing.
+   lane ``eco_rounds`` 10          The routed repair ran out of its six rounds 9 ps short of
+                                   the hold margin on the completion-bus inputs.
+   lane ``region_ports``           The completion-bus inputs' port buffers stay in the stage's
+   ``cpl_in``                      region. One was legalised 18 um from its pin, and the hold
+                                   buffer behind its slow edge took 122 ps.
+   lane ``early_inputs``           The lane repairs the completion-bus inputs' hold with the
+   ``cpl_in`` 30 ps                data 30 ps early, so that it asks the top for 14 to 29 ps
+                                   of hold at FF instead of 36 to 62 ps, which overran the
+                                   top's 3.24 um bus column and missed hold by 19.5 ps.
+   lane ``lockup_at_pin``          Each chain's lockup latch stands at its scan output, so
+                                   that the half period from its falling edge holds only the
+                                   hop to the next chain: the top joins the lane's chains in
+                                   series, and chain 0's hop missed by 17 ps with its latch
+                                   43 um from the pin.
+   lane ``macro_buffer_at_strap``  Each SRAM's clock buffer stands over the nearest pair of
+                                   M5 supply straps. Beside its tree buffer, midway between
+                                   straps, one drew 0.43% on a VSS rail node against the
+                                   lane's 0.4% share.
+   top ``scan_out_gate``           Each top chain reaches its ``scan_out`` port through an
+                                   AND gate with ``test_mode`` beside the port, so that
+                                   outside test ``scan_out`` is 0, as the RTL ties it, and no
+                                   functional path reaches the port. From the lane's latch
+                                   across the top, ``scan_out`` was met by 0.1 ps at 943 ps
+                                   and would miss at 869 ps. Ending the chains on a top flop
+                                   and a latch at the port made ``scan_out`` follow that flop,
+                                   which the testbench's idle check rejects; a gate on
+                                   ``scan_en`` lost the bit read between shift and capture.
+   ``spare_groups`` (both)         Spare-cell groups for metal-only ECOs (section 9.4).
+   ==============================  ===========================================================
+
+The Vt mix is the release's: the flow may use LVT, RVT and SLVT, and
+the SLVT share stays far inside the 25% allowance (README). The SRAMs'
+clock arrival of section 6 holds in the grade lane: all eight macros are
+25 to 71 ps ahead of the registers' mean (``make GRADE=1150
+lane-sram-arrival``), and the SRAM read path, which starts with the
+macro's 218 ps access and ends on the register that takes its output,
+keeps over 500 ps of slack. No path needed an RTL change.
+
+One fix in the stage scripts came from the grade and serves both: each
+lane chain must hold a flop known after reset, and a strip without one
+takes the nearest from a strip with two or more. The release's strips
+all hold one, so its chains are unchanged.
+
+The top's own paths move from run to run by tens of picoseconds on the
+same netlist when the lane's views change: after detailed placement
+the worst slack ranged from -95.5 to +29.0 ps over the grade's top runs,
+and after routing from -114.0 to +3.3 ps (``runs/grade_1150.rst``). The
+losses came where a clock gate's enable is launched from a late leaf of
+the tree (622 ps against the gate's 253 ps) and on long dispatcher
+paths. The top's margin at 869 ps is therefore a few picoseconds, and a
+change to the lane that moves its views asks for the top to be judged
+again.
+
+9.4 Spare cells
+---------------
+
+Each level of the grade holds spare-cell groups for metal-only ECOs,
+placed in the detailed-placement stage by ``flow/spare_cells.tcl``
+before repair. A group stands at the centroid of the registers whose
+names its patterns match, in rows of eight cells. Each input is tied to
+a ``TIELOx1`` that serves at most 24 inputs and stands at the centroid
+of its loads; ties, tie nets and gates are dont_touch, so that repair
+leaves them. The spare flops (``DFFHQNx1``) take the clock net of the
+registers that their group serves and are left free, so the tree builds
+them in as sinks, and their D is tied low.
+
+.. table:: Spare-cell groups
+
+   =====  ==========================  ==========================================================
+   Level  Groups, served logic        Cells per group
+   =====  ==========================  ==========================================================
+   lane   ingress and new CRC, old    6 NAND2, 6 NOR2, 4 AND2, 3 OR2, 3 AO21, 3 AO22, 4 AO32,
+          data and old CRC, egress    2 OAI22, 2 AO221, 3 XOR2, 2 XNOR2, 2 DFFHQN, 5 ties
+          and combine, control (run   (45 cells)
+          queue, remap, BIST),
+          completion stage
+   top    dispatcher, write path,     4 INV, 7 NAND2, 6 NOR2, 4 AND2, 3 OR2, 2 AND3, 2 AO21,
+          read path, registers (APB,  3 AO22, 4 AO32, 3 AO221, 2 AO222, 2 OAI22, 2 XOR2,
+          registers, BIST control,    4 DFFHQN, 6 ties (54 cells)
+          TAP)
+   =====  ==========================  ==========================================================
+
+The mix follows the cell counts of each routed netlist. The tree stage
+removes any buffer or inverter whose output is unloaded, so the lane
+carries no spare BUF or INV: a NAND2 or NOR2 with its inputs joined is
+an inverter, and an AND2 or OR2 a buffer. The lane holds 5 groups, 225
+cells and 24.9 um2; the top 4 groups, 216 cells and 23.9 um2
+(detailed-placement logs of the grade's build). doc/integration.rst
+section 10.5 shows how a metal-only ECO uses them.
+
+9.5 Power
+---------
+
+Sign-off gives each level's power over the merged phase at SS, grouped
+by ``scripts/power_groups.py`` from its ``power/instances.tsv`` and
+``report.json``. Release 1.2's figures below are from the release run of
+``164ad2c``; the grade's from its own sign-off (README).
+
+.. table:: Merged-phase power of release 1.2 (943 ps), mW
+
+   =============================  =========  =========
+   Group                          Lane       Top
+   =============================  =========  =========
+   SRAMs, Liberty                 24.22      --
+   SRAMs, 4 mW allowance each     32.00      --
+   lanes                          --         420.6
+   clock network                  2.00       5.55
+   registers                      6.69       9.91
+   hold buffers                   0.66       0.96
+   combinational logic            4.49       11.99
+   total                          70.06      449.0
+   =============================  =========  =========
+
+The SRAM's Liberty power is mostly its clock pin: 1.345 pJ on each
+rising and each falling edge, with no ``when`` condition, so an idle
+macro draws 2 x 1.345 pJ / 943 ps = 2.85 mW, and about 3.0 mW in the
+merged phase. The first estimate counted only the 4 mW allowance. With
+both, 48 macros take about 337 mW at 1.06 GHz, and the corrected
+estimate is 449 mW for the block at 943 ps. At 869 ps the clock-pin
+charge and the logic's switching scale with the frequency (943 / 869 =
+1.085), and the allowance does not: a lane then takes about
+32.0 + 1.085 x 38.1 = 73.3 mW and the block about
+6 x 73.3 + 1.085 x 28.4 = 470.6 mW.

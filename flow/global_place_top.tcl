@@ -255,13 +255,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     $output disconnect
     odb::dbNet_destroy $net
-    # With scan_out_gate set, an AND gate beside the port passes the
-    # chain only while scan_en is 1, so that scan_out is 0 outside shift
-    # as in the RTL, and no functional path reaches the port.
+    # With scan_out_gate set (an AND master and its enable port), an AND
+    # gate beside the port passes the chain only while the enable is 1,
+    # so that scan_out is 0 outside test, as in the RTL, and no
+    # functional path reaches the port.
     if {[info exists scan_out_gate]} {
-        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+        lassign $scan_out_gate gate_master gate_enable
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] scan_out_gate_$chain]
         [$gate findITerm A] connect $from
-        [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+        [$gate findITerm B] connect [[$block findBTerm $gate_enable] getNet]
         set from [odb::dbNet_create $block scan_out_gate_${chain}_y]
         [$gate findITerm Y] connect $from
         set box [$output getBBox]

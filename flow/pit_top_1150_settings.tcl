@@ -10,16 +10,19 @@ source flow/pit_top_settings.tcl
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
-# Each chain's scan_out passes an AND gate with scan_en beside its
-# port, so that outside shift scan_out is 0, as the RTL ties it, and no
-# functional path reaches the port. In release 1.2 the lane's end latch,
-# opened on the falling edge, drove scan_out across the top in half a
-# period: flat timing met it by 0.1 ps at 943 ps, and it would miss by
-# about 37 ps at 869 ps. Ending the chains on a top flop and a latch
-# beside the port instead (scan_tail) made scan_out follow that flop in
-# functional use, which the testbench's check that scan_out stays 0
-# failed on the final netlist.
-set scan_out_gate AND2x2_ASAP7_75t_R
+# Each chain's scan_out passes an AND gate with test_mode beside its
+# port, so that outside test scan_out is 0, as the RTL ties it, and no
+# functional path reaches the port; test_mode is 1 for a whole scan
+# test, so shift and capture see the chain as before. In release 1.2 the
+# lane's end latch, opened on the falling edge, drove scan_out across
+# the top in half a period: flat timing met it by 0.1 ps at 943 ps, and
+# it would miss by about 37 ps at 869 ps. Ending the chains on a top flop
+# and a latch beside the port instead (scan_tail) made scan_out follow
+# that flop in functional use, which the testbench's check that
+# scan_out stays 0 failed on the final netlist. A gate on scan_en lost
+# the bit that scan_out holds between the last shift and the capture,
+# which a tester reads with scan_en already 0 (the scan shift check).
+set scan_out_gate {AND2x2_ASAP7_75t_R test_mode}
 
 # ---------------------------------------------------------------------
 # Spare cells

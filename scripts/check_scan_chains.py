@@ -46,13 +46,13 @@ def read_netlist(path):
     return instances, sinks
 
 
-SCAN_EN_NETS = set()
+TEST_MODE_NETS = set()
 
 
 def enable_nets(instances, sinks):
-    """scan_en and the nets that non-inverting buffers drive from it."""
+    """test_mode and the nets that non-inverting buffers drive from it."""
     nets = set()
-    pending = ["scan_en"]
+    pending = ["test_mode"]
     while pending:
         net = pending.pop()
         if net in nets:
@@ -88,8 +88,8 @@ def next_hops(net, instances, sinks, lanes):
                 found.append(("lane", f"{inst}.scan_in[{bit}]", out[len(out) - 1 - bit]))
             elif BUFFER.match(master) and pin == "A":
                 pending.append(pins["Y"][0])
-            elif inst.startswith("scan_out_gate_") and pin == "A" and pins.get("B", [None])[0] in SCAN_EN_NETS:
-                # the AND gate that passes a chain to its port only in shift
+            elif inst.startswith("scan_out_gate_") and pin == "A" and pins.get("B", [None])[0] in TEST_MODE_NETS:
+                # the AND gate that passes a chain to its port only in test mode
                 pending.append(pins["Y"][0])
     return found
 
@@ -126,7 +126,7 @@ def main():
     arguments = parser.parse_args()
 
     instances, sinks = read_netlist(arguments.netlist)
-    SCAN_EN_NETS.update(enable_nets(instances, sinks))
+    TEST_MODE_NETS.update(enable_nets(instances, sinks))
     scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
 
     misses = []

@@ -19,7 +19,7 @@ MODELS = ("asap7sc7p5t_AO_RVT_TT_*.v", "asap7sc7p5t_INVBUF_RVT_TT_*.v", "asap7sc
 SRAM_MODEL = "tb/models/fakeram_256x64.sv"
 PASS_THROUGH = re.compile(r"(BUF|HB\d|INV)")
 INVERTER = re.compile(r"INV")
-NEEDED = re.compile(r"(BUF|HB\d|INV|SDFH|DLL|pit_lane\b)")
+NEEDED = re.compile(r"(BUF|HB\d|INV|SDFH|DLL|pit_lane\b|AND2)")
 TIME_LIMIT = 4 * 3600
 
 
@@ -88,6 +88,9 @@ def read_netlist(path):
         instances[name] = (master, pins)
         if PASS_THROUGH.match(master) and "Y" in pins and "A" in pins:
             drivers[pins["Y"][0]] = (pins["A"][0], bool(INVERTER.match(master)), name)
+        elif name.startswith("scan_out_gate_") and "Y" in pins and "A" in pins:
+            # the AND gate that passes a chain to its port while test_mode is 1
+            drivers[pins["Y"][0]] = (pins["A"][0], False, name)
     return instances, drivers
 
 
