@@ -27,6 +27,11 @@ def read_netlist(path):
     sinks = {}
     for statement in text.split(";"):
         statement = statement.strip()
+        assign = re.fullmatch(r"assign\s+(\S+)\s*=\s*(\S+)", statement)
+        if assign:
+            # a net that the netlist assigns to a port or net, without a cell
+            ASSIGNED.setdefault(assign.group(2), []).append(assign.group(1))
+            continue
         if not statement or statement.split()[0] in KEYWORDS:
             continue
         match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
@@ -47,6 +52,7 @@ def read_netlist(path):
 
 
 TEST_MODE_NETS = set()
+ASSIGNED = {}
 
 
 def enable_nets(instances, sinks):
@@ -77,6 +83,7 @@ def next_hops(net, instances, sinks, lanes):
         seen.add(current)
         if re.fullmatch(r"scan_out\[\d+\]", current):
             found.append(("port", current, None))
+        pending += ASSIGNED.get(current, [])
         for inst, pin, bit in sinks.get(current, []):
             master, pins = instances[inst]
             if SCAN_FLOP.match(master) and pin == "SI":

@@ -72,6 +72,11 @@ def read_netlist(path):
     drivers = {}
     for statement in text.split(";"):
         statement = statement.strip()
+        assign = re.fullmatch(r"assign\s+(\S+)\s*=\s*(\S+)", statement)
+        if assign:
+            # a port that the netlist assigns from a net, without a cell
+            drivers[assign.group(1)] = (assign.group(2), False, "assign")
+            continue
         if not NEEDED.match(statement):
             continue
         match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
