@@ -269,6 +269,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set box [$output getBBox]
         $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $gate setPlacementStatus PLACED
+        # The port's own buffer: the flow's port buffering passes over an
+        # output that the constraints hold constant, as the gate's is
+        # outside test, and the port must not meet the gate directly.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $from
+        set from [odb::dbNet_create $block scan_out_buffer_${chain}_y]
+        [$buffer findITerm Y] connect $from
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
     }
     $output connect $from
     if {$tail ne ""} {

@@ -23,6 +23,11 @@ source flow/pit_top_settings.tcl
 # the bit that scan_out holds between the last shift and the capture,
 # which a tester reads with scan_en already 0 (the scan shift check).
 set scan_out_gate {AND2x2_ASAP7_75t_R test_mode}
+# Each scan_out port gets a buffer of its own after its gate: the
+# flow's port buffering passed over those ports, whose output the
+# constraints hold at 0, and the sign-off's electrical check found them
+# meeting the gate directly.
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # ---------------------------------------------------------------------
 # Spare cells
