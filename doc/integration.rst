@@ -617,7 +617,25 @@ Only ``core_clk`` changes, to 869.0 ps in func and mbist
 (``constraints/pit_top_1150_func.sdc``, ``pit_top_1150_mbist.sdc``).
 ``apb_pclk``, ``jtag_tck`` and ``scan_clk`` keep the periods of section
 2, and the shift mode keeps its budgets. Uncertainty and derates are
-those of section 2. @@INSERTION@@
+those of section 2. The table below gives the insertion delays of the
+grade's top as its hand-off Liberty states them, for a rising edge at
+0 ps input transition (``pit_top_slow.lib``, ``pit_top_fast.lib`` in
+``build/handoff_1150/pit_top``, built by ``make GRADE=1150 handoff`` on
+the grade's top of its run 10, ``runs/grade_1150.rst``).
+
+.. table:: Insertion delay at the grade top's clock ports
+
+   ==============  ======================  ======================
+   Clock port      SS, min to max (ps)     FF, min to max (ps)
+   ==============  ======================  ======================
+   ``core_clk``    313.0 to 436.7          203.0 to 264.1
+   ``apb_pclk``    88.9 to 140.3           55.0 to 82.0
+   ``jtag_tck``    78.1 to 82.7            49.8 to 52.7
+   ``scan_clk``    343.0 to 467.9          220.2 to 282.0
+   ==============  ======================  ======================
+
+The grade's core tree is about as deep as release 1.2's (section 2); the
+chip clocks the block's ports earlier by that insertion, as there.
 
 10.2 Port budgets
 -----------------
@@ -661,7 +679,18 @@ run ``workload`` at the grade's clock, at SS. @@POWER@@
 ----------
 
 The grade's hand-off has the views of section 1 for both levels, built
-from the grade's final databases. @@VIEWS@@
+from the grade's final databases. ``make GRADE=1150 handoff-readback``
+read them back (``runs/handoff_readback_1150.txt``): the pins agree by
+name and direction (1,688 at the lane, 4,168 at the top), each mode's
+hand-off SDC gives every port's slack as the constraints do (largest
+difference 0.0000 ps at both levels in all three modes), and the views
+time each port within 11.5 ps of the netlist (lane ``bist_start``, hold,
+SS) and 9.7 ps at the top (``cpl_out[126]``, setup, SS). The read-back
+fails on the top's six ``scan_out`` ports alone: the view, written with
+the test pins free, times them, while the netlist under the func
+constraints holds them at 0 through the scan output gates. A chip that
+times ``scan_out`` in func from the view sees a path that the block
+holds constant; in shift both time it.
 
 10.5 Spare cells
 ----------------

@@ -606,13 +606,18 @@ all hold one, so its chains are unchanged.
 
 The top's own paths move from run to run by tens of picoseconds on the
 same netlist when the lane's views change: after detailed placement
-the worst slack ranged from -95.5 to +29.0 ps over the grade's top runs,
-and after routing from -114.0 to +3.3 ps (``runs/grade_1150.rst``). The
+the worst slack ranged from -95.5 to +29.0 ps over the grade's ten top
+runs, and after routing from -114.0 to +9.6 ps (``runs/grade_1150.rst``). The
 losses came where a clock gate's enable is launched from a late leaf of
-the tree (622 ps against the gate's 253 ps) and on long dispatcher
-paths. The top's margin at 869 ps is therefore a few picoseconds, and a
-change to the lane that moves its views asks for the top to be judged
-again.
+the tree (622 ps against the gate's 253 ps), on long dispatcher paths,
+and on the host streams' inputs into the host slices, where the top's
+port budget (55% outside) meets the hold buffers that the shift mode
+asks for. The top's margin at 869 ps is therefore a few picoseconds,
+and a change to the lane or the top that moves its placement asks for
+the top to be judged again. The host-stream inputs hold no logic
+before their first register, so no RTL change would shorten them; their
+cost is the hold buffers of the shift mode, in which ``scan_clk`` times
+the same ports with a minimum input delay of 0.
 
 9.4 Spare cells
 ---------------

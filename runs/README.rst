@@ -84,7 +84,41 @@ router moved four neighbours, and the second, the layout of release
    0103772    pit_top    hold stage      +17.2       0            +3.5        --         0     10,759
    66aab2d    pit_top    IDCODE ECO      +21.1       0            +3.3        --         0     --
    aefb23f    pit_top    IDCODE ECO      +21.1       0            +3.3        --         0     10,759
+   b5179ff    pit_lane   routed, ECO     +32.9       0            +12.8       --         0     3,771
+   b5179ff    pit_top    detail place    +9.2        0            --          --         --    --
+   b5179ff    pit_top    clock tree      -48.3       <0           --          --         --    --
+   b5179ff    pit_top    global route    +4.5        0            --          --         --    --
+   b5179ff    pit_top    routed, ECO     +4.6        0            +5.3        --         0     --
+   b5179ff    pit_top    hold stage      -0.7        <0           --          --         0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
+
+The rows at b5179ff are the 1.15 GHz grade (``make GRADE=1150``, 869 ps):
+the lane of its run 10 and the top of its run 8, with the flow's timing
+and, for the lane, the sign-off's cell area. Their earlier runs, which
+decided the grade's settings, are in ``grade_1150.rst``; the hold
+stage's "<0" there is two endpoints of the host streams' inputs.
+
+A whole ``make signoff`` of both grades builds five layouts and signs
+off five configurations. Release 1.2's run of three took 3 h 01 min,
+with both tops signed off side by side in 2 h 12 min and peak memory
+43.9 GB of 47 GB (``release_1.2.rst``). The grade adds a lane of about
+3 minutes to build and 20 minutes to sign off beside the tops' builds,
+a top of about 12 minutes to build, and a top sign-off of about 70
+minutes that runs alone beside the checks of the 1.06 GHz tops, then
+its own checks and hand-off: about 4 h 45 min in all, estimated from
+the parts, not yet measured in one run. No phase runs more than two top
+sign-offs, so the peak stays at the 43.9 GB of release 1.2's run,
+without swap. The build folder needs about 35 GB; the target asks for
+60 GB free.
+
+CI (``make ci``) adds the grade's lane placement with ``--early`` on
+it (``ci-grade-lane-early``) and ``--early`` on the grade top's
+synthesized netlist (``ci-grade-top-early``). On levels already built
+the two sign-off steps took 1 min 30 s and 2 min 54 s; from a clean
+build they add the grade lane's synthesis and placement and the grade
+top's synthesis, about 5 minutes more, to the 17 minutes of
+``ci_clean_build.rst``: about 27 minutes in all, estimated, not
+measured in one clean run.
 
 The records below each cover a run that decided something.
 
@@ -110,4 +144,5 @@ The records below each cover a run that decided something.
    ``eco_idcode.rst``          the IDCODE ECO on the routed top, its routing
    ``release_1.2.rst``         clean-clone sign-off of release 1.2 with the ECO
    ``handoff_readback.txt``    hand-off views read back against the netlists
+   ``grade_1150.rst``          the 1.15 GHz grade's lane and top runs
    ==========================  ================================================

@@ -11,7 +11,9 @@ sectors, gathers them into 4104-byte drive sectors with a new guard, and
 writes them across a striped set of up to six drives, merging old data
 where a write starts or ends inside a drive sector. It is built in ASAP7
 at 1.06 GHz as six hardened lanes (`pit_lane`, eight 256 x 64 SRAM
-macros each) under a top level (`pit_top`).
+macros each) under a top level (`pit_top`). The same block also comes
+as a faster grade at 1.15 GHz, laid out again from the same sources
+(below, "The 1.15 GHz grade").
 
 <img src="runs/pit_lane_routed.png" alt="routed pit_lane" width="160">
 <img src="runs/pit_top_routed.png" alt="routed pit_top" width="640">
@@ -53,7 +55,114 @@ configuration.
 Release 1.1 is commit `79966f8` (`runs/release_1.1.rst`) and release 1.0
 is commit `4751adc` (`runs/release_1.0.rst`).
 
-## Targets and measured results
+## The 1.15 GHz grade
+
+The grade is release 1.2 closed at a core period of 869 ps (1.15 GHz)
+instead of 943 ps: release 1.2's RTL and testbench (release 1.1's with
+the patches in `eco/`), the same lane footprint, top outline, lane
+places, pins, supply grid and bumps, made by implementation alone. It
+builds with `make GRADE=1150` into `build/pit_lane_1150` and
+`build/pit_top_1150`, from its own constraints
+(`constraints/*_1150_*.sdc`, which set the period and source the
+release's port files) and settings files
+(`flow/pit_lane_1150_settings.tcl`, `flow/pit_top_1150_settings.tcl`,
+each setting with its reason), through the same stage scripts. Its
+sign-off configurations are `signoff/pit_lane_1150.toml` and
+`signoff/pit_top_1150.toml`, and its design files
+(`make GRADE=1150 grade-designs`) run the testbench at 869 ps. The
+1.06 GHz layouts are unchanged: the release lane and top rebuild to the
+final DEFs of release 1.2 (`7cfe4672` and `29502dbc`, rebuilt with `make THREADS=8` while the stage scripts changed from `b5179ff` to `7b33038`; each change acts only where a grade's settings ask). doc/plan.rst section 9 gives
+the grade's budgets and what changed in the implementation, and
+doc/integration.rst section 10 the notes for integration. The runs that
+decided each setting, failed ones too, are in `runs/grade_1150.rst`.
+
+<img src="runs/pit_lane_1150_routed.png" alt="routed pit_lane, 1.15 GHz" width="160">
+<img src="runs/pit_top_1150_routed.png" alt="routed pit_top, 1.15 GHz" width="640">
+
+What the grade changed: layout repair may size the scan flops; the lane
+repairs with 20 ps of setup margin and ten routed rounds; its
+completion-bus inputs keep their port buffers in the stage region and
+repair hold with the data 30 ps early, so that the top's bus columns
+hold the top's share of hold buffers; the lanes' lockup latches stand
+at their scan outputs; the SRAM clock buffers stand over the M5 supply
+straps (IR); the top's scan outputs pass an AND gate with `scan_en`, so
+that no functional path reaches them; and both levels carry spare-cell
+groups for metal-only ECOs (lane 5 groups of 45 cells, top 4 groups of
+54 cells).
+
+"Grade runs" below are the sign-offs of the grade's lane as committed in `bbc3ecb`
+(`signoff run signoff/pit_lane_1150.toml --record`, SIGNOFF PASS, in
+`runs/signoff.csv`) and of its top of run 10 as committed in `bdaa60c`, with excerpts in
+`runs/pit_lane_1150_signoff.txt` and `runs/pit_top_1150_signoff.txt`.
+The checks are the project's own (`make GRADE=1150 checks`) on those
+layouts.
+
+### Targets and measured results at 1.15 GHz
+
+Timing is at SS with 5% derates and 28 ps setup uncertainty, hold also
+at FF, at the grade's 869 ps. "Lane run" is the lane's sign-off
+(`runs/pit_lane_1150_signoff.txt`), "top run" the top's
+(`runs/pit_top_1150_signoff.txt`), and "checks" the project's checks
+with `GRADE=1150` on those layouts.
+
+| Target | Limit | Measured at 869 ps | Commit, run | State |
+|---|---|---|---|---|
+| drive sector rate, plain and merged | at most 260 cycles | 260 and 260; 258 at the stated DMA latency | lane run, bench | met |
+| merged rate per lane | about 18 GB/s | 4096 bytes x 1.15 GHz / 260 = 18.1 GB/s | lane run, bench | met |
+| testbench, coverage, mutants | as at 1.06 GHz | pass; lines 99.2%, branches 98.6%; 27 of 30 and 19 of 20 mutants caught | lane run; top run | met |
+| lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane run | met |
+| lane setup and hold | not negative | +37.0 ps (SS), +12.7 ps (FF) | lane run | met |
+| lane static IR drop, merged power | 0.4% | 0.346% VDD, 0.359% VSS at 73.8 mW | lane run | met |
+| top sign-off, three modes | SIGNOFF PASS | @@TOPVERDICT@@ | top run | open, `tool:` |
+| top setup and hold | not negative | +0.8 ps setup (SS, func and mbist, `hst_tdata[264]` into host slice 2), +10.1 ps hold (FF) | top run, slack (66 of 66) | met, by 0.8 ps |
+| top static IR drop, bumps to lane pins | 2.0% | @@TOPIR@@ | top run, ir, lanes at 73.8 mW | @@TOPIRSTATE@@ |
+| both levels' IR at 1.25 times the merged power | under 3% | @@IRSUM@@ | lane and top runs | @@IRSUMSTATE@@ |
+| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | @@TOPPOWER@@ | top run, power | estimate |
+| top DRC | no marker | 2,716 M4.W.3 markers, all on SRAM supply pins | top run; `make GRADE=1150 checks-sram-pins` | open, `tool:` |
+| flat timing, every mode, SS and FF | not negative, scan-out met with margin | setup +10.1 ps (SS, func and mbist, `hst_tdata[264]`), hold +10.1 ps (FF); `scan_out` held at 0 outside test by its gate, so no functional scan-out path | checks, `checks-flat-timing` (`runs/flat_timing_1150.txt`) | met |
+| top's own cells | ceiling 48,000 | @@TOPCELLS@@ | top run, size | met |
+| SLVT share | at most 25% | lane 4.54%, top 5.98% | checks, `make GRADE=1150 checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 7.97%, top 5.65% | checks, `checks-hold` | met |
+| scan chains | 8 per lane, 6 at top, within 3%, lockups | lane 601 to 602, top 2,512 own flops each, each chain ending in its lane's lockup latch and the scan output gate | checks, `checks-scan` | met |
+| scan shift with capture, final netlists | every chain intact | lane 8 chains of 601 and 602, top 6 chains of 7,326, intact through load, capture and unload, scan_en within 4 ns of the edge | checks, `checks-scan-shift` | met |
+| March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | checks, `checks-bist-netlists` | met |
+| X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | checks, `checks-xprop-netlists` | met |
+| channels | at most 12 um | 10.8 um | checks, `checks-channels` | met |
+| lane starting utilisation | 50% within 5 points | 48.12% | checks, `checks-utilisation` | met |
+| SRAM clock arrival in the lane | about 40 ps ahead of the registers | 25.3 to 70.5 ps ahead, all eight | `make GRADE=1150 lane-sram-arrival` on the lane run's SS parasitics | met |
+| spare cells | groups at both levels | lane 5 groups, 225 cells, 24.9 um2; top 4 groups, 216 cells, 23.9 um2 | detailed-placement logs of the grade build | met |
+| hand-off of the grade, read back | pins agree, SDC stands alone | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 11.5 ps of the netlists except the top's six `scan_out` ports, which the view times and the gated netlist holds at 0 (`runs/handoff_readback_1150.txt`) | `make GRADE=1150 handoff handoff-readback` | open, listed |
+
+Power by group over the merged phase (`scripts/power_groups.py` on each
+sign-off folder) explains the block's power against the first estimate
+of 300 mW, which counted the SRAMs' 4 mW allowance alone and not their
+Liberty clock-pin charge (doc/plan.rst section 9.5):
+
+| Group, mW | lane 1.06 GHz | lane 1.15 GHz | top's own 1.06 GHz | top's own 1.15 GHz |
+|---|---|---|---|---|
+| SRAMs, Liberty | 24.22 | 26.14 | -- | -- |
+| SRAMs, 4 mW allowance each | 32.00 | 32.00 | -- | -- |
+| clock network | 2.00 | 2.24 | 5.55 | @@PCLK@@ |
+| registers | 6.69 | 7.74 | 9.91 | @@PREG@@ |
+| hold buffers | 0.66 | 1.24 | 0.96 | @@PHOLD@@ |
+| combinational logic | 4.49 | 4.43 | 11.99 | @@PCOMB@@ |
+| total | 70.06 | 73.80 | 449.0 with six lanes | @@PTOT@@ with six lanes |
+
+The 1.06 GHz columns are from the release run of `164ad2c`, the grade's
+from its lane and top runs.
+
+## Release 1.3
+
+Release 1.3 is to be the commit whose one uninterrupted clean-clone
+`make signoff`, which now signs off all five configurations (lane, base
+top and ECO top at 1.06 GHz; lane and top at 1.15 GHz), runs the
+project's checks on each top and builds and reads back the hand-off of
+both grades, is recorded in `runs/`. That run has not been made: it
+needs about five hours (estimate in `runs/README.rst`), and is not yet
+recorded, so release 1.3 does not yet exist. The grade's figures below
+come from the separate runs that they name.
+
+## Targets and measured results at 1.06 GHz
 
 Each figure names the commit and the run that produced it. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup
@@ -143,6 +252,21 @@ guarantee at that port outside shift.
 The scan shift and BIST checks are zero-delay simulations, so shift hold
 across the partitions rests on the sign-off's timing.
 
+**The 1.15 GHz grade.** The lane is signed off (SIGNOFF PASS, recorded
+in `runs/signoff.csv`). The top is laid out to GDS, its project checks
+pass, and its hand-off is built and read back; its sign-off is
+@@TOPVERDICT2@@. Open items of the grade, each in `signoff/pending`
+with its figure and cause: the top's DRC markers on the SRAMs' supply
+pins (`tool:`, as at 1.06 GHz, 2,716 markers all on those pins), and
+the hand-off read-back's six `scan_out` ports of the top, which the
+views time and the gated netlist holds at 0. The top's setup margin is
++0.8 ps at SS: over the grade's ten top runs the routed top's worst
+slack moved between -114 and +10 ps with the lane's views or a few
+cells changed (`runs/grade_1150.rst`), so a change that moves its
+placement asks for it to be judged again. The grade was built by separate runs in this
+repository's build folder, not yet by one `make signoff`, and release
+1.3 is not yet recorded (section "Release 1.3").
+
 ## Building
 
 | Command | What it does |
@@ -152,7 +276,7 @@ across the partitions rests on the sign-off's timing.
 | `make top-place` | synthesis to placement of `pit_top`, on the lane's views |
 | `make top-gds` | the top's clock tree, routing, ECO, fill and merged GDS |
 | `make eco` | the IDCODE ECO on the routed base top, into `build/pit_top_eco` (`make eco-gds` streams it) |
-| `make signoff` | every level and the ECO from a clean build, the sign-off of each, the project's checks on both tops and the hand-off |
+| `make signoff` | both grades from a clean build: the 1.06 GHz lane, top and ECO top and the 1.15 GHz lane and top, the sign-off of each, the project's checks on each top and the hand-off of each grade |
 | `make record` | the sign-off of the configurations in `RECORD` with its figures written into `runs/signoff.csv` |
 | `make bumps` | the top's IR feed points, written from its routed grid into `signoff/pit_top.bumps.toml` |
 | `make lane-power` | the lanes' power at the top, written from the lane's sign-off into `signoff/pit_top.lane_power.toml` |
@@ -163,6 +287,9 @@ across the partitions rests on the sign-off's timing.
 | `make checks` | the project's own checks, on the base top |
 | `make checks-eco` | the checks that judge the top, on the ECO top |
 | `python3 scripts/count_top_units.py build/pit_top/synth.v` | the top's cells and flops by unit (doc/plan.rst section 2.4) |
+| `make GRADE=1150 TARGET` | any of the targets above for the 1.15 GHz grade, in `build/pit_lane_1150`, `build/pit_top_1150` and `build/handoff_1150` |
+| `make GRADE=1150 grade-designs` | the grade's design files, release 1.2's sources at 869 ps |
+| `make GRADE=1150 lane-paths` | the routed lane's worst 300 setup paths grouped by cause, and the SRAMs' worst paths, on the lane's sign-off parasitics |
 | `make ci` | the test command of CI, run by `.ci/run` |
 
 The build folder is `build/`. Stages are redone when the content of
@@ -186,4 +313,4 @@ flow scripts (`$FLOW_HOME/platforms/asap7`).
 | `doc/design_review.rst` | findings of the plan review and the test or run of each |
 | `tb/README.rst` | testbench runs |
 | `tests/checks.rst` | the project's own checks and their failing cases |
-| `runs/` | run table and records |
+| `runs/` | run table and records; `runs/grade_1150.rst` for the 1.15 GHz grade |
