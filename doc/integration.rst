@@ -660,7 +660,8 @@ The shares of section 4.1 hold; the table below gives them in ps at
    ==========================================  ===========  ======================  ======================
 
 In the grade each top chain reaches its ``scan_out`` port through an
-AND gate with ``test_mode`` (``scan_out_gate_N``) beside the port. The
+AND gate with ``test_mode`` (``scan_out_gate_N``) and a buffer
+(``scan_out_buffer_N``) beside the port. The
 chains are those of section 5, ending in the lanes' lockup latches, so
 in test mode ``scan_out`` changes half a ``scan_clk`` period after the
 rising edge, as in release 1.2. Outside test ``test_mode`` is 0 and
@@ -673,7 +674,29 @@ arise in the grade. ``test_mode`` is 1 for a whole scan test (section
 ----------------------
 
 Power is taken as in section 7, over the merged phase of the testbench
-run ``workload`` at the grade's clock, at SS. @@POWER@@
+run ``workload`` at the grade's clock (13,825 to 20,041 ns), at SS,
+from the grade's lane and top runs (``runs/pit_lane_1150_signoff.txt``,
+``runs/pit_top_1150_signoff.txt``). The limits are those of section 7.
+
+.. table:: Power and static IR drop of the grade
+
+   ===========================  ================================  ===========
+   Figure                       Value                             Limit
+   ===========================  ================================  ===========
+   lane power, merged phase     73.8 mW
+   block power, merged phase    473.4 mW, 442.8 mW of it in the
+                                six lanes at 73.8 mW each
+   lane IR drop                 0.346% VDD, 0.359% VSS            0.4%
+   top IR drop                  1.60% VDD, 1.72% VSS, bumps to    2.0%
+                                lane pins
+   ===========================  ================================  ===========
+
+The drops of the two levels add, so the worst rail drops 2.08% at the
+merged phase's power and 2.60% at 1.25 times it, within 3%. The SRAM's
+Liberty power, mostly its clock pin (1.345 pJ on each edge), is 26.1 mW
+of each lane's 73.8 mW, and the 4 mW allowance of each macro 32.0 mW
+(block specification, section 9.5). The figures rest on the SRAM's
+typical-only view and are estimates.
 
 10.4 Views
 ----------

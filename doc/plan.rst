@@ -588,6 +588,10 @@ added run by run, each for the paths that it served.
                                    and a latch at the port made ``scan_out`` follow that flop,
                                    which the testbench's idle check rejects; a gate on
                                    ``scan_en`` lost the bit read between shift and capture.
+   top ``scan_out_buffer``         Each gated ``scan_out`` port gets a buffer of its own: the
+                                   flow's port buffering passes over an output that the
+                                   constraints hold constant, and sign-off's electrical check
+                                   found the ports meeting the gates directly.
    ``spare_groups`` (both)         Spare-cell groups for metal-only ECOs (section 9.4).
    ==============================  ===========================================================
 

@@ -84,19 +84,18 @@ router moved four neighbours, and the second, the layout of release
    0103772    pit_top    hold stage      +17.2       0            +3.5        --         0     10,759
    66aab2d    pit_top    IDCODE ECO      +21.1       0            +3.3        --         0     --
    aefb23f    pit_top    IDCODE ECO      +21.1       0            +3.3        --         0     10,759
-   b5179ff    pit_lane   routed, ECO     +32.9       0            +12.8       --         0     3,771
-   b5179ff    pit_top    detail place    +9.2        0            --          --         --    --
-   b5179ff    pit_top    clock tree      -48.3       <0           --          --         --    --
-   b5179ff    pit_top    global route    +4.5        0            --          --         --    --
-   b5179ff    pit_top    routed, ECO     +4.6        0            +5.3        --         0     --
-   b5179ff    pit_top    hold stage      -0.7        <0           --          --         0     --
+   bbc3ecb    pit_lane   routed, ECO     +32.9       0            +12.8       --         0     3,771
+   bdaa60c    pit_top    detail place    -47.6       <0           --          --         --    --
+   bdaa60c    pit_top    clock tree      +1.0        0            --          --         --    --
+   bdaa60c    pit_top    global route    +17.8       0            --          --         --    --
+   bdaa60c    pit_top    routed, ECO     +9.6        0            +10.4       --         0     --
+   bdaa60c    pit_top    hold stage      +9.7        0            --          --         0     10,769
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
-The rows at b5179ff are the 1.15 GHz grade (``make GRADE=1150``, 869 ps):
-the lane of its run 10 and the top of its run 8, with the flow's timing
-and, for the lane, the sign-off's cell area. Their earlier runs, which
-decided the grade's settings, are in ``grade_1150.rst``; the hold
-stage's "<0" there is two endpoints of the host streams' inputs.
+The rows at bbc3ecb and bdaa60c are the 1.15 GHz grade (``make
+GRADE=1150``, 869 ps): the lane of its run 10 and the top of its run 10,
+with the flow's timing and the sign-offs' cell areas. Their earlier
+runs, which decided the grade's settings, are in ``grade_1150.rst``.
 
 A whole ``make signoff`` of both grades builds five layouts and signs
 off five configurations. Release 1.2's run of three took 3 h 01 min,
