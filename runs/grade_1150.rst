@@ -230,4 +230,17 @@ Top run 10 gives each ``scan_out`` port a buffer of its own after its
 gate (``scan_out_buffer``). On the same lane it ended at +9.6 ps setup
 and +10.4 ps hold in the flow, and +9.7 ps at its hold stage. Top run
 10 is the grade's top; its sign-off is in ``pit_top_1150_signoff.txt``
-and its figures in the README. @@T10TEXT@@
+and its figures in the README.
+
+Its sign-off passed 27 checks, ``slack`` among them (66 of 66: +0.8 ps
+setup at SS on ``hst_tdata[264]`` into host slice 2, +10.1 ps hold at
+FF), ``electrical``, ``power`` (473.4 mW) and ``ir`` (1.60% VDD, 1.72%
+VSS), and failed ``drc`` on its ``tool:`` row (2,716 M4.W.3 markers,
+all on SRAM supply pins), ``record`` (no row yet) and ``levels``: the
+lane's GDS had been written again, with a new date in its header, when
+the lane's final stage ran again for its chain file, so no run of the
+lane had judged that GDS. The lane was then signed off again on it
+(SIGNOFF PASS, 28 checks, the same figures, written to ``signoff.csv``), and
+``signoff run signoff/pit_top_1150.toml --only levels`` then passed. Flat timing of both final netlists on the sign-offs'
+parasitics: +10.1 ps setup (SS, func and mbist), +10.1 ps hold (FF),
+with ``scan_out`` held at 0 outside test (``flat_timing_1150.txt``).

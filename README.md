@@ -85,7 +85,7 @@ completion-bus inputs keep their port buffers in the stage region and
 repair hold with the data 30 ps early, so that the top's bus columns
 hold the top's share of hold buffers; the lanes' lockup latches stand
 at their scan outputs; the SRAM clock buffers stand over the M5 supply
-straps (IR); the top's scan outputs pass an AND gate with `scan_en`, so
+straps (IR); the top's scan outputs pass an AND gate with `test_mode` and a buffer, so
 that no functional path reaches them; and both levels carry spare-cell
 groups for metal-only ECOs (lane 5 groups of 45 cells, top 4 groups of
 54 cells).
@@ -113,14 +113,14 @@ with `GRADE=1150` on those layouts.
 | lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane run | met |
 | lane setup and hold | not negative | +37.0 ps (SS), +12.7 ps (FF) | lane run | met |
 | lane static IR drop, merged power | 0.4% | 0.346% VDD, 0.359% VSS at 73.8 mW | lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | @@TOPVERDICT@@ | top run | open, `tool:` |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed: `drc` (its `tool:` row), `levels` (the lane's GDS was written again, with a new date, after the lane's sign-off; with the lane signed off again on it, SIGNOFF PASS, `--only levels` on the top passed) and `record` (no row yet) | top run | open, `tool:` |
 | top setup and hold | not negative | +0.8 ps setup (SS, func and mbist, `hst_tdata[264]` into host slice 2), +10.1 ps hold (FF) | top run, slack (66 of 66) | met, by 0.8 ps |
-| top static IR drop, bumps to lane pins | 2.0% | @@TOPIR@@ | top run, ir, lanes at 73.8 mW | @@TOPIRSTATE@@ |
-| both levels' IR at 1.25 times the merged power | under 3% | @@IRSUM@@ | lane and top runs | @@IRSUMSTATE@@ |
-| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | @@TOPPOWER@@ | top run, power | estimate |
+| top static IR drop, bumps to lane pins | 2.0% | 1.60% VDD, 1.72% VSS | top run, ir, lanes at 73.8 mW | met |
+| both levels' IR at 1.25 times the merged power | under 3% | VSS 1.72% + 0.36% = 2.08% at the merged power, 2.60% at 1.25 times it; VDD 2.43% | lane and top runs | met |
+| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | 473.4 mW, 442.8 mW of it in the six lanes at 73.8 mW each | top run, power | estimate |
 | top DRC | no marker | 2,716 M4.W.3 markers, all on SRAM supply pins | top run; `make GRADE=1150 checks-sram-pins` | open, `tool:` |
 | flat timing, every mode, SS and FF | not negative, scan-out met with margin | setup +10.1 ps (SS, func and mbist, `hst_tdata[264]`), hold +10.1 ps (FF); `scan_out` held at 0 outside test by its gate, so no functional scan-out path | checks, `checks-flat-timing` (`runs/flat_timing_1150.txt`) | met |
-| top's own cells | ceiling 48,000 | @@TOPCELLS@@ | top run, size | met |
+| top's own cells | ceiling 48,000 | 46,727 (buffers and ties aside), 46,822 synthesized | top run, size | met |
 | SLVT share | at most 25% | lane 4.54%, top 5.98% | checks, `make GRADE=1150 checks-slvt` | met |
 | hold buffers | under 8% of cell area | lane 7.97%, top 5.65% | checks, `checks-hold` | met |
 | scan chains | 8 per lane, 6 at top, within 3%, lockups | lane 601 to 602, top 2,512 own flops each, each chain ending in its lane's lockup latch and the scan output gate | checks, `checks-scan` | met |
@@ -142,11 +142,11 @@ Liberty clock-pin charge (doc/plan.rst section 9.5):
 |---|---|---|---|---|
 | SRAMs, Liberty | 24.22 | 26.14 | -- | -- |
 | SRAMs, 4 mW allowance each | 32.00 | 32.00 | -- | -- |
-| clock network | 2.00 | 2.24 | 5.55 | @@PCLK@@ |
-| registers | 6.69 | 7.74 | 9.91 | @@PREG@@ |
-| hold buffers | 0.66 | 1.24 | 0.96 | @@PHOLD@@ |
-| combinational logic | 4.49 | 4.43 | 11.99 | @@PCOMB@@ |
-| total | 70.06 | 73.80 | 449.0 with six lanes | @@PTOT@@ with six lanes |
+| clock network | 2.00 | 2.24 | 5.55 | 6.38 |
+| registers | 6.69 | 7.74 | 9.91 | 10.69 |
+| hold buffers | 0.66 | 1.24 | 0.96 | 0.94 |
+| combinational logic | 4.49 | 4.43 | 11.99 | 12.59 |
+| total | 70.06 | 73.80 | 449.0 with six lanes | 473.4 with six lanes |
 
 The 1.06 GHz columns are from the release run of `164ad2c`, the grade's
 from its lane and top runs.
@@ -238,7 +238,9 @@ Open, each in `signoff/pending` with its figure:
   and Liberty under the top's `[[macro]]` left every marker in place
   (`runs/top_drc_probe.rst`). `scripts/check_sram_pins.py`
   (`make checks-sram-pins`) stands in and places all 2,796 markers of
-  each top in the release run on SRAM supply pins.
+  each top in the release run on SRAM supply pins. Retried on
+  2026-12-25 with sign-off 1.6d on the base top rebuilt to its released
+  DEF: 2,796 markers again (`runs/top_drc_retry.txt`).
 - The upper two SRAMs of the lane's odd column are clocked 0.2 and 5.3 ps
   after the registers instead of about 40 ps before them. Three layouts
   that moved them early were not kept (`runs/lane_macro_clock.rst`).
@@ -255,7 +257,7 @@ across the partitions rests on the sign-off's timing.
 **The 1.15 GHz grade.** The lane is signed off (SIGNOFF PASS, recorded
 in `runs/signoff.csv`). The top is laid out to GDS, its project checks
 pass, and its hand-off is built and read back; its sign-off is
-@@TOPVERDICT2@@. Open items of the grade, each in `signoff/pending`
+SIGNOFF FAIL with 27 checks passed and `drc`, `levels` and `record` failed (`runs/pit_top_1150_signoff.txt`); `levels` then passed alone once the lane was signed off again on its current GDS, and `record` needs a whole run with `--record`, which `make signoff` makes. Open items of the grade, each in `signoff/pending`
 with its figure and cause: the top's DRC markers on the SRAMs' supply
 pins (`tool:`, as at 1.06 GHz, 2,716 markers all on those pins), and
 the hand-off read-back's six `scan_out` ports of the top, which the
