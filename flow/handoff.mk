@@ -187,11 +187,18 @@ handoff-readback: $(HANDOFF)/manifest.tsv
 
 # The lane's slow Liberty without the pin lane_idle must fail it, and so
 # must its func constraints with the host stream's input budget 10 ps
-# longer at hst_tvalid.
+# longer at hst_tvalid. At the grade, whose top holds its scan outputs
+# at 0 in func, so must the top's shift constraints with 50 ps more
+# setup uncertainty in the netlist's sessions of those outputs (the
+# view and the netlist then differ by 37 to 43 ps on them).
 handoff-readback-bad: $(HANDOFF)/manifest.tsv
 	$(call expect_miss,$(HANDOFF_WORK),readback_lib_pin,1,pins differ.*lane_idle,$(handoff_readback) \
 	    --out $(HANDOFF_WORK)/readback_lib_pin --level pit_lane --lib-edit tests/cases/bad/handoff_lib_pin_removed.sed)
 	$(call expect_miss,$(HANDOFF_WORK),readback_sdc_budget,1,func: hst_tvalid setup slow slack.*differ by -10\.0,$(handoff_readback) \
 	    --out $(HANDOFF_WORK)/readback_sdc_budget --level pit_lane --sdc-edit tests/cases/bad/handoff_sdc_budget_changed$(G).sed)
+ifneq ($(GRADE),)
+	$(call expect_miss,$(HANDOFF_WORK),readback_held_output,1,shift slow setup: scan_out\[[0-5]\] slack of the view .*differ by \+[0-9.]+ ps,$(handoff_readback) \
+	    --out $(HANDOFF_WORK)/readback_held_output --level pit_top --held-sdc-edit tests/cases/bad/handoff_held_uncertainty.sed)
+endif
 
 .PHONY: handoff handoff-readback handoff-readback-bad

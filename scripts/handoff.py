@@ -455,7 +455,7 @@ def slack(word):
 
 def read_session(path):
     """Port slacks and messages that handoff_readback.tcl writes, every line accounted for."""
-    result = {"ports": {}, "messages": [], "internal": set(), "instances": None, "lanes": None,
+    result = {"ports": {}, "messages": [], "internal": set(), "constant": {}, "instances": None, "lanes": None,
               "unannotated": None, "end": False}
     for number, line in enumerate(need(path).read_text().splitlines(), 1):
         words = line.split()
@@ -463,6 +463,8 @@ def read_session(path):
             result["ports"][words[1]] = (words[2], slack(words[3]), slack(words[4]))
         elif words[:1] == ["message"]:
             result["messages"].append(line.split(None, 1)[1])
+        elif words[:1] == ["constant"] and len(words) == 3 and words[2] in ("0", "1"):
+            result["constant"][words[1]] = words[2]
         elif words[:1] == ["internal_bound"] and len(words) == 2:
             result["internal"].add(words[1])
         elif words[:1] in (["instances"], ["lanes"], ["unannotated"]) and len(words) == 2:
@@ -547,46 +549,61 @@ def readback_level(level, handoff, out, arguments, command, report):
     # The view holds no register to refer to, so both kinds take the
     # func constraints as they read before the tree, where the helper
     # gives each budget its clock alone.
-    sdc = need(ROOT / "constraints" / f"{level}_func.sdc")
-    results = {}
-    for corner, variable in CORNERS.items():
-        kit = os.environ.get(variable, "").split()
-        if not kit:
-            raise CannotRun(f"{variable} is not set")
-        libs = [str(need(path)) for path in kit + arguments.macro_lib]
-        common = dict(os.environ, READBACK_LEVEL=level, READBACK_SDC=str(sdc), READBACK_LIBS=" ".join(libs))
-        sessions = {
-            "view": dict(common, READBACK_KIND="view", READBACK_TECH_LEF=str(need(arguments.tech_lef)),
-                         READBACK_LEF=str(folder / f"{level}.lef"), READBACK_LIB=str(libraries[corner]),
-                         READBACK_WRAPPER=str(wrapper)),
-            "netlist": dict(common, READBACK_KIND="netlist", READBACK_NETLIST=str(folder / f"{level}.v"),
-                            READBACK_SPEF=str(need(folder / f"{level}_{corner}.spef"))),
-        }
-        if level == "pit_top":
-            lane = handoff / "pit_lane"
-            sessions["netlist"].update(READBACK_LANE_NETLIST=str(need(lane / "pit_lane.v")),
-                                       READBACK_LANE_SPEF=str(need(lane / f"pit_lane_{corner}.spef")))
-        for kind, environment in sessions.items():
-            session = out / f"{level}_{kind}_{corner}"
-            session.mkdir(parents=True, exist_ok=True)
-            (session / "ports.txt").unlink(missing_ok=True)
-            environment["READBACK_OUT"] = str(session)
-            seconds = run_timer(command, environment, session)
-            results[(kind, corner)] = read_session(session / "ports.txt")
-            result = results[(kind, corner)]
-            for message in result["messages"]:
-                if kind == "view" and VIEW_WARNING in message and result["internal"]:
-                    continue
-                misses.append(f"{kind} {corner}: the timer warned while reading the constraints: {message}")
-            report.append(f"{level}: {kind:<7} {corner:<4} {result['instances']} instances,"
-                          f" {len(result['ports'])} ports in {seconds:.0f} s")
-        flat = results[("netlist", corner)]
-        if level == "pit_top" and flat["lanes"] != LANES:
-            raise CannotRun(f"netlist {corner}: {flat['lanes']} lanes linked, of {LANES}")
-        if flat["unannotated"] is None or flat["unannotated"]:
-            raise CannotRun(f"netlist {corner}: {flat['unannotated']} connected drivers have no parasitics")
+    def time_sessions(sdc, mode, edit=None):
+        """View and netlist sessions of each corner under one mode's constraints."""
+        results = {}
+        netlist_sdc = sdc
+        if edit:
+            netlist_sdc = out / f"{sdc.stem}_netlist.sdc"
+            shutil.copy(sdc, netlist_sdc)
+            apply_edit(netlist_sdc, edit)
+        for corner, variable in CORNERS.items():
+            kit = os.environ.get(variable, "").split()
+            if not kit:
+                raise CannotRun(f"{variable} is not set")
+            libs = [str(need(path)) for path in kit + arguments.macro_lib]
+            common = dict(os.environ, READBACK_LEVEL=level, READBACK_LIBS=" ".join(libs))
+            sessions = {
+                "view": dict(common, READBACK_KIND="view", READBACK_SDC=str(sdc),
+                             READBACK_TECH_LEF=str(need(arguments.tech_lef)),
+                             READBACK_LEF=str(folder / f"{level}.lef"), READBACK_LIB=str(libraries[corner]),
+                             READBACK_WRAPPER=str(wrapper)),
+                "netlist": dict(common, READBACK_KIND="netlist", READBACK_SDC=str(netlist_sdc),
+                                READBACK_NETLIST=str(folder / f"{level}.v"),
+                                READBACK_SPEF=str(need(folder / f"{level}_{corner}.spef"))),
+            }
+            if level == "pit_top":
+                lane = handoff / "pit_lane"
+                sessions["netlist"].update(READBACK_LANE_NETLIST=str(need(lane / "pit_lane.v")),
+                                           READBACK_LANE_SPEF=str(need(lane / f"pit_lane_{corner}.spef")))
+            for kind, environment in sessions.items():
+                session = out / (f"{level}_{kind}_{corner}" + ("" if mode == "func" else f"_{mode}"))
+                session.mkdir(parents=True, exist_ok=True)
+                (session / "ports.txt").unlink(missing_ok=True)
+                environment["READBACK_OUT"] = str(session)
+                seconds = run_timer(command, environment, session)
+                results[(kind, corner)] = read_session(session / "ports.txt")
+                result = results[(kind, corner)]
+                for message in result["messages"]:
+                    if kind == "view" and VIEW_WARNING in message and result["internal"]:
+                        continue
+                    misses.append(f"{mode} {kind} {corner}: the timer warned while reading the constraints: {message}")
+                report.append(f"{level}: {kind:<7} {corner:<4} {result['instances']} instances,"
+                              f" {len(result['ports'])} ports in {seconds:.0f} s"
+                              + ("" if mode == "func" else f" ({sdc.name})"))
+            flat = results[("netlist", corner)]
+            if level == "pit_top" and flat["lanes"] != LANES:
+                raise CannotRun(f"netlist {corner}: {flat['lanes']} lanes linked, of {LANES}")
+            if flat["unannotated"] is None or flat["unannotated"]:
+                raise CannotRun(f"netlist {corner}: {flat['unannotated']} connected drivers have no parasitics")
+        return results
 
-    # Port slacks: the same ports timed, and their worst slacks close
+    results = time_sessions(need(ROOT / "constraints" / f"{level}_func.sdc"), "func")
+
+    # Port slacks: the same ports timed, and their worst slacks close.
+    # Outputs that the netlist holds constant and leaves untimed under
+    # the func constraints are compared under the shift constraints.
+    held = {}
     for corner in CORNERS:
         view = dict(results[("view", corner)]["ports"])
         flat = dict(results[("netlist", corner)]["ports"])
@@ -602,6 +619,13 @@ def readback_level(level, handoff, out, arguments, command, report):
         for port in internal:
             view.pop(port)
             flat.pop(port)
+        constant = results[("netlist", corner)]["constant"]
+        for port in sorted(constant):
+            if (port in flat and flat[port][1] is None and flat[port][2] is None
+                    and (view[port][1] is not None or view[port][2] is not None)):
+                held.setdefault(port, constant[port])
+                view.pop(port)
+                flat.pop(port)
         for check, index in (("setup", 1), ("hold", 2)):
             only_view = sorted(port for port in flat if flat[port][index] is None and view[port][index] is not None)
             only_flat = sorted(port for port in flat if flat[port][index] is not None and view[port][index] is None)
@@ -633,6 +657,41 @@ def readback_level(level, handoff, out, arguments, command, report):
                               f" ({port}: view {view[port][index]:+.1f}, netlist {flat[port][index]:+.1f});"
                               f" {sum(abs(value) > PORT_DIFFERENCE_PS for value, _ in differences)} of"
                               f" {len(differences)} ports differ by more than {PORT_DIFFERENCE_PS:.0f} ps")
+    if held:
+        misses += readback_held(level, held, time_sessions, arguments, report)
+    return misses
+
+
+def readback_held(level, held, time_sessions, arguments, report):
+    """Outputs held constant under func: each timed by view and netlist alike under shift."""
+    misses = []
+    names = sorted(held)
+    report.append(f"{level}: {len(names)} outputs held constant by the netlist under the func constraints"
+                  f" and timed there by the view alone, compared under the shift constraints: "
+                  + " ".join(f"{port}={held[port]}" for port in names))
+    results = time_sessions(need(ROOT / "constraints" / f"{level}_shift.sdc"), "shift", arguments.held_sdc_edit)
+    for corner in CORNERS:
+        view = results[("view", corner)]["ports"]
+        flat = results[("netlist", corner)]["ports"]
+        for check, index in (("setup", 1), ("hold", 2)):
+            largest = (0.0, None)
+            for port in names:
+                if port not in view or port not in flat or view[port][index] is None or flat[port][index] is None:
+                    misses.append(f"shift {corner} {check}: {port} is not timed by both"
+                                  f" (view {view.get(port, (None,) * 3)[index]}, netlist {flat.get(port, (None,) * 3)[index]})")
+                    continue
+                gap = view[port][index] - flat[port][index]
+                if abs(gap) >= abs(largest[0]):
+                    largest = (gap, port)
+                if not -SLACK_PESSIMISM_PS <= gap <= SLACK_OPTIMISM_PS:
+                    misses.append(f"shift {corner} {check}: {port} slack of the view {view[port][index]:+.1f} ps,"
+                                  f" of the netlist {flat[port][index]:+.1f} ps, differ by {gap:+.1f} ps")
+            gap, port = largest
+            if port:
+                report.append(f"{level}: shift {corner:<4} {check:<5} held outputs: worst slack view"
+                              f" {shown(worst(view[name][index] for name in names if name in view))} ps"
+                              f"  netlist {shown(worst(flat[name][index] for name in names if name in flat))} ps;"
+                              f" largest difference {gap:+.1f} ps ({port})")
     return misses
 
 
@@ -771,6 +830,8 @@ def readback(arguments):
         "readback: Sign-off's budgets count from the mean register arrival, so these figures compare with each",
         "readback: other only. Each mode's hand-off constraints are then read on the netlist with its SPEF at",
         "readback: both corners, beside the mode's constraints with the helper, budgets from the built tree.",
+        "readback: Outputs that the netlist holds constant under the func constraints, and the view times, are",
+        "readback: compared under the shift constraints, in view and netlist alike.",
     ]
     failed = []
     if not arguments.level:
@@ -822,6 +883,8 @@ def main():
     back.add_argument("--level", action="append", choices=LEVELS)
     back.add_argument("--lib-edit", help="sed script applied to a copy of the lane's slow Liberty")
     back.add_argument("--sdc-edit", help="sed script applied to a copy of the lane's func constraints")
+    back.add_argument("--held-sdc-edit", help="sed script applied to a copy of the shift constraints"
+                      " that the netlist's sessions of the held outputs read")
     back.add_argument("--grade", default="", help="speed grade whose constraints files come first, such as 1150")
 
     arguments = parser.parse_args()

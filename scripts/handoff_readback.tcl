@@ -142,5 +142,17 @@ foreach port [concat [all_inputs] [all_outputs]] {
         [slack_or_none [get_property $port slack_max]] [slack_or_none [get_property $port slack_min]]
 }
 
+# Outputs that the netlist holds at a constant under these constraints,
+# such as a scan output gated by test_mode in func: a timing view has
+# no logic to hold them, so the read-back times them in another mode.
+if {$kind eq "netlist"} {
+    foreach port [all_outputs] {
+        set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} {
+            figure constant [get_full_name $port] $value
+        }
+    }
+}
+
 figure end
 close $result
