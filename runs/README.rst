@@ -113,11 +113,12 @@ without swap. The build folder needs about 35 GB; the target asks for
 CI (``make ci``) adds the grade's lane placement with ``--early`` on
 it (``ci-grade-lane-early``) and ``--early`` on the grade top's
 synthesized netlist (``ci-grade-top-early``). On levels already built
-the two sign-off steps took 1 min 30 s and 2 min 54 s; from a clean
-build they add the grade lane's synthesis and placement and the grade
-top's synthesis, about 5 minutes more, to the 17 minutes of
-``ci_clean_build.rst``: about 27 minutes in all, estimated, not
-measured in one clean run.
+the two sign-off steps took 1 min 30 s and 2 min 54 s. The whole CI
+command from a clean build, ten steps, passed in 1,884 s (31 min 24 s)
+on the CI run of commit ``a51ae9e``, against 17 minutes for eight steps
+in ``ci_clean_build.rst``; the grade adds its lane's build to routing
+and views (the grade top's synthesis reads them) and the grade top's
+synthesis.
 
 The records below each cover a run that decided something.
 
