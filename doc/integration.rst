@@ -708,12 +708,15 @@ name and direction (1,688 at the lane, 4,168 at the top), each mode's
 hand-off SDC gives every port's slack as the constraints do (largest
 difference 0.0000 ps at both levels in all three modes), and the views
 time each port within 11.5 ps of the netlist (lane ``bist_start``, hold,
-SS) and 9.7 ps at the top (``cpl_out[126]``, setup, SS). The read-back
-fails on the top's six ``scan_out`` ports alone: the view, written with
-the test pins free, times them, while the netlist under the func
-constraints holds them at 0 through the scan output gates. A chip that
-times ``scan_out`` in func from the view sees a path that the block
-holds constant; in shift both time it.
+SS) and 9.7 ps at the top (``cpl_out[126]``, setup, SS) under the func
+constraints. The top's six ``scan_out`` ports are the exception there:
+the view, written with the test pins free, times them, while the
+netlist under the func constraints holds them at 0 through the scan
+output gates. The read-back compares such held outputs under the shift
+constraints instead, where view and netlist agree within 12.8 ps
+(setup, SS, ``scan_out[3]``; the view is the more pessimistic). A chip
+that times ``scan_out`` in func from the view sees a path that the
+block holds constant; in shift both time it alike.
 
 10.5 Spare cells
 ----------------

@@ -244,3 +244,29 @@ lane had judged that GDS. The lane was then signed off again on it
 ``signoff run signoff/pit_top_1150.toml --only levels`` then passed. Flat timing of both final netlists on the sign-offs'
 parasitics: +10.1 ps setup (SS, func and mbist), +10.1 ps hold (FF),
 with ``scan_out`` held at 0 outside test (``flat_timing_1150.txt``).
+
+3. Record and read-back
+=======================
+
+On 2026-12-26 the grade top was built again from the committed files
+(commit ``a51ae9e``) at 8 threads, as ``make signoff`` builds it: its
+final DEF was run 10's byte for byte (sha256 ``958a43ab``). The checks
+that give the top's main figures were then run on it with ``--record``
+(bench, size, placement, routing, power, slack, constrained and
+exceptions: all passed, 63 minutes, most of it in ``constrained``), and
+the 18 figures went into ``signoff.csv`` (commit ``c613f3a``): setup
++0.826 ps, hold +10.1 ps, 473.4 mW, 46,822 cells synthesized, 129,918
+timed endpoints.
+
+The hand-off read-back's failure on the six ``scan_out`` ports was a
+gap in the read-back, not in the views: the view's arcs to those ports
+are the scan output's timing, which the func constraints, holding
+``test_mode`` at 0, leave untimed in the netlist. The read-back now
+asks the timer which outputs the netlist holds constant, and compares
+such outputs, timed by the view alone, under the shift constraints in
+view and netlist alike (commit ``33d5728``). On the grade's hand-off of
+lane run 10 and top run 10 it passed: the held outputs' setup slacks
+differ by -12.8 ps at most (slow) and hold by +2.8 ps
+(``handoff_readback_1150.txt``); with 50 ps more setup uncertainty in
+the netlist's shift sessions it fails on all six, which
+``make GRADE=1150 handoff-readback-bad`` now checks.

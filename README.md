@@ -131,7 +131,7 @@ with `GRADE=1150` on those layouts.
 | lane starting utilisation | 50% within 5 points | 48.12% | checks, `checks-utilisation` | met |
 | SRAM clock arrival in the lane | about 40 ps ahead of the registers | 25.3 to 70.5 ps ahead, all eight | `make GRADE=1150 lane-sram-arrival` on the lane run's SS parasitics | met |
 | spare cells | groups at both levels | lane 5 groups, 225 cells, 24.9 um2; top 4 groups, 216 cells, 23.9 um2 | detailed-placement logs of the grade build | met |
-| hand-off of the grade, read back | pins agree, SDC stands alone | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 11.5 ps of the netlists except the top's six `scan_out` ports, which the view times and the gated netlist holds at 0 (`runs/handoff_readback_1150.txt`) | `make GRADE=1150 handoff handoff-readback` | open, listed |
+| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 11.5 ps of the netlists under func; the top's six `scan_out` ports, which the gated netlist holds at 0 in func, within 12.8 ps under shift (`runs/handoff_readback_1150.txt`) | `33d5728`, `make GRADE=1150 handoff-readback` on the hand-off of lane and top run 10 | met |
 
 Power by group over the merged phase (`scripts/power_groups.py` on each
 sign-off folder) explains the block's power against the first estimate
