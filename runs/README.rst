@@ -104,11 +104,11 @@ with both tops signed off side by side in 2 h 12 min and peak memory
 3 minutes to build and 20 minutes to sign off beside the tops' builds,
 a top of about 12 minutes to build, and a top sign-off of about 70
 minutes that runs alone beside the checks of the 1.06 GHz tops, then
-its own checks and hand-off: about 4 h 45 min in all, estimated from
-the parts, not yet measured in one run. No phase runs more than two top
-sign-offs, so the peak stays at the 43.9 GB of release 1.2's run,
-without swap. The build folder needs about 35 GB; the target asks for
-60 GB free.
+its own checks and hand-off. The release 1.3 run (``release_1.3.rst``)
+took 4 h 54 min in all, against 4 h 45 min estimated from the parts;
+memory in use peaked at 42.2 GB of 47 GB with the two 1.06 GHz tops
+signed off side by side, with no swap on the machine. It wrote 34 GB
+into the build folder; the target asks for 60 GB free.
 
 CI (``make ci``) adds the grade's lane placement with ``--early`` on
 it (``ci-grade-lane-early``) and ``--early`` on the grade top's
@@ -143,6 +143,7 @@ The records below each cover a run that decided something.
    ``release_1.1.rst``         clean-clone sign-off of release 1.1
    ``eco_idcode.rst``          the IDCODE ECO on the routed top, its routing
    ``release_1.2.rst``         clean-clone sign-off of release 1.2 with the ECO
+   ``release_1.3.rst``         clean-clone ``make signoff`` of release 1.3, five configurations
    ``handoff_readback.txt``    hand-off views read back against the netlists
    ``grade_1150.rst``          the 1.15 GHz grade's lane and top runs
    ==========================  ================================================

@@ -25,6 +25,32 @@ completion-bus stage in the band along its south edge. The top has the
 six lanes in a row over the strip of its own logic, with the
 completion-bus buffer columns at the west and east edges.
 
+## Release 1.3
+
+Release 1.3 is commit `c613f3a`. It is release 1.2 with the 1.15 GHz
+grade beside it (below): the 1.06 GHz RTL, testbench, constraints,
+scripts and configurations build release 1.2's layouts byte for byte,
+its ECO top included.
+
+One uninterrupted `make signoff` in a clean clone, with the locked limits
+beside it and an empty build folder linked as `build` (nothing else set
+up by hand, no swap), built and signed off all five configurations
+(lane, base top and ECO top at 1.06 GHz; lane and top at 1.15 GHz), ran
+the project's checks on each top, and built and read back the hand-off
+of both grades (`runs/release_1.3.rst`, "release 1.3 run" below). It ran
+from 00:57 to 05:51 UTC on 2026-12-26 (4 h 54 min) and ended with 0
+parts failed, with `lock` and `record` judged and passing in each
+configuration; memory in use peaked at 42.2 GB of 47 GB.
+
+- `pit_lane` and `pit_lane_1150` are signed off: SIGNOFF PASS, 29 checks.
+- `pit_top`, `pit_top_eco` and `pit_top_1150` are not signed off:
+  SIGNOFF OPEN, with `drc` open on its `tool:` row alone (2,796, 2,796
+  and 2,716 M4.W.3 markers, all on the SRAMs' supply pins inside the
+  lanes, tried again in this run).
+- Open items, each in `signoff/pending`: those `tool:` rows and the
+  clock arrival at two of the 1.06 GHz lane's SRAMs (a target missed
+  three times).
+
 ## Release 1.2
 
 Release 1.2 is commit `164ad2c`. It reports IDCODE 0x200A7001 (version
@@ -90,20 +116,19 @@ that no functional path reaches them; and both levels carry spare-cell
 groups for metal-only ECOs (lane 5 groups of 45 cells, top 4 groups of
 54 cells).
 
-"Grade runs" below are the sign-offs of the grade's lane as committed in `bbc3ecb`
-(`signoff run signoff/pit_lane_1150.toml --record`, SIGNOFF PASS, in
-`runs/signoff.csv`) and of its top of run 10 as committed in `bdaa60c`, with excerpts in
-`runs/pit_lane_1150_signoff.txt` and `runs/pit_top_1150_signoff.txt`.
-The checks are the project's own (`make GRADE=1150 checks`) on those
-layouts.
+The grade's figures below are from the release 1.3 run of `c613f3a`
+(`runs/release_1.3.rst`), whose clean build gave the layouts of the
+grade's lane run 10 and top run 10 byte for byte: "lane run" and "top
+run" are its sign-offs of `pit_lane_1150` and `pit_top_1150` (excerpts
+in `runs/pit_lane_1150_signoff.txt` and `runs/pit_top_1150_signoff.txt`),
+and "checks" the project's checks (`make GRADE=1150 checks`) in the same
+run.
 
 ### Targets and measured results at 1.15 GHz
 
 Timing is at SS with 5% derates and 28 ps setup uncertainty, hold also
-at FF, at the grade's 869 ps. "Lane run" is the lane's sign-off
-(`runs/pit_lane_1150_signoff.txt`), "top run" the top's
-(`runs/pit_top_1150_signoff.txt`), and "checks" the project's checks
-with `GRADE=1150` on those layouts.
+at FF, at the grade's 869 ps. "Lane run", "top run" and "checks" are
+parts of the release 1.3 run of `c613f3a`.
 
 | Target | Limit | Measured at 869 ps | Commit, run | State |
 |---|---|---|---|---|
@@ -113,7 +138,7 @@ with `GRADE=1150` on those layouts.
 | lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane run | met |
 | lane setup and hold | not negative | +37.0 ps (SS), +12.7 ps (FF) | lane run | met |
 | lane static IR drop, merged power | 0.4% | 0.346% VDD, 0.359% VSS at 73.8 mW | lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed: `drc` (its `tool:` row), `levels` (the lane's GDS was written again, with a new date, after the lane's sign-off; with the lane signed off again on it, SIGNOFF PASS, `--only levels` on the top passed) and `record` (no row yet) | top run | open, `tool:` |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN, 29 passed (`lock`, `levels` and `record` among them); open: `drc` on its `tool:` row | top run | open, `tool:` |
 | top setup and hold | not negative | +0.8 ps setup (SS, func and mbist, `hst_tdata[264]` into host slice 2), +10.1 ps hold (FF) | top run, slack (66 of 66) | met, by 0.8 ps |
 | top static IR drop, bumps to lane pins | 2.0% | 1.60% VDD, 1.72% VSS | top run, ir, lanes at 73.8 mW | met |
 | both levels' IR at 1.25 times the merged power | under 3% | VSS 1.72% + 0.36% = 2.08% at the merged power, 2.60% at 1.25 times it; VDD 2.43% | lane and top runs | met |
@@ -131,7 +156,7 @@ with `GRADE=1150` on those layouts.
 | lane starting utilisation | 50% within 5 points | 48.12% | checks, `checks-utilisation` | met |
 | SRAM clock arrival in the lane | about 40 ps ahead of the registers | 25.3 to 70.5 ps ahead, all eight | `make GRADE=1150 lane-sram-arrival` on the lane run's SS parasitics | met |
 | spare cells | groups at both levels | lane 5 groups, 225 cells, 24.9 um2; top 4 groups, 216 cells, 23.9 um2 | detailed-placement logs of the grade build | met |
-| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 11.5 ps of the netlists under func; the top's six `scan_out` ports, which the gated netlist holds at 0 in func, within 12.8 ps under shift (`runs/handoff_readback_1150.txt`) | `33d5728`, `make GRADE=1150 handoff-readback` on the hand-off of lane and top run 10 | met |
+| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 11.5 ps of the netlists under func; the top's six `scan_out` ports, which the gated netlist holds at 0 in func, within 12.8 ps under shift (`runs/release_1.3.rst` section 5) | release 1.3 run, `make GRADE=1150 handoff handoff-readback` | met |
 
 Power by group over the merged phase (`scripts/power_groups.py` on each
 sign-off folder) explains the block's power against the first estimate
@@ -150,17 +175,6 @@ Liberty clock-pin charge (doc/plan.rst section 9.5):
 
 The 1.06 GHz columns are from the release run of `164ad2c`, the grade's
 from its lane and top runs.
-
-## Release 1.3
-
-Release 1.3 is to be the commit whose one uninterrupted clean-clone
-`make signoff`, which now signs off all five configurations (lane, base
-top and ECO top at 1.06 GHz; lane and top at 1.15 GHz), runs the
-project's checks on each top and builds and reads back the hand-off of
-both grades, is recorded in `runs/`. That run has not been made: it
-needs about five hours (estimate in `runs/README.rst`), and is not yet
-recorded, so release 1.3 does not yet exist. The grade's figures below
-come from the separate runs that they name.
 
 ## Targets and measured results at 1.06 GHz
 
@@ -254,20 +268,16 @@ guarantee at that port outside shift.
 The scan shift and BIST checks are zero-delay simulations, so shift hold
 across the partitions rests on the sign-off's timing.
 
-**The 1.15 GHz grade.** The lane is signed off (SIGNOFF PASS, recorded
-in `runs/signoff.csv`). The top is laid out to GDS, its project checks
-pass, and its hand-off is built and read back; its sign-off is
-SIGNOFF FAIL with 27 checks passed and `drc`, `levels` and `record` failed (`runs/pit_top_1150_signoff.txt`); `levels` then passed alone once the lane was signed off again on its current GDS, and `record` needs a whole run with `--record`, which `make signoff` makes. Open items of the grade, each in `signoff/pending`
-with its figure and cause: the top's DRC markers on the SRAMs' supply
-pins (`tool:`, as at 1.06 GHz, 2,716 markers all on those pins), and
-the hand-off read-back's six `scan_out` ports of the top, which the
-views time and the gated netlist holds at 0. The top's setup margin is
-+0.8 ps at SS: over the grade's ten top runs the routed top's worst
-slack moved between -114 and +10 ps with the lane's views or a few
-cells changed (`runs/grade_1150.rst`), so a change that moves its
-placement asks for it to be judged again. The grade was built by separate runs in this
-repository's build folder, not yet by one `make signoff`, and release
-1.3 is not yet recorded (section "Release 1.3").
+**The 1.15 GHz grade.** Both levels were built, signed off and checked
+in the release 1.3 run. The lane is signed off (SIGNOFF PASS). The top
+is SIGNOFF OPEN with `drc` open on its `tool:` row alone (2,716 M4.W.3
+markers, all on the SRAMs' supply pins, as at 1.06 GHz); its project
+checks pass, and the hand-off of the grade is built and read back. The
+top's setup margin is +0.8 ps at SS: over the grade's ten top runs the
+routed top's worst slack moved between -114 and +10 ps with the lane's
+views or a few cells changed (`runs/grade_1150.rst`), so a change that
+moves its placement asks for it to be judged again. The lane's hold
+buffers take 7.97% of its cell area, against a bound of 8%.
 
 ## Building
 
