@@ -190,17 +190,17 @@ module tb_tap_bist;
         // IDCODE after TRST, without any TMS reset
         idle_cycles(1);
         shift_dr(64'd0, 32, dr_out);
-        check(dr_out[31:0] == 32'h100A_7001, $sformatf("IDCODE after TRST is %h", dr_out[31:0]));
+        check(dr_out[31:0] == 32'h200A_7001, $sformatf("IDCODE after TRST is %h", dr_out[31:0]));
 
         // Instruction capture and IDCODE selected by Test-Logic-Reset
         shift_ir(4'hF, ir_out);
         check(ir_out == 4'b0001, $sformatf("IR captures %b", ir_out));
         reset_by_tms();
         shift_dr(64'd0, 32, dr_out);
-        check(dr_out[31:0] == 32'h100A_7001, "IDCODE after Test-Logic-Reset");
+        check(dr_out[31:0] == 32'h200A_7001, "IDCODE after Test-Logic-Reset");
         shift_ir(4'h1, ir_out);
         shift_dr(64'hFFFF_FFFF, 32, dr_out);
-        check(dr_out[31:0] == 32'h100A_7001, "IDCODE instruction");
+        check(dr_out[31:0] == 32'h200A_7001, "IDCODE instruction");
 
         // Bypass: one bit of delay, capturing 0, for 0xF and unused codes
         shift_ir(4'hF, ir_out);
@@ -220,7 +220,7 @@ module tb_tap_bist;
         check(!tdo_en && tdo == 1'b0, "TDO idle after TRST");
         idle_cycles(1);
         shift_dr(64'd0, 32, dr_out);
-        check(dr_out[31:0] == 32'h100A_7001, "IDCODE after TRST with TCK stopped");
+        check(dr_out[31:0] == 32'h200A_7001, "IDCODE after TRST with TCK stopped");
 
         // Status after reset
         read_status(status);
