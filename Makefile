@@ -11,9 +11,8 @@ BUILD   ?= build
 
 # Speed grade: empty for the 1.06 GHz release, 1150 for the 1.15 GHz
 # grade. A grade's levels build in folders of their own
-# (build/pit_lane_1150, build/pit_top_1150) from release 1.2's sources,
-# with the grade's constraints and settings files and the same stage
-# scripts.
+# (build/pit_lane_1150, build/pit_top_1150) from the same RTL, with the
+# grade's constraints and settings files and the same stage scripts.
 GRADE ?=
 G     := $(if $(GRADE),_$(GRADE))
 
@@ -51,13 +50,9 @@ design_files = $(shell python3 scripts/design_files.py $(1))
 LANE_SOURCES ?= $(call design_files,designs/pit_lane.json)
 TOP_SOURCES  ?= $(call design_files,design.json)
 
-# A grade builds release 1.2's sources: the copy of the RTL that make
-# eco-sources patches with eco/.
-ECO_SRC := $(BUILD)/pit_top_eco/src
-grade_sources = $(if $(G),$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(1)),$(1))
-LANE_BUILD_SOURCES := $(call grade_sources,$(LANE_SOURCES))
-TOP_BUILD_SOURCES  := $(call grade_sources,$(TOP_SOURCES))
-GRADE_SOURCES_DONE := $(if $(G),$(BUILD)/pit_top_eco/src.done)
+# Sources of both grades
+LANE_BUILD_SOURCES := $(LANE_SOURCES)
+TOP_BUILD_SOURCES  := $(TOP_SOURCES)
 
 # ---------------------------------------------------------------------
 # Stages
@@ -102,7 +97,7 @@ LANE_SDC := constraints/pit_lane$(G)_flow.sdc constraints/pit_lane_ports.sdc
 LANE_SETTINGS    := flow/pit_lane_settings.tcl $(if $(G),flow/pit_lane$(G)_settings.tcl)
 LANE_FLOW_INPUTS := flow/open.tcl $(LANE_SETTINGS) $(LANE_SDC) $(LAYOUT_HOOKS)
 
-$(LANE)/synth.sha: $(GRADE_SOURCES_DONE) FORCE
+$(LANE)/synth.sha: FORCE
 	$(call hash_inputs,$@,$(LANE_BUILD_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE_LANE))
 
 $(LANE)/synth.done: private export SYNTH_TOP        := pit_lane
@@ -231,8 +226,7 @@ LANE_LIB  := $(LANE)/views/pit_lane_slow.lib
 TOP_SETTINGS    := flow/pit_top_settings.tcl $(if $(G),flow/pit_top$(G)_settings.tcl)
 TOP_FLOW_INPUTS := flow/open.tcl $(TOP_SETTINGS) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LAYOUT_HOOKS)
 
-$(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done \
-                  $(GRADE_SOURCES_DONE) FORCE
+$(TOP)/synth.sha: $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
 	$(call hash_inputs,$@,$(TOP_BUILD_SOURCES) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
 
 $(TOP)/synth.done: private export SYNTH_TOP        := pit_top
@@ -317,107 +311,30 @@ top-route: $(TOP)/final.done
 top-gds: $(TOP)/final.gds
 
 # ---------------------------------------------------------------------
-# pit_top ECO
+# IDCODE ECO
 # ---------------------------------------------------------------------
-# A functional change to the routed top, as patches in eco/. The
-# patches are applied to a copy of the RTL and testbench, whose
-# synthesis is the reference of equivalence, and the stage script edits
-# the routed database of the base top in place of a new layout.
-ECO         := $(BUILD)/pit_top_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
-ECO_SDC     := constraints/pit_top_func.sdc constraints/pit_top_shift.sdc constraints/pit_top_mbist.sdc
+# The IDCODE ECO of release 1.2 runs at that release's commit
+# (164ad2c), and its files stay in the tree for that.
 
-# $(call idcode,FILE): the TAP's IDCODE value in a source file
-idcode = $$(sed -n "s/.*IDCODE_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/0x\1/p" $(1) | tr -d _)
+# ---------------------------------------------------------------------
+# Grade design files
+# ---------------------------------------------------------------------
+# The design files at the 1.15 GHz grade's core period and flow
+# constraints, for the grade's sign-off configurations
+GRADE_DESIGN_DIR := $(BUILD)/grade_1150
+GRADE_DESIGNS    := $(GRADE_DESIGN_DIR)/pit_lane_1150.json $(GRADE_DESIGN_DIR)/design_1150.json
 
-$(ECO)/src.sha: FORCE
-	$(call hash_inputs,$@,$(shell git ls-files rtl tb) design.json $(ECO_PATCHES) scripts/eco_sources.py,)
+$(GRADE_DESIGN_DIR)/pit_lane_1150.json: designs/pit_lane.json scripts/grade_design.py
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	python3 scripts/grade_design.py $< --period 0.869 --sdc constraints/pit_lane_1150_func.sdc > $@.new
+	@mv $@.new $@
 
-$(ECO)/src.done: $(ECO)/src.sha
-	@echo "== pit_top eco sources"
-	@rm -rf $@ $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@python3 scripts/eco_sources.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
-	@touch $@
+$(GRADE_DESIGN_DIR)/design_1150.json: design.json scripts/grade_design.py
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	python3 scripts/grade_design.py $< --period 0.869 --sdc constraints/pit_top_1150_func.sdc > $@.new
+	@mv $@.new $@
 
-# The ECO belongs to the release: under a grade only its sources are
-# made.
-ifeq ($(G),)
-$(ECO)/synth.sha: $(ECO)/src.done $(LANE)/views_slow.done $(LANE)/views_typical.done $(LANE)/views_fast.done FORCE
-	$(call hash_inputs,$@,$(ECO)/src.sha $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(DONT_USE_TOP))
-
-$(ECO)/synth.done: private export SYNTH_TOP        := pit_top
-$(ECO)/synth.done: private export SYNTH_OUT        := $(ECO)/synth
-$(ECO)/synth.done: private export SYNTH_SOURCES    := $(ECO_SOURCES)
-$(ECO)/synth.done: private export SYNTH_SDC        := constraints/pit_top_flow.sdc
-$(ECO)/synth.done: private export SYNTH_MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
-$(ECO)/synth.done: private export SYNTH_BLACKBOXES := pit_lane
-$(ECO)/synth.done: private export SYNTH_KEEP       := pit_clock_mux
-$(ECO)/synth.done: private export MACRO_LEFS       := $(SRAM_LEF) $(LANE_LEF)
-$(ECO)/synth.done: private export DONT_USE         := $(DONT_USE_TOP)
-$(ECO)/synth.done: $(ECO)/synth.sha
-	@echo "== pit_top eco synth"
-	@rm -f $@
-	@mkdir -p $(ECO)/synth
-	@$(call synthesize,$(ECO)/synth)
-	@cp $(ECO)/synth/pit_top.v $(ECO)/synth.v
-	@touch $@
-
-# The stage starts from a copy of the base top's final database and
-# writes its own final database, netlist, DEF and parasitics.
-$(ECO)/final.sha: $(TOP)/final.done $(ECO)/src.done FORCE
-	$(call hash_inputs,$@,$(TOP)/final.odb $(TOP)/final.spef flow/eco_idcode_top.tcl $(ECO_SDC) \
-	    $(TOP_TREE_INPUTS) flow/scan_chains.tcl rtl/top/pit_tap.sv $(ECO_SRC)/rtl/top/pit_tap.sv,$(THREADS))
-
-$(ECO)/final.done: $(ECO)/final.sha
-	@echo "== pit_top eco"
-	@rm -f $@
-	@cp $(TOP)/final.odb $(ECO)/start.odb
-	@ECO_IDCODE_FROM=$(call idcode,rtl/top/pit_tap.sv) ECO_IDCODE_TO=$(call idcode,$(ECO_SRC)/rtl/top/pit_tap.sv) \
-	    ECO_START_SPEF=$(TOP)/final.spef FLOW_LEVEL=pit_top FLOW_STAGE=final FLOW_FROM=start FLOW_BUILD=$(ECO) \
-	    $(call layout,flow/eco_idcode_top.tcl,$(ECO)/final.log)
-	@rm -f $(ECO)/start.odb
-	@grep "^eco" $(ECO)/final.log
-	@touch $@
-
-$(ECO)/%.done: MACRO_LEFS := $(SRAM_LEF) $(LANE_LEF)
-$(ECO)/%.done: MACRO_LIBS := $(SRAM_LIB) $(LANE_LIB)
-$(ECO)/%.done: DONT_USE   := $(DONT_USE_TOP)
-
-$(ECO)/final.gds: $(ECO)/final.done $(LANE)/final.gds
-	@echo "== pit_top eco gds"
-	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
-	    $(KIT_DIR)/KLayout/asap7.lyt > $(ECO)/final.lyt
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pit_top -rd in_def=$(ECO)/final.def \
-	    -rd in_files="$(GDS_CELLS) $(LANE)/final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/final.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 \
-	    || { tail -20 $(ECO)/gds.log; exit 1; }
-
-.PHONY: eco-synth eco eco-gds
-eco-synth: $(ECO)/synth.done
-eco: $(ECO)/final.done
-eco-gds: $(ECO)/final.gds
-endif
-
-.PHONY: eco-sources grade-designs
-eco-sources: $(ECO)/src.done
-
-# Design files of the 1.15 GHz grade: release 1.2's, as make
-# eco-sources writes them, at the grade's core period, beside the
-# patched sources that they name.
-GRADE_DESIGNS := $(ECO_SRC)/pit_lane_1150.json $(ECO_SRC)/design_1150.json
-
-$(ECO_SRC)/pit_lane_1150.json: $(ECO)/src.done designs/pit_lane.json scripts/eco_sources.py scripts/grade_design.py
-	python3 scripts/eco_sources.py designs/pit_lane.json $(ECO_SRC) \
-	    | python3 scripts/grade_design.py - --period 0.869 --sdc constraints/pit_lane_1150_func.sdc > $@
-
-$(ECO_SRC)/design_1150.json: $(ECO)/src.done scripts/grade_design.py
-	python3 scripts/grade_design.py $(ECO_SRC)/design.json --period 0.869 \
-	    --sdc constraints/pit_top_1150_func.sdc > $@
-
+.PHONY: grade-designs
 grade-designs: $(GRADE_DESIGNS)
 
 # ---------------------------------------------------------------------
@@ -440,13 +357,8 @@ runs/pit_top$(G)_placed.png: $(TOP)/detail_place.done
 runs/pit_top$(G)_routed.png: $(TOP)/final.done
 	@$(call picture,$(TOP)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
 
-# The ECO's corner of the top strip: the TAP and the tie cell whose net
-# now also reaches the gate of IDCODE bit 28
-runs/pit_top_eco.png: $(ECO)/final.done
-	@PICTURE_AREA="236 0 306 42" PICTURE_NETS="_048017_ _048059_ _049625_ eco_idcode_d_29" $(call picture,$(ECO)/final.def,$@,900,$(SRAM_LEF) $(LANE_LEF))
-
 # A grade's pictures carry its name (make GRADE=1150 pictures).
-pictures: $(if $(G),,runs/pit_top_eco.png) runs/pit_lane$(G)_placed.png runs/pit_lane$(G)_routed.png \
+pictures: runs/pit_lane$(G)_placed.png runs/pit_lane$(G)_routed.png \
           runs/pit_top$(G)_placed.png runs/pit_top$(G)_routed.png
 .PHONY: pictures
 
@@ -455,14 +367,11 @@ pictures: $(if $(G),,runs/pit_top_eco.png) runs/pit_lane$(G)_placed.png runs/pit
 # ---------------------------------------------------------------------
 # The targets that sign-off does not measure, one script each, on the
 # last layout of each level (tests/checks.rst).
-#
-# The top that they judge is the base top unless CHECK_TOP names the
-# ECO's (make checks-eco), with its own sign-off folder and outputs.
 CHECK_LEFS        := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 CHECK_TOP         ?= $(TOP)
 CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pit_top$(G)
 CHECK_OUT         ?= $(if $(G),$(TOP)/checks,$(BUILD))
-CHECK_TAP_RTL     ?= $(if $(G),$(ECO_SRC)/rtl/top/pit_tap.sv,rtl/top/pit_tap.sv)
+CHECK_TAP_RTL     ?= rtl/top/pit_tap.sv
 CHECKS     := checks-xprop checks-xprop-netlists checks-slvt checks-hold checks-utilisation \
               checks-channels checks-scan checks-bad-cases checks-scan-shift checks-bist-netlists \
               checks-gate-bad-cases checks-flat-timing checks-flat-timing-bad checks-sram-pins
@@ -595,34 +504,7 @@ endef
 checks:
 	$(call run_checks,checks,$(CHECKS),)
 
-# The checks that judge the top, on the ECO's top with its own sign-off
-CHECKS_ECO := checks-xprop-netlists checks-slvt checks-hold checks-channels checks-scan \
-              checks-scan-shift checks-bist-netlists checks-flat-timing checks-sram-pins \
-              checks-eco-bad
-
-# The ECO stage must stop, without editing, when the IDCODE that it is
-# told the base captures is not the one that the base's logic holds
-# (bit 1 set as well), and the BIST run on the ECO's netlist must fail
-# when it expects the base's IDCODE.
-checks-eco-bad: $(TOP)/final.done $(ECO)/final.done $(LANE)/final.done
-	@rm -rf $(ECO)/bad
-	@mkdir -p $(ECO)/bad/stage
-	@ln -s $(abspath $(TOP)/final.odb) $(ECO)/bad/stage/start.odb
-	$(call expect_miss,$(ECO)/bad,eco_idcode_wrong,1,IDCODE capture terms found,\
-	    (ECO_DRY_RUN=1 ECO_IDCODE_FROM=0x100A7003 ECO_IDCODE_TO=0x200A7001 ECO_START_SPEF=$(TOP)/final.spef \
-	    FLOW_LEVEL=pit_top FLOW_STAGE=final FLOW_FROM=start FLOW_BUILD=$(ECO)/bad/stage \
-	    MACRO_LIBS="$(SRAM_LIB) $(LANE_LIB)" DONT_USE="$(DONT_USE_TOP)" \
-	    $(call layout,flow/eco_idcode_top.tcl,$(ECO)/bad/stage/final.log)))
-	$(call expect_miss,$(ECO)/bad,bist_base_idcode,1,IDCODE read 200a7001,SIMULATE="$(GATE_SIMULATE)" \
-	    scripts/check_bist_netlists.sh --out $(ECO)/bad/bist --tap-rtl rtl/top/pit_tap.sv \
-	    $(ECO)/final.v $(LANE)/final.v)
-
-checks-eco:
-	$(call run_checks,checks-eco,$(CHECKS_ECO), \
-	    CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/pit_top_eco CHECK_OUT=$(ECO)/checks \
-	    CHECK_TAP_RTL=$(ECO_SRC)/rtl/top/pit_tap.sv)
-
-.PHONY: checks checks-eco checks-eco-bad $(CHECKS)
+.PHONY: checks $(CHECKS)
 
 # ---------------------------------------------------------------------
 # SRAM clock arrival
@@ -667,39 +549,38 @@ bumps: $(TOP)/final.done
 
 .PHONY: bumps lane-power
 
-# Both grades from scratch: the 1.06 GHz lane, top and ECO top and the
-# 1.15 GHz lane and top, the sign-off command on each, the project's
-# checks on each top, and the hand-off of both grades. Every part runs;
-# the target fails if any did. The lanes' sign-offs run beside the tops'
-# builds, the two 1.06 GHz tops' sign-offs side by side at half the
-# threads each, and the grade top's alone beside the checks of the other
-# two, so that no more than two tops are signed off at once. Once the
-# levels are built, the steps after them hold the levels' stamps (-o),
-# so that parallel calls of make never rebuild or rehash a level.
+# Both grades from scratch: the lane and top of each, the sign-off
+# command on each, the project's checks on each top, and the hand-off of
+# each grade. Every part runs; the target fails if any did. The lanes'
+# sign-offs run beside the tops' builds, and the two tops' sign-offs side
+# by side at half the threads each, so that no more than two tops are
+# signed off at once. The checks of the two tops never run together,
+# because their failing cases write into the same build/checks, so the
+# 1.06 GHz top's checks run alone and the grade's beside the 1.06 GHz
+# hand-off. Once the levels are built, the steps after them hold the
+# levels' stamps (-o), so that parallel calls of make never rebuild or
+# rehash a level.
 SIGNOFF_HALF := signoff run -j $(shell echo $$(( $(THREADS) / 2 )))
-SIGNOFF_FULL := signoff run -j $(THREADS)
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 GRADE_MAKE   := $(MAKE) --no-print-directory GRADE=1150
 built_stamps  = $(foreach stamp,$(1)/final.done $(1)/taps.done $(1)/views_slow.done \
                     $(1)/views_typical.done $(1)/views_fast.done,-o $(stamp))
-BUILT        := $(call built_stamps,$(BUILD)/pit_lane) -o $(BUILD)/pit_top/final.done \
-                $(foreach stamp,$(ECO)/src.done $(ECO)/synth.done $(ECO)/final.done,-o $(stamp))
-BUILT_GRADE  := $(call built_stamps,$(BUILD)/pit_lane_1150) -o $(BUILD)/pit_top_1150/final.done \
-                -o $(ECO)/src.done
+BUILT        := $(call built_stamps,$(BUILD)/pit_lane) -o $(BUILD)/pit_top/final.done
+BUILT_GRADE  := $(call built_stamps,$(BUILD)/pit_lane_1150) -o $(BUILD)/pit_top_1150/final.done
 
-# $(call signoff_in_background,NAME[,COMMAND]): one configuration, its
-# output into a log of its own
-signoff_in_background = $(or $(2),$(SIGNOFF_HALF)) signoff/$(1).toml --out $(BUILD)/signoff/$(1) \
+# $(call signoff_in_background,NAME): one configuration at half the
+# threads, its output into a log of its own
+signoff_in_background = $(SIGNOFF_HALF) signoff/$(1).toml --out $(BUILD)/signoff/$(1) \
                         > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 # A whole run of both grades writes about 35 GB into the build folder
 # (runs/README.rst), so it does not start with less free space than this.
 SIGNOFF_SPACE_GB ?= 60
 
-SIGNOFF_NAMES := pit_lane pit_top pit_top_eco pit_lane_1150 pit_top_1150
+SIGNOFF_NAMES := pit_lane pit_top pit_lane_1150 pit_top_1150
 
 signoff:
-	rm -rf $(BUILD)/pit_lane $(BUILD)/pit_top $(ECO) $(BUILD)/pit_lane_1150 $(BUILD)/pit_top_1150 \
+	rm -rf $(BUILD)/pit_lane $(BUILD)/pit_top $(BUILD)/pit_lane_1150 $(BUILD)/pit_top_1150 $(GRADE_DESIGN_DIR) \
 	    $(addprefix $(BUILD)/signoff/,$(SIGNOFF_NAMES)) $(SIGNOFF_LOGS) $(BUILD)/handoff $(BUILD)/handoff_1150
 	@$(MAKE) --no-print-directory signoff-steps
 
@@ -716,27 +597,23 @@ signoff-steps:
 	echo "== $$(date -u +%H:%M) lane sign-offs beside the tops' builds"; \
 	$(call signoff_in_background,pit_lane) & lane=$$!; \
 	$(call signoff_in_background,pit_lane_1150) & lane_grade=$$!; \
-	$(MAKE) --no-print-directory top-gds eco-synth eco-gds || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory top-gds || failed=$$((failed + 1)); \
 	$(GRADE_MAKE) top-gds || failed=$$((failed + 1)); \
 	wait $$lane || failed=$$((failed + 1)); \
 	wait $$lane_grade || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_LOGS)/pit_lane.log $(SIGNOFF_LOGS)/pit_lane_1150.log; \
 	$(MAKE) --no-print-directory $(BUILT) lane-power || failed=$$((failed + 1)); \
 	$(GRADE_MAKE) $(BUILT_GRADE) lane-power || failed=$$((failed + 1)); \
-	echo "== $$(date -u +%H:%M) sign-off of both 1.06 GHz tops"; \
+	echo "== $$(date -u +%H:%M) sign-off of both tops"; \
 	$(call signoff_in_background,pit_top) & top=$$!; \
-	$(call signoff_in_background,pit_top_eco) & eco=$$!; \
+	$(call signoff_in_background,pit_top_1150) & top_grade=$$!; \
 	wait $$top || failed=$$((failed + 1)); \
-	wait $$eco || failed=$$((failed + 1)); \
-	cat $(SIGNOFF_LOGS)/pit_top.log $(SIGNOFF_LOGS)/pit_top_eco.log; \
-	echo "== $$(date -u +%H:%M) sign-off of the 1.15 GHz top beside the 1.06 GHz tops' checks"; \
-	$(call signoff_in_background,pit_top_1150,$(SIGNOFF_FULL)) & top_grade=$$!; \
+	wait $$top_grade || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/pit_top.log $(SIGNOFF_LOGS)/pit_top_1150.log; \
+	echo "== $$(date -u +%H:%M) checks of the 1.06 GHz top"; \
 	$(MAKE) --no-print-directory $(BUILT) checks BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks.log 2>&1 \
 	    || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory $(BUILT) checks-eco BUILT_HOLD="$(BUILT)" > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 \
-	    || failed=$$((failed + 1)); \
-	wait $$top_grade || failed=$$((failed + 1)); \
-	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log $(SIGNOFF_LOGS)/pit_top_1150.log; \
+	cat $(SIGNOFF_LOGS)/checks.log; \
 	echo "== $$(date -u +%H:%M) checks of the 1.15 GHz top beside the 1.06 GHz hand-off"; \
 	$(GRADE_MAKE) $(BUILT_GRADE) checks BUILT_HOLD="$(BUILT_GRADE)" > $(SIGNOFF_LOGS)/checks_1150.log 2>&1 & checks_grade=$$!; \
 	$(MAKE) --no-print-directory $(BUILT) handoff handoff-readback handoff-readback-bad BUILT_HOLD="$(BUILT)" \
@@ -753,7 +630,7 @@ signoff-steps:
 # runs/signoff.csv, as a step of its own after a change that moves
 # them. ONLY narrows the run to some checks, whose figures alone are
 # renewed.
-RECORD ?= pit_lane pit_top pit_top_eco pit_lane_1150 pit_top_1150
+RECORD ?= pit_lane pit_top pit_lane_1150 pit_top_1150
 
 record:
 	@for name in $(RECORD); do \

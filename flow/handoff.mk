@@ -13,13 +13,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift mbist
 HANDOFF_THREADS := 4
 
-# The top that is handed off is the ECO's at 1.06 GHz and the grade's
-# own at a speed grade, with its final database, netlist, GDS and chain
-# file, and the outputs of its project checks. Both run release 1.2's
-# TAP. A grade's hand-off stands in build/handoff_GRADE.
-HANDOFF_TOP_BUILD ?= $(if $(G),$(TOP),$(ECO))
-HANDOFF_CHECK_OUT ?= $(HANDOFF_TOP_BUILD)/checks
-HANDOFF_TAP_RTL   ?= $(ECO_SRC)/rtl/top/pit_tap.sv
+# The top that is handed off is the level's own, with its final
+# database, netlist, GDS and chain file, and the outputs of its project
+# checks, whose simulations the hand-off takes where make checks left
+# them. A grade's hand-off stands in build/handoff_GRADE.
+HANDOFF_TOP_BUILD ?= $(TOP)
+HANDOFF_CHECK_OUT ?= $(CHECK_OUT)
 HANDOFF_GATE      := $(HANDOFF_CHECK_OUT)/gate
 
 handoff_libs_slow    := $(LIB_SLOW)
@@ -58,7 +57,6 @@ endef
 # even when make is told to leave the stamp alone (-o).
 $(LANE)/final.odb $(LANE)/final.v $(LANE)/pit_lane.scan: $(LANE)/final.done ;
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/pit_top.scan: $(TOP)/final.done ;
-$(ECO)/final.odb $(ECO)/final.v $(ECO)/pit_top.scan: $(ECO)/final.done ;
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,pit_lane,$(corner), \
     $(handoff_libs_$(corner)) $(SRAM_LIB),$(LANE)/final.odb)))
@@ -129,8 +127,7 @@ $(HANDOFF_LANE)/%.sdc $(HANDOFF_TOP)/%.sdc: private override THREADS := $(HANDOF
 # handed-off top, as the project checks of that top run them. The chain
 # tables take each chain's length and polarity from the shift
 # simulation that checked them.
-handoff_checks = $(MAKE) --no-print-directory $(BUILT_HOLD) $(1) CHECK_TOP=$(HANDOFF_TOP_BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT) \
-                 CHECK_TAP_RTL=$(HANDOFF_TAP_RTL)
+handoff_checks = $(MAKE) --no-print-directory $(BUILT_HOLD) $(1) CHECK_TOP=$(HANDOFF_TOP_BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT)
 
 $(HANDOFF_GATE)/scan_lane/sim.log $(HANDOFF_GATE)/scan_top/sim.log &: $(LANE)/final.v $(HANDOFF_TOP_BUILD)/final.v
 	@$(call handoff_checks,checks-scan-shift)

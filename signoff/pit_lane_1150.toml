@@ -4,9 +4,9 @@
 # =====================================================================
 include = "signoff/pit_lane_1150.limits.toml"
 
-# Release 1.2's sources and bench, as make eco-sources copies them, at
-# the grade's core period (make grade-designs).
-design  = "build/pit_top_eco/src/pit_lane_1150.json"
+# The sources and bench of designs/pit_lane.json at the grade's core
+# period, written by make GRADE=1150 grade-designs
+design  = "build/grade_1150/pit_lane_1150.json"
 
 [files]
 synth = "build/pit_lane_1150/synth.v"

@@ -5,9 +5,9 @@
 include = ["signoff/pit_top_1150.limits.toml", "signoff/pit_top_1150.bumps.toml",
            "signoff/pit_top_1150.lane_power.toml"]
 
-# Release 1.2's sources and bench, as make eco-sources copies them, at
-# the grade's core period (make grade-designs).
-design  = "build/pit_top_eco/src/design_1150.json"
+# The sources and bench of design.json at the grade's core period,
+# written by make GRADE=1150 grade-designs
+design  = "build/grade_1150/design_1150.json"
 
 # The top is timed and checked flat with its six lanes, which takes the
 # tools several times as long as a lane.
