@@ -19,9 +19,11 @@ registers and ordering rules are those of the interface specification.
 into ``build/handoff/pit_lane`` and ``build/handoff/pit_top``, with a
 manifest (``build/handoff/manifest.tsv``) that gives each file's size,
 SHA-256, the commit it was built from and whether the tree held
-uncommitted changes. The top's netlist instantiates ``pit_lane`` six
-times, so a flow that opens its hierarchy also needs the lane's netlist
-and SPEF. The table below lists the files of each level.
+uncommitted changes. Each level's views are taken from its own final
+layout (``build/pit_lane``, ``build/pit_top``). The top's netlist
+instantiates ``pit_lane`` six times, so a flow that opens its hierarchy
+also needs the lane's netlist and SPEF. The table below lists the
+files of each level.
 
 .. table:: Hand-off views
 
@@ -84,62 +86,6 @@ port are given in the table below (``build/handoff/readback/report.txt``,
 
 Hold at ``cpl_in`` should therefore be checked with the netlist and its
 SPEF rather than with the view alone.
-
-1.1 Top of release 1.2
-----------------------
-
-Release 1.2 changes the IDCODE version from 1 to 2 (interface
-specification section 3) and nothing else. It is made as an ECO on the
-routed top of release 1.1, which make rebuilds byte for byte from the
-unchanged RTL and scripts, and the lanes are those of release 1.1. The
-hand-off's top is the ECO's database (``build/pit_top_eco``), which
-``make eco`` writes from the base top's ``final.odb`` after ``make
-top-gds``. ``make signoff`` builds and signs off both tops.
-
-The RTL and testbench changes stand as patches in ``eco/``, which make
-applies to a copy of the sources under the build folder. The copy's
-synthesis is the reference that equivalence compares the ECO's netlist
-with. The stage script ``flow/eco_idcode_top.tcl`` finds the IDCODE
-capture term as the net that reaches the next-state logic of every
-``u_tap.dr_shift`` bit that captures a 1 in the old value and of no bit
-that captures a 0. It then makes two edits.
-
-* Bit 28 falls. The one gate input of its next-state logic that takes
-  the capture term (pin C of an AO221) is tied to the net of an existing
-  tie-low cell, 83.7 um away in the strip.
-* Bit 29 rises. A new OR2 between its old next-state net and its flop
-  adds the capture term. The gate stands in three fill cells 4.0 um from
-  the flop, the run of fill cells of its width with the fewest wires of
-  other nets over it on M1 to M3.
-
-The change is not metal-only because bit 29 needs the capture term in
-its next state, and the base holds no spare gate. Its next-state logic
-is an OA222 and an inverter, which can take the term only through a
-gate of its own. One cell was therefore added, and none was moved. The
-four nets that the edits touch were routed with every other net near
-them held as fixed wiring, since the router otherwise moved four
-neighbouring nets as well. The table below gives the ECO's plan.
-
-.. table:: IDCODE ECO
-
-   ====================  =========
-   Figure                Plan
-   ====================  =========
-   cells added           1
-   cells removed         0
-   cells moved           0
-   nets routed again     4
-   fill cells removed    3
-   ====================  =========
-
-The worst slack of every mode at both corners is unchanged by the ECO on
-the flow's extraction (func setup +21.1 ps at SS, hold +3.3 ps at FF).
-In the release run's sign-off the ECO top's worst setup slack is +23.3
-ps against the base top's +24.5 ps, on the same host input path far from
-the change, and hold is +3.5 ps on both. The sign-off's ``frozen`` check
-counted 1 cell added, none removed or moved and 4 nets routed again, as
-planned, and equivalence proved all 15,170 registers against the patched
-RTL's synthesis (``runs/release_1.2.rst``).
 
 2. Clocks
 =========
@@ -274,9 +220,9 @@ inputs only bound the block's own paths.
 Outside shift nothing is meant to sample ``scan_out``. In func and
 mbist the chip must not sample it on ``core_clk``. A chip that does
 must leave the block at least 95% of the core period, which is at most
-5% (47 ps) outside. Releases 1.1 and 1.2 meet that budget by 0.1 ps
-at SS, on the path from the lockup latch ``u_lane5/scan_lockup_7`` to
-``scan_out[5]``, and this is their thinnest setup margin (flat timing,
+5% (47 ps) outside. The top meets that budget by 0.1 ps at SS, on the
+path from the lockup latch ``u_lane5/scan_lockup_7`` to
+``scan_out[5]``, and this is its thinnest setup margin (flat timing,
 ``runs/release_1.2.rst``). In shift the scan budgets of the shift table
 below apply.
 
@@ -393,8 +339,7 @@ APB. The table below lists the TAP instructions that it uses
    ======  ================  ======  ==============================================
    Code    Name              DR      Use
    ======  ================  ======  ==============================================
-   0x1     ``IDCODE``        32      captures 0x100A7001 in release 1.1 and
-                                     0x200A7001 in release 1.2
+   0x1     ``IDCODE``        32      captures 0x200A7001
    0x8     ``BIST_START``    1       Update-DR with bit 0 at 1 requests a start
    0x9     ``BIST_STATUS``   52      bit 0 running, 1 done, 2 refused, 3 pass,
                                      bit ``4 + 8l + m`` fail of macro ``m`` of lane ``l``
@@ -421,8 +366,7 @@ simulation (``tests/checks.rst``, section 9).
 
 Each lane's engine is busy for 2,562 core cycles, about 2.42 us at
 943 ps (``pit_top_bist.log``, on the final netlists of the hand-off of
-``164ad2c``). The interface specification, section 6.1, rounds this to
-about 2,600 cycles. The table below gives the results of a passing run.
+``164ad2c``). The table below gives the results of a passing run.
 
 .. table:: Results of a passing run
 
@@ -465,11 +409,10 @@ between the testbench's ``merged_power_from_ns`` and
 of two-run commands while all six lanes are busy. The specification's IR limit is 3% per rail at 1.25
 times that power, which is 2.4% at it, shared as 2.0% for the top grid
 and 0.4% for each lane (block specification, section 6). The "lane run"
-and the "top run" are the sign-offs of the lane and the ECO top in the
+and the "top run" are the sign-offs of the lane and the top in the
 release run, the clean-clone ``make signoff`` of release 1.2 at
 ``164ad2c`` (``runs/release_1.2.rst``, ``runs/pit_lane_signoff.txt``,
-``runs/pit_top_eco_signoff.txt``). The base top gives the same figures.
-The table below gives the figures.
+``runs/pit_top_signoff.txt``). The table below gives the figures.
 
 .. table:: Power and static IR drop
 
@@ -538,9 +481,9 @@ the LEF puts them.
 =============================
 
 The block is not signed off. In the release run the lane gives SIGNOFF
-PASS in all three modes, and the base top and the ECO top give SIGNOFF
-OPEN with 29 and 30 checks passed and ``drc`` open on its ``tool:`` row
-alone (``runs/release_1.2.rst``).
+PASS in all three modes, and the top gives SIGNOFF OPEN with 29 checks
+passed and ``drc`` open on its ``tool:`` row alone
+(``runs/release_1.2.rst``).
 
 The table below lists each open row of ``signoff/pending``.
 
@@ -599,16 +542,15 @@ shift mode.
 ======================
 
 The grade is the same block closed at a core period of 869 ps
-(1.15 GHz) instead of 943 ps: release 1.2's function, RTL and IDCODE
-(0x200A7001), the same outline, pins and pin places, lane places,
-supply grid and bump array, and the same scan and BIST procedure
-(sections 5 and 6), at the grade's clock. It is built by ``make
+(1.15 GHz) instead of 943 ps: the same function, RTL and IDCODE, the
+same outline, pins and pin places, lane places, supply grid and bump
+array, and the same scan and BIST procedure (sections 5 and 6), at the
+grade's clock. It is built by ``make
 GRADE=1150`` and handed off by ``make GRADE=1150 handoff`` into
 ``build/handoff_1150``, with the same files as section 1 and a manifest
 of its own (``build/handoff_1150/manifest.tsv``). Its top is the
-grade's own layout, not the ECO top of section 1.1. Its sign-off
-configurations are ``signoff/pit_lane_1150.toml`` and
-``signoff/pit_top_1150.toml``.
+grade's own layout. Its sign-off configurations are
+``signoff/pit_lane_1150.toml`` and ``signoff/pit_top_1150.toml``.
 
 10.1 Clocks
 -----------
@@ -767,19 +709,19 @@ stage like ``flow/eco_idcode_top.tcl``, on the level's final database:
    gives a constant 1, and a tie gives a constant 0.
 2. Disconnect the spare's inputs from its tie net and connect them, and
    its output, to the nets of the change, with ``odb``'s iterm
-   ``disconnect`` and ``connect``. Release 1.2's IDCODE ECO would take
-   a spare OR2 of the ``registers`` group, such as ``spare_registers_4``
-   at (248.2, 43.2) um in the grade's top, about 15 um from the flop of
-   IDCODE bit 29 (``u_tap.dr_shift[29]`` at (258.1, 49.4) um), and take
-   its constant from that group's tie net, where the release's ECO
-   reached a tie 83.7 um away.
+   ``disconnect`` and ``connect``. An OR gate added to the IDCODE
+   capture of bit 29 (``u_tap.dr_shift[29]`` at (258.1, 49.4) um in the
+   grade's top), for example, would take a spare OR2 of the
+   ``registers`` group, such as ``spare_registers_4`` at (248.2, 43.2)
+   um, about 15 um from that flop, and its constant from that group's
+   tie net.
 3. Start incremental global routing, destroy the wires of every net
    whose pins changed (``odb::dbWire_destroy``), end it and run detailed
    routing. No cell is added, moved or resized, so only the metal and
    via layers change.
 4. Time the result as sign-off does, check that placement, pins and the
-   clock tree are frozen (the ECO top's sign-off lists the same
-   ``[frozen]`` checks), and stream the GDS.
+   clock tree are frozen (the ``[frozen]`` checks of an ECO's sign-off
+   configuration), and stream the GDS.
 
 A spare flop can also take a new register: its clock is already on the
 served clock's tree, its D is freed from the tie, and its QN is open.

@@ -83,12 +83,13 @@ drive sector, which are beats ``32c`` to ``32c + 31`` on a drive stream.
 ---------------------
 
 A host write command covers ``N`` host sectors (1 to 65536) from virtual
-LBA ``V0``. The dispatcher divides it into runs, one for each drive that
-it touches. A run is the part of the command on one drive, a contiguous
-range of physical host-sector addresses ``H0`` to ``H1`` on that drive.
-Where the command crosses strips, a run covers one strip of each row of
-its drive, and its virtual LBAs jump by ``(D - 1) * S`` at each strip
-boundary while ``H`` runs on.
+LBA ``V0``. ``V0 + N - 1`` must not exceed ``2^64 - 1``. The dispatcher
+divides it into runs, one for each drive that it touches. A run is the
+part of the command on one drive, a contiguous range of physical
+host-sector addresses ``H0`` to ``H1`` on that drive. Where the command
+crosses strips, a run covers one strip of each row of its drive, and its
+virtual LBAs jump by ``(D - 1) * S`` at each strip boundary while ``H``
+runs on.
 
 The runs of a command are issued in drive order, starting with the drive
 of the command's first sector and wrapping from drive ``D - 1`` to drive
@@ -194,6 +195,7 @@ and zeros in bytes 8 to 15. The drive PI is the guard over the 4096
 bytes, the command's application tag, and the low 32 bits of the drive
 sector's physical LBA. ``tlast`` is high on each PI beat. End of run
 (``tuser[2d]``) is high on the PI beat of the run's last drive sector.
+Both ``tuser`` bits are low on every other beat but the abort beat.
 
 A run that fails a check (section 5) sends every drive sector before
 the one that failed, then one abort beat with ``tdata`` = 0,
@@ -226,8 +228,9 @@ sector. The table below lists the signals.
    ================  ====  =====  ===============================================
 
 An old sector has the 257-beat format of a drive sector, with the PI
-read from the drive. The drive DMA may send it at any time after the
-run's descriptor has been issued.
+read from the drive. The lane counts 257 beats for each old sector,
+whatever their ``tlast``. The drive DMA may send it at any time after
+the run's descriptor has been issued.
 
 The rate of one drive sector per 260 cycles per lane (section 2.2)
 holds for plain and merged sectors, for commands of one run as well as
@@ -300,11 +303,16 @@ free. The block holds at most 32 open commands and 32 unacknowledged
 runs. A command is open from its ``cmd_req`` transfer to its ``cmd_sts``
 transfer, and ``cmd_req_ready`` stays low while 32 are open.
 
-While ``cmd_run_ready`` is high, a lane has a free run slot and no hazard
-holds the next run, a descriptor follows the previous one within 30
-cycles as long as runs are waiting to be issued. A command that reaches
-an idle dispatcher, with no run waiting, gets its first descriptor within
-40 cycles of its ``cmd_req`` transfer, the time to divide its strip
+A lane has a free run slot while fewer than four of its runs wait for
+ingress. A run waits for ingress until the lane has taken every host
+beat of its earlier runs. While ``cmd_run_ready`` is high, a lane has a
+free run slot, no hazard holds the next run and fewer than 16 earlier
+runs of its drive have a last beat not yet accepted on ``dwr_``, a
+descriptor follows the previous one within 30 cycles, or 40 when the run
+is merged at both ends, as long as runs are waiting to be issued. A
+command that reaches an idle dispatcher, with no run waiting, gets its
+first descriptor within 40 cycles of its ``cmd_req`` transfer, or 48
+when that run is merged at both ends, the time to divide its strip
 numbers and check its hazards.
 
 2.6 Completion bus
@@ -351,10 +359,11 @@ Every register is held in the core domain. Each access crosses into it
 by a four-phase request and acknowledge handshake, so an access takes
 several ``apb_pclk`` cycles of wait states. A new request is raised only
 after the acknowledgement of the previous one has fallen. While the core
-domain is in reset, an access ends at once with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0 and has no effect. The APB side sees the core reset
-through two ``apb_pclk`` stages, so an access that starts within three
-``apb_pclk`` cycles after ``core_rst_n`` rises can still end that way.
+domain is in reset, an access ends after one wait state with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. The APB
+side sees the core reset through two ``apb_pclk`` stages, so an access
+that starts within three ``apb_pclk`` cycles after ``core_rst_n`` rises
+can still end that way.
 
 2.8 TAP
 -------
@@ -394,21 +403,19 @@ selects the bypass register.
    ======  ===============  ======  ==========================================
 
 Data registers shift least significant bit first. The ``IDCODE``
-register captures the fields in the table below. Release 1.2 differs
-from release 1.1 in the version field alone, and the rest of this
-specification holds for both.
+register captures the fields in the table below.
 
 .. table:: IDCODE data register
 
-   ==========  ==================  ============  ============
-   Bits        Field               Release 1.1   Release 1.2
-   ==========  ==================  ============  ============
-   31 to 28    version             0x1           0x2
-   27 to 12    part number         0x00A7        0x00A7
-   11 to 1     manufacturer        0x000         0x000
-   0           fixed               1             1
-   31 to 0     whole register      0x100A7001    0x200A7001
-   ==========  ==================  ============  ============
+   ==========  ==================  ============
+   Bits        Field               Value
+   ==========  ==================  ============
+   31 to 28    version             0x2
+   27 to 12    part number         0x00A7
+   11 to 1     manufacturer        0x000
+   0           fixed               1
+   31 to 0     whole register      0x200A7001
+   ==========  ==================  ============
 
 The ``BIST_STATUS`` register captures the fields in the table below.
 
@@ -456,22 +463,28 @@ An access to any other address ends with ``apb_pslverr`` = 1 and reads
    0x30    ``ERR_FRAMING``     RC    0            runs aborted for a framing error
    ======  ==================  ====  ===========  ====================================
 
+Bits that the map does not list read 0, and writes to them are ignored.
+
 ``STATUS`` reads 0x00003F00 after reset. ``STATUS[0]`` is set, and
 ``GEOMETRY`` writes are refused, from the core cycle after a command's
 ``cmd_req`` transfer until the core cycle after its ``cmd_sts``
 transfer. The count in ``[21:16]`` includes the command from one core
-cycle later than ``[0]``. A read returns the state in the core
-cycle in which the core side performs the access. A write to a read-only
-register is ignored and ends without an error. The error counters are 16 bits
-wide in bits ``[15:0]`` and stop at 0xFFFF. Type RC means that any
-write clears the counter, whatever ``apb_pstrb`` holds. A clear and an
+cycle later than ``[0]`` and until the core cycle after its ``cmd_sts``
+transfer, as ``[0]``. A lane running BIST reads idle in ``[13:8]``
+unless it holds a run. A read returns the state in the core cycle in
+which the core side performs the access. A write to a read-only register
+is ignored and ends without an error. The error counters are 16 bits
+wide in bits ``[15:0]`` and stop at 0xFFFF. Type RC means that any write
+clears the counter, whatever ``apb_pstrb`` holds. A clear and an
 increment in the same core cycle leave the counter at 0.
 
 A write to ``GEOMETRY`` is refused with ``apb_pslverr`` = 1, and the
-register is unchanged, while a command is open, while BIST runs, or
-when the drive count is 0 or over 6 or the strip size is under 3 or
-over 16. A write to ``LANE_EN`` takes effect for runs issued after it.
-Runs already issued to a lane that is then disabled complete on it.
+register is unchanged, while a command is open, while BIST runs, or when
+the drive count is 0 or over 6 or the strip size is under 3 or over 16.
+The drive count and strip size are judged as the write would leave them,
+with the bytes that ``apb_pstrb`` leaves out unchanged. A write to
+``LANE_EN`` takes effect for runs issued after it. Runs already issued
+to a lane that is then disabled complete on it.
 
 5. Checks and errors
 ====================
@@ -504,11 +517,12 @@ sector's drive sector.
 A run is aborted at its first failing drive sector, counted in drive
 sector order. Its status is the set of failures found in the host
 sectors and the old sector of that drive sector. The lane sends the
-abort beat in place of that sector, then takes and drops the rest of
-the run's host beats and old sectors without further checks. Each
-register counter of a bit that is set in an aborted run's status counts
-up by one. The command's status (``cmd_sts_status``) is the OR of its
-runs' statuses.
+abort beat in place of that sector, then takes and drops the rest of the
+run's host beats and old sectors without further checks. Each register
+counter of a bit that is set in an aborted run's status counts up by one
+between the run's ``cmd_run`` transfer and 8 core cycles after its abort
+beat is accepted on ``dwr_``. The command's status (``cmd_sts_status``)
+is the OR of its runs' statuses.
 
 6. Memory BIST
 ==============
@@ -520,39 +534,40 @@ A start request comes from the TAP instruction ``BIST_START``. It is
 accepted only when no command is open, the command queue is empty and
 every lane is idle. A request at any other time is refused. It sets the
 refused bit and has no other effect. An accepted start clears done,
-refused, pass and every fail bit. From then until BIST is done
-``hst_tready`` and ``drd_tready`` stay low. ``cmd_req_ready`` falls one
-cycle after the start is accepted, so a command can still be taken in
-the first cycle of the run. That command's runs are issued, and their
-streams wait until BIST is done. The block takes no other command until
-then.
+refused, pass and every fail bit. A start decided in core cycle ``c``
+runs from cycle ``c + 1``. ``hst_tready`` and ``drd_tready`` are low
+from then for 2,564 core cycles, and ``cmd_req_ready`` is low from cycle
+``c + 2`` until BIST is done, so a command can still be taken in cycle
+``c + 1``. That command's runs are issued, and their streams wait until
+BIST is done. The block takes no other command until then.
 
 All lanes run March C- on their eight macros in parallel, at core
 speed, with solid backgrounds: up or down w0, up (r0, w1), up (r1, w0),
 down (r0, w1), down (r1, w0), up or down r0, with N = 256 words. A macro
 whose read data differs from the expected word at any read sets its
-fail bit. The run takes about 2,600 core cycles. The outcome of a start
-request, running or refused, is seen in the status registers within
-three ``jtag_tck`` cycles after the TAP leaves Update-DR. The status is seen in
-the ``BIST_STATUS`` data register and the ``STATUS``, ``BIST_FAIL0`` and
-``BIST_FAIL1`` registers.
+fail bit. The outcome of a start request, running or refused, is seen
+in the status registers within three ``jtag_tck`` cycles after the TAP
+leaves Update-DR. The status is seen in the ``BIST_STATUS`` data
+register and the ``STATUS``, ``BIST_FAIL0`` and ``BIST_FAIL1``
+registers.
 
 A lane that fails BIST is fenced off by clearing its bit in
 ``LANE_EN``. The block then keeps working on the other lanes.
 
 The TAP holds a start request until it sees the core domain's
 acknowledgement, and it holds one more start behind that one. Further
-starts while both are held are merged into the second. A start requested
-while the core domain is in reset (``core_rst_n`` low, or its
-synchroniser not yet released) is therefore neither accepted nor
-refused during the reset, and ``BIST_STATUS`` captures 0 meanwhile. The
-same holds for a start whose acknowledgement a core reset clears before
-the TAP has seen it. Cycles after the reset are counted from cycle 1,
-the first in which ``cmd_req_ready`` is high. The held start is decided
-in cycle 2 by the rule above, and its outcome is seen in ``STATUS`` from
-cycle 3 and in ``BIST_STATUS`` within three ``jtag_tck`` cycles after
-the reset ends. The table below gives the outcome by the cycle from which
-a command is presented.
+starts while both are held are merged into the second. A start that the
+TAP holds when ``jtag_trst_n`` falls is either decided as usual or
+dropped. A start requested while the core domain is in reset
+(``core_rst_n`` low, or its synchroniser not yet released) is therefore
+neither accepted nor refused during the reset, and ``BIST_STATUS``
+captures 0 meanwhile. The same holds for a start whose acknowledgement a
+core reset clears before the TAP has seen it. Cycles after the reset are
+counted from cycle 1, the first in which ``cmd_req_ready`` is high. The
+held start is decided in cycle 2 by the rule above, and its outcome is
+seen in ``STATUS`` from cycle 3 and in ``BIST_STATUS`` within three
+``jtag_tck`` cycles after the reset ends. The table below gives the
+outcome by the cycle from which a command is presented.
 
 .. table:: Start held over a core reset
 
@@ -632,8 +647,10 @@ resource.
    an acknowledgement of a run whose   kept, but the run's slot is not reused and
    last beat has not been accepted on  its command's status is not sent before
    ``dwr_`` (section 2.5 forbids it)   the last beat is accepted
-   an old sector that arrives after    taken and dropped, and the lane is idle
-   its run was aborted                 once it has taken the last beat
+   an old sector that arrives after    taken and dropped, and the lane reads idle
+   its run was aborted                 at most 700 core cycles after it has taken
+                                       the run's last beat and its abort beat has
+                                       been accepted
    host beats for a lane with no run   two beats are taken and held and
    waiting for ingress                 ``hst_tready`` then stays low. They start
                                        the next run issued to that lane
@@ -662,10 +679,12 @@ resource.
 
 The dispatcher chooses the lane of each run from the enabled lanes with a
 free run slot, round robin. The choice is free for a testbench, which
-must follow ``cmd_run_lane``. Each lane holds up to four issued runs that
-wait for ingress, one in ingress and one in egress. Runs are issued in
-order. A run that waits (merge hazard, no free lane, no free run slot)
-holds back every later run.
+must follow ``cmd_run_lane``. Each lane holds up to eight issued runs:
+four that wait for ingress, one in ingress, and up to three that have
+finished ingress and wait for egress or are in it. Runs are issued in
+order. A run that waits (merge hazard, no free lane, no free run slot,
+or 16 earlier runs of its drive whose last beat has not been accepted
+on ``dwr_``) holds back every later run.
 
 8. Resets
 =========

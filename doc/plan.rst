@@ -28,8 +28,9 @@ the sizes and margins, the floorplan and the clocking.
 1.1 Lane
 --------
 
-A lane takes one run at a time in ingress and one in egress, and queues
-four more. The table below lists its units.
+A lane takes one run at a time in ingress and one in egress, queues four
+more ahead of ingress and holds up to three that have finished it. The
+table below lists its units.
 
 .. table:: Lane units
 
@@ -103,9 +104,11 @@ keep six lanes busy with one-sector runs. The strip number has 61 bits at
 the smallest strip (8 sectors). Division by the drive count at four bits
 a cycle takes 16 cycles for each of the command's first and last strips,
 and runs of the previous command are issued meanwhile, so a run leaves at
-least every 30 cycles while runs are waiting. A command that finds the
-dispatcher idle waits for its own division and hazard check, up to 40
-cycles, before its first run.
+least every 30 cycles while runs are waiting, or 40 for a run merged at
+both ends, whose hazard check covers two sectors. A command that finds
+the dispatcher idle waits for its own division and hazard check before
+its first run, up to 40 cycles, or 48 when that run is merged at both
+ends.
 
 2.2 Buffers
 -----------
