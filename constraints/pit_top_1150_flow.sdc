@@ -63,8 +63,11 @@ set_input_delay {*}$core_outside -min 0.0                          $stopped
 # Resets
 # ---------------------------------------------------------------------
 # The three reset pins are asynchronous. Each reaches the clear pins of
-# its synchronisers and of the TAP within one core period, so that a
-# release reaches every first stage in the same cycle.
+# its synchronisers and of the TAP within one core period. The bound
+# holds each arrival alone and not their spread, so a release can reach
+# two first stages on either side of a clock edge. Every port is
+# therefore opened from the synchroniser whose output resets the logic
+# behind it, never from a synchroniser of its own.
 set reset_pins [get_ports {core_rst_n apb_presetn jtag_trst_n}]
 set_max_delay -ignore_clock_latency -from $reset_pins -to [all_registers -async_pins] 869.0
 

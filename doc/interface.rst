@@ -678,7 +678,9 @@ resource.
    ==================================  ==========================================
 
 The dispatcher chooses the lane of each run from the enabled lanes with a
-free run slot, round robin. The choice is free for a testbench, which
+free run slot. It takes the lane whose runs that have not ended on its
+``dwr_`` port hold the fewest drive sectors, each run counted as 15 at
+most, and goes round robin among lanes that hold equally many. The choice is free for a testbench, which
 must follow ``cmd_run_lane``. Each lane holds up to eight issued runs:
 four that wait for ingress, one in ingress, and up to three that have
 finished ingress and wait for egress or are in it. Runs are issued in
@@ -695,10 +697,13 @@ on ``dwr_``) holds back every later run.
 Each reset is asserted asynchronously. The core and APB resets pass
 through two-stage synchronisers whose output falls with the pin and
 rises on the second clock edge after the pin is released. Every other
-flip-flop resets synchronously on that output. Every ready and valid
-output, and ``apb_pready``, is forced low while the output of its
-domain's synchroniser is low, so no port accepts or offers a transfer
-while the logic behind it is in reset. The table below states what a
+flip-flop resets synchronously on that output, but for the core domain's
+port enables, which it clears directly. Every ready and valid output,
+and ``apb_pready``, is forced low while the output of its domain's
+synchroniser is low, so no port accepts or offers a transfer while the
+logic behind it is in reset. The ready and valid outputs of the host,
+drive and command ports open on the core edge after the core
+synchroniser's output rises. The table below states what a
 reset of one domain alone does.
 
 .. table:: Reset of one domain
@@ -795,8 +800,9 @@ partition's own timing. All are on ``core_clk``. The lane's
    ``cpl_out``            out   544    ``cpl_in`` one cycle later
    =====================  ====  =====  ========================================
 
-The lane raises ``done_valid`` in the cycle in which its run's last beat
-(end of run or abort) is accepted on ``dwr_``. ``run_ready`` is high while
+The lane raises ``done_valid`` in the cycle after the one in which its
+run's last beat (end of run or abort) is accepted on ``dwr_``, and
+``lane_idle`` stays low until that beat is accepted. ``run_ready`` is high while
 fewer than four runs wait for ingress. ``drd_tready`` is low while no
 held run still expects an old sector. ``lane_idle`` stays low after an
 abort until the run's remaining host beats and old sectors have been

@@ -283,7 +283,11 @@ period of the faster clock.
 The core and APB resets pass through two-stage synchronisers of
 asynchronous-reset flops. The output falls with the pin and rises on the
 second clock edge after release. In ``test_mode`` the synchronisers are
-bypassed, so the tester drives the reset directly.
+bypassed, so the tester drives the reset directly. The core domain's
+ports open from enable registers that the core synchroniser's output
+clears and that are set on the next core edge after it rises, so no
+port opens before the slices behind it, which reset on the same output,
+have left reset.
 
 The minimum core reset length follows from the APB crossing. The APB
 side sees the core reset through two ``apb_pclk`` stages (up to 30 ns),

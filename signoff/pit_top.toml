@@ -126,6 +126,16 @@ to     = ["*_reset_sync.stage*", "*_reset_apb_sync.stage*"]
 modes  = ["func", "mbist"]
 reason = "asynchronous assertion, release through two-stage reset synchronisers"
 
+# The core domain's port enables are cleared by the core synchroniser's
+# output, which falls with the pin, and set on the core edge after it
+# rises, so their release is synchronous to core_clk.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["*_port_open*"]
+modes  = ["func", "mbist"]
+reason = "assertion clears the port enables through the core synchroniser's output; release follows that output by one core edge"
+
 # Every other register resets synchronously on a synchroniser's output,
 # which falls with the pin, so an assertion reaches their reset logic
 # without a clock. The minimum reset lengths (interface section 8.2)
