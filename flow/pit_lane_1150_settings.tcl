@@ -10,11 +10,6 @@ source flow/pit_lane_settings.tcl
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
-# Layout repair may size and swap the scan flops. Synthesis gives the
-# completion stage x1 flops, which drive the bus 80 um to the east pins
-# with a 284 ps slew; at 869 ps that path led the routed lane.
-set layout_may_use {SDFHx*_ASAP7_75t_*}
-
 # Repair before routing keeps more in hand: after global routing, the
 # legal placement and the new routes took 50 ps from a repair that had
 # reached +15 ps.

@@ -113,6 +113,12 @@ set macro_candidates 6
 set hold_margin   10.0
 set setup_margin  5.0
 
+# Layout repair may size and swap the scan flops. Synthesis gives the
+# completion stage x1 flops, which drive the bus about 80 um to the east
+# pins; with them the routed lane was left with eight slews of up to
+# 418 ps against the 320 ps limit, whose buffers cost 175 ps of setup.
+set layout_may_use {SDFHx*_ASAP7_75t_*}
+
 # ---------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------
