@@ -110,6 +110,16 @@ the dispatcher idle waits for its own division and hazard check before
 its first run, up to 40 cycles, or 48 when that run is merged at both
 ends.
 
+Each drive's runs go to its home lanes (lane ``d`` for drive ``d`` with
+six drives), and a run waits for a home lane with a free run slot
+unless another lane is down to two drive sectors of work. Each drive
+channel serves its runs in issue order, and each lane its own, so a run
+given to a lane that is not a home lane waits on the channel for the
+home lane's earlier runs and holds up the lane's later runs on their
+drives. Commands whose runs differ in length, seven strips on six
+drives for one, then fall to 360 to 430 cycles per drive sector per
+lane, where the home lanes hold 260.
+
 2.2 Buffers
 -----------
 
