@@ -65,8 +65,11 @@ module pit_run_end (
     // Completions waiting for the port, in drive order
     // =================================================================
 
-    // Each drive's write slice holds two beats and the port's end comes
-    // two cycles late, so no more than four ended runs of one drive wait.
+    // A completion waits from the third cycle after its last beat entered
+    // the drive's write slice to the second after the beat left it. Every
+    // waiting run's last beat was therefore in the slice two cycles ago,
+    // and the slice holds two beats, so no more than two runs of one drive
+    // wait.
     for (genvar d = 0; d < 6; d++) begin : g_drive
         logic       push;
         logic [9:0] push_data;
@@ -84,7 +87,7 @@ module pit_run_end (
 
         pit_fifo #(
             .WIDTH (10),
-            .DEPTH (4)
+            .DEPTH (2)
         ) u_waiting (
             .clk         (clk),
             .rst_n       (rst_n),
