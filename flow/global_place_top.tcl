@@ -6,6 +6,22 @@
 source flow/open.tcl
 
 # ---------------------------------------------------------------------
+# Lane resets
+# ---------------------------------------------------------------------
+# The lanes' core_rst_n pins take a buffer and a net of their own from
+# the core synchroniser's output, ahead of the reset tree of the top's
+# registers. Left on that tree, lane 2's pin, 60 um from the
+# synchroniser, stood behind twelve of its repeaters and missed setup
+# by 27 ps at 943 ps. The buffer is kept from the repair in timing-driven
+# placement, which otherwise takes it out and joins the pins to the tree
+# again.
+set lane_reset_pins [get_pins -of_objects [get_cells $lane_names] -filter "name == core_rst_n"]
+set lane_reset_net  [get_nets -of_objects [lindex $lane_reset_pins 0]]
+set lane_reset_cell [insert_buffer -buffer_cell $lane_reset_buffer -net $lane_reset_net \
+    -load_pins $lane_reset_pins -buffer_name lane_reset -net_name lane_reset]
+set_dont_touch $lane_reset_cell
+
+# ---------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------
 global_placement -timing_driven -density $place_density

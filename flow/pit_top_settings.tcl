@@ -93,3 +93,4 @@ set clock_layer   M5
 # ---------------------------------------------------------------------
 set place_density 0.60
 set routing_layers M2-M7
+set lane_reset_buffer BUFx12f_ASAP7_75t_R
