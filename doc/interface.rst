@@ -683,13 +683,12 @@ The dispatcher chooses the lane of each run from the enabled lanes with a
 free run slot. The home lanes of drive ``d`` are the lanes ``l`` for which
 ``l - d`` is a multiple of ``D`` (lane ``d`` alone with six drives). A
 lane's work is the drive sectors of its runs whose last beat it has not
-yet sent on ``dwr_``, each run counted as 15 at most. A run goes to the
-home lane of its drive with a free run slot and the least work. While
-no home lane has a free run slot, the run waits, unless a lane with a
-free run slot has a work of two or less, which then takes it (the one
-with the least work). A run whose drive has no enabled home lane goes to
-the enabled lane with a free run slot and the least work. Lanes of equal
-work are taken round robin. The choice is free for a testbench, which
+yet sent on ``dwr_``, each run counted as three at most. A run goes to a
+home lane of its drive with a free run slot. While no home lane has a
+free run slot, the run waits, unless a lane with a free run slot has a
+work of two or less, which then takes it. A run whose drive has no
+enabled home lane goes to any enabled lane with a free run slot. Where
+several lanes may take a run, they are taken round robin. The choice is free for a testbench, which
 must follow ``cmd_run_lane``. Each lane holds up to eight issued runs:
 four that wait for ingress, one in ingress, and up to three that have
 finished ingress and wait for egress or are in it. Runs are issued in
