@@ -157,6 +157,7 @@ repair_timing -setup -setup_margin $setup_margin
 with_delay_cells {
     repair_hold_misses $hold_margin
 }
+fence_bus_columns
 detailed_placement
 check_placement
 

@@ -15,10 +15,12 @@ source flow/bus_column_top.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
+fence_bus_columns
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+fence_bus_columns
 detailed_placement
 check_placement
 check_bus_columns

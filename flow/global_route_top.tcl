@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 with_delay_cells {
     repair_hold_misses 0.0
 }
+fence_bus_columns
 detailed_placement
 check_placement
 

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+fence_bus_columns
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
