@@ -507,6 +507,34 @@ checks:
 .PHONY: checks $(CHECKS)
 
 # ---------------------------------------------------------------------
+# Late core synchroniser
+# ---------------------------------------------------------------------
+# The testbench inside a bench that holds the core synchroniser's first
+# stage one edge longer at each release (tb/README.rst section 5). It
+# reaches inside the design, so the sign-off's bench does not run it.
+RESET_SKEW      := $(BUILD)/reset_skew
+RESET_SKEW_RUNS := reset_release resets
+
+bench-reset-skew:
+	@mkdir -p $(RESET_SKEW)
+	@failed=0; \
+	for run in $(RESET_SKEW_RUNS); do \
+	    case $$run in resets) args="+test=resets +seed=1";; *) args="+test=$$run";; esac; \
+	    $(SIMULATOR) sim +incdir+tb --timescale 1ns/1ps --top pit_top_reset_skew_tb --seed 1 \
+	        tb/pit_tb_pkg.sv $(TOP_SOURCES) $(wildcard tb/models/*.sv) tb/pit_top_tb.sv \
+	        tests/top/pit_top_reset_skew_tb.sv $$args +period_ns=0.943 > $(RESET_SKEW)/$$run.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(RESET_SKEW)/$$run.log; then \
+	        echo "pass  $$run: $$(grep -E 'passed, [0-9]+ failed' $(RESET_SKEW)/$$run.log)"; \
+	    else \
+	        echo "FAIL  $$run (exit $$status)"; grep -m5 'CHECK FAIL' $(RESET_SKEW)/$$run.log; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: bench-reset-skew
+
+# ---------------------------------------------------------------------
 # SRAM clock arrival
 # ---------------------------------------------------------------------
 # The routed lane's SRAM clock pins against the registers' mean arrival,
@@ -648,7 +676,7 @@ record:
 SIGNOFF := signoff run -j $(THREADS)
 CI_LOG  := $(BUILD)/ci
 
-CI_STEPS := ci-model ci-design-top ci-design-lane ci-lane-flow ci-lane-equivalence \
+CI_STEPS := ci-model ci-design-top ci-design-lane ci-reset-skew ci-lane-flow ci-lane-equivalence \
             ci-lane-layout ci-lane-early ci-top-early ci-grade-lane-early ci-grade-top-early
 
 ci:
@@ -672,6 +700,8 @@ ci-design-top:
 
 ci-design-lane:
 	$(SIGNOFF) signoff/pit_lane.toml --only lock,design,bench --out $(BUILD)/signoff/pit_lane.design
+
+ci-reset-skew: bench-reset-skew
 
 ci-lane-flow: lane-check
 
