@@ -27,11 +27,13 @@ The table below lists the findings of the first review.
    R1    One run per lane: an aligned one-sector run      serious   Two runs per lane (ingress and egress) with         Testbench ``workload``: ``sector_cycles`` and
          closes at cycle 520, so the next starts there,             per-buffer state, and a queue of four runs ahead    ``merged_sector_cycles`` on one-sector and long
          520 cycles per sector                                      of ingress (interface section 7); 32 open           runs, in commands of one run and of several,
-                                                                    commands, so that commands of one run each          each at most 260
-                                                                    keep six lanes busy (interface section 2.5)
+                                                                    commands, so that commands of one run each          each at most 260, also on commands whose runs
+                                                                    keep six lanes busy (interface section 2.5)         differ in length
    R2    A bit-serial divider takes 61 cycles per         serious   Division four bits a cycle by a remainder table,    Unit bench of the divider for D = 1 to 6 and
          command, so one-sector commands feed only                  overlapped with the previous command's runs         random 61-bit strip numbers; testbench
          4.3 lanes                                                                                                      assertion of a run at least every 30 cycles
+                                                                                                                        while a lane that may take it (interface
+                                                                                                                        section 7) has a free run slot
    R3    Command B head-merges sector P that command A    serious   Unacknowledged runs are held in a table and a       Testbench case of back-to-back unaligned writes
          tail-merges; B's early read writes A's chunks              merged sector that hits one holds the new run       with a DMA that delays acknowledgements and
          back with stale data                                       until the acknowledgement                           serves reads early
@@ -41,7 +43,8 @@ The table below lists the findings of the first review.
    R5    TRST with TCK stopped leaves the TAP in its      serious   Asynchronous TRST, both synchroniser stages         Testbench reset runs: TRST with TCK stopped,
          power-up state; a ready output is still high               cleared asynchronously, every ready and valid       each reset alone in mid-traffic with readies
          one edge after the reset pin falls                         output gated by the synchroniser output             checked, an access in the first cycle after
-                                                                                                                        release
+                                                                                                                        release; the bench with a late core
+                                                                                                                        synchroniser (``make bench-reset-skew``)
    R6    The TAP has no clock in shift mode, so its       serious   ``jtag_tck`` is constrained in every mode           ``signoff run --early`` of ``pit_top`` in every
          flops and inputs are unconstrained                                                                             mode, in CI
    R7    A BIST start during traffic overwrites a         serious   A start is accepted only when the block is idle,    Testbench BIST run: a start in mid-run is
