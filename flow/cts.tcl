@@ -58,19 +58,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A level's settings may stand the SRAM's buffer over the nearest
-# pair of M5 supply straps instead of on the tree buffer, so that
-# its current reaches the straps' via stacks over the shortest
-# rails. Each choice is timed where the buffer will stand.
+# A level's settings may stand the SRAM's buffer over a pair of M5
+# supply straps instead of on the tree buffer, so that its current
+# reaches the straps' via stacks over the shortest rails. It takes the
+# pair next to the one that the tree buffer draws from, on the far side,
+# since beside a tree buffer on one pair an SRAM's buffer drew 3.04 mV
+# (0.48%) on the VDD rail between them. Each choice is timed where the
+# buffer will stand.
 proc buffer_place {buffer anchor} {
     global macro_buffer_at_strap block m5_offset m5_pitch m5_width m5_spacing
     set x [[$anchor getBBox] xMin]
     set y [[$anchor getBBox] yMin]
     if {[info exists macro_buffer_at_strap] && $macro_buffer_at_strap} {
-        set first [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu [expr {$m5_offset + $m5_width + $m5_spacing / 2.0}]]}]
-        set pitch [ord::microns_to_dbu $m5_pitch]
-        set half  [expr {[[$buffer getMaster] getWidth] / 2}]
-        set x [expr {$first + round(double($x + $half - $first) / $pitch) * $pitch - $half}]
+        set first  [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu [expr {$m5_offset + $m5_width + $m5_spacing / 2.0}]]}]
+        set pitch  [ord::microns_to_dbu $m5_pitch]
+        set half   [expr {[[$buffer getMaster] getWidth] / 2}]
+        set centre [expr {([[$anchor getBBox] xMin] + [[$anchor getBBox] xMax]) / 2}]
+        set pair   [expr {round(double($centre - $first) / $pitch)}]
+        if {$centre >= $first + $pair * $pitch} {
+            incr pair -1
+        } else {
+            incr pair
+        }
+        set x [expr {$first + $pair * $pitch - $half}]
     }
     $buffer setLocation $x $y
 }
