@@ -506,11 +506,10 @@ FF. The README compares each with its measured figure.
 9.1 What changes
 ----------------
 
-The grade is release 1.2 closed at a core period of 869 ps (1.15 GHz)
-instead of 943 ps. Its function, RTL and testbench are release 1.2's
-(release 1.1's sources with the patches in ``eco/``, as ``make
-eco-sources`` copies them), and so are the lane's footprint, the top's
-outline and lane places, the pins, the grid and the scan structure.
+The grade is the design closed at a core period of 869 ps (1.15 GHz)
+instead of 943 ps. Its function, RTL and testbench are those of the
+1.06 GHz design, and so are the lane's footprint, the top's outline and
+lane places, the pins, the grid and the scan structure.
 Only ``core_clk`` changes, in func and mbist; ``scan_clk``, ``apb_pclk``
 and ``jtag_tck`` keep their periods, so the lane's shift mode keeps its
 constraints file. A core path has 869 - 28 = 841 ps, less the late
