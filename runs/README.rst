@@ -90,12 +90,27 @@ router moved four neighbours, and the second, the layout of release
    bdaa60c    pit_top    global route    +17.8       0            --          --         --    --
    bdaa60c    pit_top    routed, ECO     +9.6        0            +10.4       --         0     --
    bdaa60c    pit_top    hold stage      +9.7        0            --          --         0     10,769
+   f9fe72b    pit_top    global route    -241.5      <0           --          --         --    --
+   f76557f    pit_top    routed, final   -26.8       -47.7        +8.6        --         0     --
+   c989b2e    pit_top    clock tree      stopped     --           --          --         --    --
+   01723c2    pit_lane   routed, final   +8.4        0            +10.1       --         0     --
+   bb5100a    pit_top    routed, final   +1.8        0            +3.2        --         0     --
+   c510906    pit_lane   routed, final   +20.1       0            +14.4       --         0     --
+   c510906    pit_top    routed, final   +0.1        0            +8.5        --         0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The rows at bbc3ecb and bdaa60c are the 1.15 GHz grade (``make
 GRADE=1150``, 869 ps): the lane of its run 10 and the top of its run 10,
 with the flow's timing and the sign-offs' cell areas. Their earlier
 runs, which decided the grade's settings, are in ``grade_1150.rst``.
+
+The rows from f9fe72b are layouts of the repaired RTL, with the flow's
+timing (``rate_run_end_reset.rst``). The top of c989b2e stopped at its
+clock tree with two completion-bus bits off their column. The rows at
+01723c2 and bb5100a (1.06 GHz) and at c510906 (1.15 GHz) are the layouts
+of ``66de0b7`` that were signed off; their sign-off figures are in the
+README. A whole ``make signoff`` of the four configurations of
+``66de0b7`` was not run.
 
 A whole ``make signoff`` of both grades builds five layouts and signs
 off five configurations. Release 1.2's run of three took 3 h 01 min,
@@ -146,4 +161,5 @@ The records below each cover a run that decided something.
    ``release_1.3.rst``         clean-clone ``make signoff`` of release 1.3, five configurations
    ``handoff_readback.txt``    hand-off views read back against the netlists
    ``grade_1150.rst``          the 1.15 GHz grade's lane and top runs
+   ``rate_run_end_reset.rst``  the rate, run-end and reset repairs and layouts
    ==========================  ================================================
