@@ -14,6 +14,12 @@ read_modes
 # stage after it repairs what sign-off's parasitics still show.
 set rules $::env(KIT_DIR)/rcx_patterns.rules
 set eco_hold_margin 3.0
+extract_exact $rules
+write_spef $build/$stage.start.spef
+foreach scene {slow fast shift_slow shift_fast} {
+    read_spef -corner $scene $build/$stage.start.spef
+}
+read_budgets
 with_delay_cells {
     repair_routed $eco_rounds $eco_hold_margin $rules $route_time_limit
 }

@@ -30,6 +30,7 @@ write_spef $build/$stage.spef
 foreach scene {slow fast shift_slow shift_fast} {
     read_spef -corner $scene $build/$stage.spef
 }
+read_budgets
 report_stage
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

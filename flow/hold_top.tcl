@@ -15,6 +15,7 @@ read_modes
 foreach scene {slow fast shift_slow shift_fast} {
     read_spef -corner $scene $build/$::env(FLOW_FROM).rcx.spef
 }
+read_budgets
 report_stage
 
 # ---------------------------------------------------------------------

@@ -76,6 +76,18 @@ proc read_modes {} {
     set_mode func
 }
 
+# The port budgets count from the registers' mean clock arrival, which
+# the constraints take when they are read. Read before the parasitics,
+# as read_modes does, it stood 15 ps earlier than sign-off's at the
+# 1.15 GHz top's host inputs, since sign-off reads the parasitics first.
+# The routed stages read the func constraints again once they have the
+# parasitics.
+proc read_budgets {} {
+    set_mode func
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # ---------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------

@@ -105,3 +105,13 @@ the synchroniser, kept through timing-driven placement. The next build
 stopped at the clock tree with two completion-bus hold buffers
 legalised into the strip. The bus cells are now fenced into their
 columns before each legal placement.
+
+The 1.15 GHz top met setup by 0.1 ps in the flow, and its first
+sign-off run missed by 15.5 ps on 243 host-input endpoints
+(``hst_tdata[493]`` to host slice 3, SS). The input budgets count from
+the registers' mean clock arrival, which the flow's extraction put at
+503 ps and the sign-off's at 518 ps. The worst path carries 116 ps of
+hold cells and still had 37 ps of hold slack at FF in the flow. Raising
+the setup uncertainty of func for the routed repair alone, from 28 to
+48 ps, left the layout as it was (the repair's start read +2.9 ps as
+before), so the change was not kept.
