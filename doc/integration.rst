@@ -480,48 +480,56 @@ the LEF puts them.
 9. Limitations and open items
 =============================
 
-The block is not signed off. In the release run the lane gives SIGNOFF
-PASS in all three modes, and the top gives SIGNOFF OPEN with 29 checks
-passed and ``drc`` open on its ``tool:`` row alone
-(``runs/release_1.2.rst``).
+The block is not signed off. The lanes of both grades give SIGNOFF PASS
+in all three modes. The tops give SIGNOFF OPEN at best, with ``drc``
+open on its ``tool:`` row, and the 1.15 GHz top also misses setup by
+3.3 ps on a shift path that func and mbist time (README, targets
+tables).
 
 The table below lists each open row of ``signoff/pending``.
 
 .. table:: Open sign-off items
 
-   ================================  =================================================================
-   Item                              Figure and reason
-   ================================  =================================================================
-   ``pit_top:drc:rule/M4.W.3``,      2,796 markers in each top run, all on SRAM supply pins; on the
-   ``pit_top_eco:drc:rule/M4.W.3``   top of release 1.0 another window draw (``--seed 2``) gave
-                                     2,984, all on SRAM supply pins. The SRAM cells are empty
-                                     (section 8). The lane's sign-off draws their LEF pins, the top's
-                                     does not, so the lanes' M4 via enclosures on those pins stand
-                                     alone, at a width that the rule forbids. Naming the SRAM's
-                                     LEF and Liberty at the top changed nothing. This is a fault of the sign-off command, and
-                                     ``scripts/check_sram_pins.py`` (``make checks-sram-pins``) places
-                                     every marker on an SRAM supply pin. With the real SRAM layout
-                                     merged the enclosures join the pins.
-   ``lane_macro_clock``              Two of each lane's upper SRAMs are clocked 0.2 and 5.3 ps after
-                                     the registers' mean arrival instead of about 40 ps before it
-                                     (routed, SS). Hold repair covers their inputs and the lane signs
-                                     off.
-                                     Three layouts that moved them early were not kept
-                                     (``runs/lane_macro_clock.rst``). The kept layout meets every
-                                     port budget of the lane.
-   ================================  =================================================================
+   ==================================  ===============================================================
+   Item                                Figure and reason
+   ==================================  ===============================================================
+   ``pit_top:drc:rule/M4.W.3``,        M4.W.3 markers in each top run, all on SRAM supply pins. The
+   ``pit_top_1150:drc:rule/M4.W.3``    SRAM cells are empty (section 8). The lane's sign-off draws
+                                       their LEF pins, the top's does not, so the lanes' M4 via
+                                       enclosures on those pins stand alone, at a width that the rule
+                                       forbids. Naming the SRAM's LEF and Liberty at the top changed
+                                       nothing. This is a fault of the sign-off command, and
+                                       ``scripts/check_sram_pins.py`` (``make checks-sram-pins``)
+                                       places every marker on an SRAM supply pin. With the real SRAM
+                                       layout merged the enclosures join the pins.
+   ``lane_macro_clock``                The upper SRAM of each lane's odd column is clocked 6.8 ps
+                                       (1.06 GHz) and 0.1 ps (1.15 GHz) ahead of the registers' mean
+                                       arrival instead of about 40 ps (routed, SS). Three layouts
+                                       that moved them early were not kept
+                                       (``runs/lane_macro_clock.rst``).
+   ``grade_lane_hold_area``            Hold buffers take 8.43% of the 1.15 GHz lane's cell area,
+                                       against under 8%.
+   ``pit_top_1150:slack:setup``        -3.3 ps in func and mbist at SS on four endpoints from the
+   (func and mbist), and               top's lockup latch to lane 0's ``scan_in[0]``, a shift path
+   ``flat_timing_1150``                that these modes time with ``scan_en`` at 0; flat timing
+                                       gives -5.1 ps on the same hop, which lies inside the block.
+                                       With ``scan_en`` at 0 the lane's first scan flop takes its
+                                       functional input, so the hop carries no data outside shift.
+   ==================================  ===============================================================
 
 The drive DMA bounds the merged rate (interface specification, section
 2.4). The rate of one drive sector per 260 cycles per lane holds for
 plain and merged sectors, for commands of one run as well as of
-several, while the drive DMA's read latency and acknowledgement latency
+several, whose runs may differ in length, since each drive's runs stay
+on its home lanes (interface specification, section 7), while the drive DMA's read latency and acknowledgement latency
 add up to at most 700 core cycles (660 ns). The read latency counts from
 a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
 sector, and the acknowledgement latency from the acceptance of the run's
 last beat on ``dwr_`` to its ``cmd_ack_valid``. Commands of one run,
 each merging one drive sector, set the bound. The block has 32 run
 slots, one for each value of the 5-bit ``cmd_run_id``, and every run
-holds one from its ``cmd_run`` transfer to its acknowledgement. Each
+holds one from its ``cmd_run`` transfer until it is acknowledged and its
+last beat has been accepted on ``dwr_``. Each
 such run also reads a whole old sector before its drive sector can
 leave. With longer latencies the next run waits for a free slot and the
 rate falls (``runs/command_depth.rst``: 283 cycles at a read latency of

@@ -115,3 +115,11 @@ hold cells and still had 37 ps of hold slack at FF in the flow. Raising
 the setup uncertainty of func for the routed repair alone, from 28 to
 48 ps, left the layout as it was (the repair's start read +2.9 ps as
 before), so the change was not kept.
+
+With the budgets read after the parasitics in the routed stages
+(``46747fa``), the 1.06 GHz top met setup at sign-off (its one host
+input that had missed by 0.7 ps now meets), and the 1.15 GHz top met its
+host inputs but missed by 3.3 ps on four endpoints from the top's
+lockup latch ``scan_lockup_0`` to lane 0's ``scan_in[0]``, a shift path
+that func and mbist time with ``scan_en`` at 0; flat timing gives
+-5.1 ps on the same hop. It is listed in ``signoff/pending``.
