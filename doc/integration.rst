@@ -520,9 +520,11 @@ The table below lists each open row of ``signoff/pending``.
 The drive DMA bounds the merged rate (interface specification, section
 2.4). The rate of one drive sector per 260 cycles per lane holds for
 plain and merged sectors, for commands of one run as well as of
-several, whose runs may differ in length, since each drive's runs stay
-on its home lanes (interface specification, section 7), while the drive DMA's read latency and acknowledgement latency
-add up to at most 700 core cycles (660 ns). The read latency counts from
+several, whose runs may differ in length, with one to six drives and
+with lanes fenced off, since each drive's runs stay on its home lanes
+(interface specification, section 7), while the drive DMA's read
+latency and acknowledgement latency add up to at most 700 core cycles
+(660 ns). The read latency counts from
 a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
 sector, and the acknowledgement latency from the acceptance of the run's
 last beat on ``dwr_`` to its ``cmd_ack_valid``. Commands of one run,

@@ -306,13 +306,14 @@ transfer, and ``cmd_req_ready`` stays low while 32 are open.
 A lane has a free run slot while fewer than four of its runs wait for
 ingress. A run waits for ingress until the lane has taken every host
 beat of its earlier runs. While ``cmd_run_ready`` is high, a lane that
-may take the next run has a free run slot (a home lane of its drive, a
-lane with a work of two or less, or any enabled lane for a drive
-without an enabled home lane, section 7), no hazard holds the next run
-and fewer than 16 earlier runs of its drive have a last beat not yet
-accepted on ``dwr_``, a descriptor follows the previous one within 30
-cycles, or 40 when the run is merged at both ends, as long as runs are
-waiting to be issued. A command that reaches an idle dispatcher, with
+may take the next run has a free run slot (a home lane of its drive, or
+any enabled lane while fewer lanes than drives are enabled, section 7),
+no hazard holds the next run, fewer than 16 earlier runs of its drive
+have a last beat not yet accepted on ``dwr_``, and, for a run that
+reads old sectors, fewer than 16 earlier runs of its drive read old
+sectors that their lanes have not yet taken, a descriptor follows the previous one within 30 cycles, or
+40 when the run is merged at both ends, as long as runs are waiting to
+be issued. A command that reaches an idle dispatcher, with
 no run waiting, gets its first descriptor within 40 cycles of its
 ``cmd_req`` transfer, or 48 when that run is merged at both ends, the
 time to divide its strip numbers and check its hazards.
@@ -679,23 +680,24 @@ resource.
    one core cycle                      up to six in one cycle
    ==================================  ==========================================
 
-The dispatcher chooses the lane of each run from the enabled lanes with a
-free run slot. The home lanes of drive ``d`` are the lanes ``l`` for which
-``l - d`` is a multiple of ``D`` (lane ``d`` alone with six drives). A
-lane's work is the drive sectors of its runs whose last beat it has not
-yet sent on ``dwr_``, each run counted as three at most. A run goes to a
-home lane of its drive with a free run slot. While no home lane has a
-free run slot, the run waits, unless a lane with a free run slot has a
-work of two or less, which then takes it. A run whose drive has no
-enabled home lane goes to any enabled lane with a free run slot. Where
-several lanes may take a run, they are taken round robin. The choice is free for a testbench, which
-must follow ``cmd_run_lane``. Each lane holds up to eight issued runs:
-four that wait for ingress, one in ingress, and up to three that have
+The dispatcher chooses the lane of each run from the enabled lanes with
+a free run slot. The rank of an enabled lane is the number of enabled
+lanes below it. The home lanes of drive ``d`` are the enabled lanes
+whose rank modulo ``D`` is ``d``, which is lane ``d`` alone with six
+drives and every lane enabled. While at least ``D`` lanes are enabled,
+every drive has a home lane, and a run goes to a home lane of its drive
+with a free run slot, or waits until one has a free run slot. While
+fewer than ``D`` lanes are enabled, a run goes to any enabled lane with
+a free run slot. Where several lanes may take a run, they are taken
+round robin. The round-robin order is free for a testbench, which must
+follow ``cmd_run_lane``. Each lane holds up to eight issued runs: four
+that wait for ingress, one in ingress, and up to three that have
 finished ingress and wait for egress or are in it. Runs are issued in
 order. A run that waits (merge hazard, no lane that may take it with a
-free run slot, no free run slot of the 32, or 16 earlier runs of its
-drive whose last beat has not been accepted on ``dwr_``) holds back
-every later run.
+free run slot, no free run slot of the 32, 16 earlier runs of its drive
+whose last beat has not been accepted on ``dwr_``, or, for a run that
+reads old sectors, 16 earlier runs of its drive that read old sectors
+whose lanes have not yet taken all of them) holds back every later run.
 
 8. Resets
 =========

@@ -110,15 +110,20 @@ the dispatcher idle waits for its own division and hazard check before
 its first run, up to 40 cycles, or 48 when that run is merged at both
 ends.
 
-Each drive's runs go to its home lanes (lane ``d`` for drive ``d`` with
-six drives), and a run waits for a home lane with a free run slot
-unless another lane is down to two drive sectors of work. Each drive
-channel serves its runs in issue order, and each lane its own, so a run
-given to a lane that is not a home lane waits on the channel for the
-home lane's earlier runs and holds up the lane's later runs on their
-drives. Commands whose runs differ in length, seven strips on six
-drives for one, then fall to 360 to 430 cycles per drive sector per
-lane, where the home lanes hold 260.
+Each drive channel serves its runs in issue order, and each lane its
+own, so a run given to a lane that does not hold its drive's earlier
+runs waits on the channel behind them and holds up the lane's later
+runs on their drives. Each drive's runs therefore go to its home lanes,
+the enabled lanes whose rank among the enabled lanes equals the drive
+modulo the drive count, and a run waits for a home lane with a free run
+slot. Ranking the enabled lanes gives every drive a home lane whenever
+at least as many lanes as drives are enabled, so a fenced lane moves
+its drive to another lane rather than spreading it. With fewer enabled
+lanes than drives, some lane would serve two drives at twice the load,
+so every run goes round robin to any enabled lane, and equal runs then
+reach each channel in issue order. Commands whose runs differ in length
+on fewer lanes than drives are the one case where neither choice holds
+the lane rate.
 
 2.2 Buffers
 -----------
