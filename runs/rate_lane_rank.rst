@@ -64,8 +64,9 @@ off at three, four, five and six drives, and with two lanes off at six
 drives. Before the repair the same cases gave up to 371.7 (lane 0 or
 5 off, eight-sector runs). Commands whose first run has two drive
 sectors and the rest one give 258.0 to 259.6 with two to five drives,
-and merged one-sector runs 258.0 with lane 0 or 3 off and 257.7 with
-four drives.
+and 257.9 to 259.8 with two to five drives and lane 0, 2 or 4 off
+(before: up to 353.5). Merged one-sector runs give 258.0 with lane 0
+or 3 off and 257.7 with four drives.
 
 4. Open: unequal runs on fewer lanes than drives
 ================================================

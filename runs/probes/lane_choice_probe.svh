@@ -4,7 +4,7 @@
 // =====================================================================
 
 // Included at the end of tb/pit_top_tb.sv in a scratch copy of the
-// testbench, with "probe" and "probe2" added to its run selection.
+// testbench, with "probe", "probe2" and "probe3" added to its run selection.
 // +dump prints every drive sector's cycle for lane_choice_slope.py.
 
   function automatic real block_figure(int busy, output int samples);
@@ -142,4 +142,19 @@
     fresh_case(4, 3, 6'h3F);
     for (int j = 0; j < 90; j++) send_range(base + 64'(16 * j + 1), 14);
     probe_phase("merged_d4", 4);
+  endtask
+
+  task automatic test_probe3();
+    bit [63:0] base = 64'h10_0000;
+    watchdog_us = 8000.0;
+    set_traffic(0, 0, 0, 0, 0, 1'b0);
+    ack_delay_min = 8; ack_delay_max = 8; read_latency = 100;
+    fresh_drives(POLICY_VALID);
+    for (int dd = 2; dd <= 5; dd++)
+      for (int off = 0; off < 6; off += 2) begin
+        fresh_case(dd, 3, 6'h3F & ~(6'd1 << off));
+        for (int i = 0; i < 44; i++) send_range(base + 64'(1920 * i + 8 * (i % dd)), 8 * dd + 8);
+        probe_phase($sformatf("unequal_d%0d_off%0d", dd, off), dd);
+        base += 64'h10_0000;
+      end
   endtask
