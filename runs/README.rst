@@ -97,6 +97,10 @@ router moved four neighbours, and the second, the layout of release
    bb5100a    pit_top    routed, final   +1.8        0            +3.2        --         0     --
    c510906    pit_lane   routed, final   +20.1       0            +14.4       --         0     --
    c510906    pit_top    routed, final   +0.1        0            +8.5        --         0     --
+   2906281    pit_top    global route    +18.4       0            -1.9        --         --    --
+   2906281    pit_top    routed, final   +7.1        0            +9.3        --         0     --
+   2906281    pit_top    global route    +0.3        0            -2.0        --         --    --
+   2906281    pit_top    routed, final   -9.5        -19.0        +11.0       --         0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The rows at bbc3ecb and bdaa60c are the 1.15 GHz grade (``make
@@ -111,6 +115,15 @@ clock tree with two completion-bus bits off their column. The rows at
 of ``66de0b7`` that were signed off; their sign-off figures are in the
 README. A whole ``make signoff`` of the four configurations of
 ``66de0b7`` was not run.
+
+The rows at 2906281 are the tops of the lane choice by rank
+(``rate_lane_rank.rst``), 1.06 GHz first and 1.15 GHz second, with the
+flow's timing, hold at the fast corner. Their lanes are those of
+01723c2 and c510906, whose inputs did not change. The 1.15 GHz top's
+flow report misses by 9.5 ps at ``hst_tready[1]``, whose port buffer
+is a delay cell (HB1xp67), which only hold repair may use; its sign-off slack run on the same
+layout gives +3.9 ps setup and +10.3 ps hold, and the 1.06 GHz top's
++19.7 ps and +9.3 ps.
 
 A whole ``make signoff`` of both grades builds five layouts and signs
 off five configurations. Release 1.2's run of three took 3 h 01 min,
@@ -162,4 +175,5 @@ The records below each cover a run that decided something.
    ``handoff_readback.txt``    hand-off views read back against the netlists
    ``grade_1150.rst``          the 1.15 GHz grade's lane and top runs
    ``rate_run_end_reset.rst``  the rate, run-end and reset repairs and layouts
+   ``rate_lane_rank.rst``      the lane choice by rank among the enabled lanes
    ==========================  ================================================
