@@ -31,7 +31,7 @@ a run waits for a home lane with a free slot, with no exception for a
 lane with little work. With fewer enabled lanes than drives, every run
 goes round robin to any enabled lane. The work counters and the run
 sizes that the write switch carried for them are gone, and the top
-synthesized to 47,504 cells against 47,679 before.
+synthesized to 47,498 cells against 47,679 before (sign-off size counts).
 
 3. Figures
 ==========
