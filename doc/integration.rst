@@ -481,10 +481,11 @@ the LEF puts them.
 =============================
 
 The block is not signed off. The lanes of both grades give SIGNOFF PASS
-in all three modes. The tops give SIGNOFF OPEN at best, with ``drc``
-open on its ``tool:`` row, and the 1.15 GHz top also misses setup by
-3.3 ps on a shift path that func and mbist time (README, targets
-tables).
+in all three modes. The tops' last runs passed 28 checks each, with
+``drc`` open on its ``tool:`` row and ``record`` failed on the count of
+excepted endpoints, which the RTL has moved since release 1.3 (6,176
+against 6,320 and 6,324 recorded for release 1.3). The record was not
+renewed.
 
 The table below lists each open row of ``signoff/pending``.
 
@@ -509,12 +510,20 @@ The table below lists each open row of ``signoff/pending``.
                                        (``runs/lane_macro_clock.rst``).
    ``grade_lane_hold_area``            Hold buffers take 8.43% of the 1.15 GHz lane's cell area,
                                        against under 8%.
-   ``pit_top_1150:slack:setup``        -3.3 ps in func and mbist at SS on four endpoints from the
-   (func and mbist), and               top's lockup latch to lane 0's ``scan_in[0]``, a shift path
-   ``flat_timing_1150``                that these modes time with ``scan_en`` at 0; flat timing
-                                       gives -5.1 ps on the same hop, which lies inside the block.
-                                       With ``scan_en`` at 0 the lane's first scan flop takes its
-                                       functional input, so the hop carries no data outside shift.
+   ``flat_timing_1150``                Flat timing of the 1.15 GHz top misses setup by 27.9 ps in
+                                       func and mbist at SS on ``hst_tready[0]`` and by 24.0 ps on
+                                       ``hst_tready[1]``, from ``u_bist_control.running``. The top's
+                                       own sign-off meets these paths, since its output budgets count
+                                       from the top's registers, whose clock arrives 33 ps after the
+                                       lanes' (409 against 376 ps). A chip that times these outputs
+                                       from the mean clock of the whole block must allow for the
+                                       difference.
+   ``rate_unequal_fewer_lanes``        Commands whose runs differ in length run below the lane rate
+                                       while fewer lanes than drives are enabled (339 cycles per
+                                       drive sector with six drives and one lane off, seven-strip
+                                       commands, ``runs/rate_lane_rank.rst``). Equal runs hold 260
+                                       there, and unequal runs held it in every case run with at
+                                       least as many lanes as drives enabled.
    ==================================  ===============================================================
 
 The drive DMA bounds the merged rate (interface specification, section

@@ -27,42 +27,49 @@ completion-bus buffer columns at the west and east edges.
 
 ## Current design
 
-The RTL of commit `c989b2e` mends three faults of release 1.3's RTL, and
-every configuration was laid out again from it. The records of the
-repair are in `runs/rate_run_end_reset.rst`.
+The four configurations are the lane and top at 1.06 GHz and at
+1.15 GHz, built from the RTL of commit `2906281` with `make THREADS=8`
+and signed off on their own with the testbench of `75e06e3`, at the
+commits that the table names. The lanes' stage inputs are those of
+`01723c2` and `c510906`, so `make lane-route` found every stage up to
+date. A build of both lanes into an empty build folder at `63ff9c9`
+gave the same final DEFs and views, and GDS files that differ only in
+their dates.
 
-- Rate with unequal runs. Each drive's runs now go to its home lanes
-  (lane `d` for drive `d` with six drives), and a run waits for a home
-  lane unless another lane is down to two drive sectors of work
-  (interface specification section 7). Commands whose runs differ in
-  length fell to 362 to 395 cycles per drive sector per lane before;
-  they now run at 260.
+| Configuration | Layout (final DEF) | Sign-off |
+|---|---|---|
+| `pit_lane` | `8b66ca69`, built at `01723c2` | SIGNOFF PASS, 29 checks |
+| `pit_top` | `70d35fab`, built at `2906281` | SIGNOFF FAIL: 28 checks passed; `record` failed on one figure, excepted endpoints 6,176 against 6,320 recorded in `runs/signoff.csv` for release 1.3; `drc` open on its `tool:` row (2,796 M4.W.3 markers, all on SRAM supply pins) |
+| `pit_lane_1150` | `c6282bf4`, built at `c510906` | SIGNOFF PASS, 29 checks |
+| `pit_top_1150` | `68c97c4c`, built at `2906281` | SIGNOFF FAIL: 28 checks passed; `record` failed on one figure, excepted endpoints 6,176 against 6,324 recorded for release 1.3; `drc` open on its `tool:` row (2,716 M4.W.3 markers, all on SRAM supply pins) |
+
+Each was signed off in a run of its own, the lanes side by side and the
+tops side by side. A whole `make signoff` of the four configurations
+from a clean clone was not run.
+
+The rules below are those that the latest records
+(`runs/rate_lane_rank.rst`, `runs/rate_run_end_reset.rst`) cover:
+
+- Lane choice. Each drive's runs go to its home lanes, the enabled
+  lanes whose rank among the enabled lanes equals the drive modulo the
+  drive count, and a run waits for a home lane with a free run slot.
+  While fewer lanes than drives are enabled, a run goes to any enabled
+  lane (interface specification section 7). The testbench's workload
+  run holds 260 cycles per drive sector per lane for commands whose runs
+  differ in length on six drives, for four and five drives, and for six
+  drives with lane 0, 3 or 5 fenced off (`runs/rate_lane_rank.rst`).
+  Commands whose runs differ in length while fewer lanes than drives
+  are enabled stay below that rate (339.1 in a probe, a pending row).
 - End of run. A run's slot is reused, and its command's status sent,
   only once its last beat (PI of the last sector, or the abort beat) has
   been accepted on `dwr_`, and a lane reads busy until then (sections 7
   and 9).
 - Reset gating. The host, drive and command ports open from registers
   set one core edge after the core synchroniser's output rises, which
-  also close the input slices, in place of synchroniser copies of their
-  own (section 8.1).
+  also close the input slices (section 8.1).
 
-The IDCODE change of release 1.2 (0x200A7001) now stands in the RTL, so
-no configuration takes an ECO. The four configurations are the lane and
-top at 1.06 GHz and at 1.15 GHz. Each was built with `make THREADS=8`
-and signed off on its own in this work, at the commits that the tables
-name:
-
-| Configuration | Layout (final DEF) | Sign-off |
-|---|---|---|
-| `pit_lane` | `8b66ca69`, built at `01723c2` | SIGNOFF PASS, 29 checks |
-| `pit_top` | `724f443c`, built at `46747fa` | sign-off run of 2026-12-26 still running when this was written: lock, size, structure, design, crossings, placement, bench, grid, equiv, rtl, coverage, macros, lvs, power, parasitics, electrical, slack, corners, ir and gatesim passed; drc and the later checks not yet reported |
-| `pit_lane_1150` | `c6282bf4`, built at `c510906` | SIGNOFF PASS, 29 checks |
-| `pit_top_1150` | `0af99c15`, built at `46747fa` | sign-off run of 2026-12-26 still running when this was written: slack failed (-3.3 ps, pending row); lock, size, structure, design, equiv, crossings, bench, placement, coverage, rtl, parasitics, electrical, corners, grid, lvs, power, macros, ir and gatesim passed; drc and the later checks not yet reported |
-
-The sign-offs ran with the testbench of `66de0b7`; the tops' rows name
-the commit of their layouts, whose stage scripts read the port budgets
-after the parasitics. A whole `make signoff` of the four configurations
-from a clean clone was not run.
+The IDCODE of release 1.2 (0x200A7001) stands in the RTL, so no
+configuration takes an ECO.
 
 Releases: release 1.3 is commit `c613f3a` (`runs/release_1.3.rst`),
 release 1.2 commit `164ad2c` (`runs/release_1.2.rst`), release 1.1
@@ -118,29 +125,29 @@ the runs on the layouts named above.
 
 | Target | Limit | Measured at 869 ps | Commit, run | State |
 |---|---|---|---|---|
-| drive sector rate, plain and merged | at most 260 cycles | 260 and 260, the worst over every workload, unequal runs included; 258 at the stated DMA latency | `66de0b7`, lane run, bench | met |
+| drive sector rate, plain and merged | at most 260 cycles | 260 and 260, the worst over every workload, unequal runs, four and five drives and a fenced lane included; 258 at the stated DMA latency | `75e06e3`, lane run, bench | met |
 | merged rate per lane | about 18 GB/s | 4096 bytes x 1.15 GHz / 260 = 18.1 GB/s | lane run, bench | met |
-| testbench, coverage, mutants | as at 1.06 GHz | pass; lines 99.2%, branches 98.7%; 27 of 30 and 19 of 20 mutants caught | lane run | met |
+| testbench, coverage, mutants | as at 1.06 GHz | pass, 36.4 s of simulation; lines 99.2%, branches 98.7%; 27 of 30 and 19 of 20 mutants caught | lane run | met |
 | lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane run | met |
 | lane setup and hold | not negative | +31.9 ps (SS), +11.8 ps (FF) | lane run | met |
 | lane static IR drop, merged power | 0.4% | 0.362% at 74.1 mW | lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | sign-off run of 2026-12-26 still running when this was written: slack failed (-3.3 ps, pending row); lock, size, structure, design, equiv, crossings, bench, placement, coverage, rtl, parasitics, electrical, corners, grid, lvs, power, macros, ir and gatesim passed; drc and the later checks not yet reported | top run | open |
-| top setup and hold | not negative | -3.3 ps setup (SS, func and mbist, 4 endpoints from `scan_lockup_0` to lane 0's `scan_in[0]`), +8.3 ps hold (FF) | top run, slack | open |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed; `record` failed on one figure, excepted endpoints 6,176 against 6,324 recorded for release 1.3; `drc` open on its `tool:` row (2,716 M4.W.3 markers, all on SRAM supply pins) | top run | open |
+| top setup and hold | not negative | +3.9 ps setup (SS, func and mbist), +10.3 ps hold (FF) | top run, slack | met |
 | top static IR drop, bumps to lane pins | 2.0% | 1.60% VDD, 1.73% VSS | top run, ir, lanes at 74.1 mW | met |
-| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | 476.7 mW: the top's own cells 32.1 mW and six lanes at 74.1 mW (the run's power report) | top run, power | estimate |
-| top DRC | no marker | not yet reported by the run; 2,716 M4.W.3 markers on the SRAM supply pins in release 1.3 | top run; `make GRADE=1150 checks-sram-pins` | open, `tool:` |
-| flat timing, every mode, SS and FF | not negative | setup -5.1 ps (SS, func and mbist, one endpoint: the top's lockup latch `scan_lockup_0` to the first scan flop of lane 0, a shift path that func and mbist time with `scan_en` at 0); hold +8.3 ps (FF) | checks, `checks-flat-timing` | open |
-| top's own cells | ceiling 48,000 | 47,918 synthesized | top run, size | met |
-| SLVT share | at most 25% | lane 5.73%, top 10.81% | checks, `checks-slvt` | met |
-| hold buffers | under 8% of cell area | lane 8.43%, top 6.72% | checks, `checks-hold` | open (lane) |
-| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,566 to 2,567 flops each | checks, `checks-scan` | met |
+| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | 474.6 mW: the top's own cells 30.1 mW and six lanes at 74.1 mW (the run's power report) | top run, power | estimate |
+| top DRC | no marker | 2,716 M4.W.3 markers, all on the SRAMs' supply pins inside the lanes (`make GRADE=1150 checks-sram-pins`: 2,716 of 2,716) | top run; `make GRADE=1150 checks-sram-pins` | open, `tool:` |
+| flat timing, every mode, SS and FF | not negative | setup -27.9 ps (SS, func and mbist, `hst_tready[0]`, -24.0 ps at `hst_tready[1]`, from `u_bist_control.running`; flat budgets count from the register nearest the mean clock of top and lanes together, 21.6 ps before the top's own mean); hold +10.3 ps (FF) | checks, `checks-flat-timing` | open |
+| top's own cells | ceiling 48,000 | 47,616 synthesized | top run, size | met |
+| SLVT share | at most 25% | lane 5.73%, top 6.29% | checks, `checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 8.43%, top 5.31% | checks, `checks-hold` | open (lane) |
+| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,542 flops each | checks, `checks-scan` | met |
 | scan shift with capture, final netlists | every chain intact | lane 8 chains, top 6, through load, capture and unload | checks, `checks-scan-shift` | met |
 | March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | checks, `checks-bist-netlists` | met |
 | X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | checks, `checks-xprop-netlists` | met |
 | channels | at most 12 um | 10.8 um | checks, `checks-channels` | met |
 | lane starting utilisation | 50% within 5 points | 48.12% | checks, `checks-utilisation` | met |
 | SRAM clock arrival in the lane | about 40 ps ahead of the registers | 0.1 to 52.7 ps ahead; `u_buf_o1_hi` 0.1 ps and `u_buf_a1_hi` 2.7 ps | `make GRADE=1150 lane-sram-arrival` on the lane run's SS parasitics | open |
-| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 5.8 ps of the netlists; the top's six `scan_out` ports, which the gated netlist holds at 0 in func, within 8.6 ps under shift | `make GRADE=1150 handoff handoff-readback` | met |
+| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 6.0 ps of the netlists; the top's six `scan_out` ports, which the gated netlist holds at 0 in func, within 5.4 ps under shift | `make GRADE=1150 handoff handoff-readback` | met |
 
 Power by group over the merged phase (`scripts/power_groups.py` on each
 sign-off folder) explains the block's power against the first estimate
@@ -168,38 +175,38 @@ the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, hold also at the fast corner. Figures on paths through the
 macros rest on their typical-only view and are estimates. "Lane run" and
 "top run" are the sign-offs of `pit_lane` and `pit_top` on the layouts
-of `66de0b7` (excerpts in `runs/pit_lane_signoff.txt` and
+of the table above (excerpts in `runs/pit_lane_signoff.txt` and
 `runs/pit_top_signoff.txt`), and "checks" the project's checks
 (`make checks`) on them.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| drive sector rate, plain | at most 260 cycles | 260, the worst over long, one-sector and one-run commands and over seven- and nine-strip commands on six drives | `66de0b7`, lane run, `bench_sector_cycles` | met |
+| drive sector rate, plain | at most 260 cycles | 260, the worst over long, one-sector and one-run commands, seven- and nine-strip commands on six drives, four drives (259.4), five drives (260.0) and six drives with lane 0, 3 or 5 fenced off (260.0) | `75e06e3`, lane run, `bench_sector_cycles` | met |
 | drive sector rate, merged | at most 260 cycles | 260, the worst over every merged workload: 258.0 for one-run commands of two merged sectors of 12 and 6 host sectors in turn, 259.5 for six-run commands whose first run is merged at both ends | same run, `bench_merged_sector_cycles` | met |
 | merged rate at the stated DMA latency | 260 cycles at read + acknowledgement of 700 cycles | 258, at 692 + 8 and at 400 + 300 | same run, `bench_merged_sector_cycles_slow_dma` | met |
-| testbench | every run passes | 12 runs pass (29.9 s of simulation), and both runs of the late-synchroniser bench (`make bench-reset-skew`) | same run, bench; `make bench-reset-skew` | met |
+| testbench | every run passes | 12 runs pass (37.0 s of simulation in the lane run beside three other sign-offs, 28.9 s in a bench run alone), and both runs of the late-synchroniser bench (`make bench-reset-skew`) | same run, bench; `make bench-reset-skew` | met |
 | coverage | 90% lines and branches | lines 99.2%, branches 98.7% | same run | met |
 | mutants | 85% of 30, 70% of 20 control | 90% and 95% (27 of 30, 19 of 20); survivors in the run's report | same run | met |
 | lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane run | met |
 | lane setup and hold | not negative | +32.9 ps, +12.5 ps | lane run | met |
 | lane static IR drop, merged power | 0.4% | 0.356% at 70.0 mW | lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | sign-off run of 2026-12-26 still running when this was written: lock, size, structure, design, crossings, placement, bench, grid, equiv, rtl, coverage, macros, lvs, power, parasitics, electrical, slack, corners, ir and gatesim passed; drc and the later checks not yet reported | top run | open |
-| top setup and hold | not negative | +1.4 ps setup (SS, func and mbist), +3.4 ps hold (FF) | top run, slack | met |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed; `record` failed on one figure, excepted endpoints 6,176 against 6,320 recorded in `runs/signoff.csv` for release 1.3; `drc` open on its `tool:` row (2,796 M4.W.3 markers, all on SRAM supply pins) | top run | open |
+| top setup and hold | not negative | +19.7 ps setup (SS, func and mbist), +9.3 ps hold (FF) | top run, slack | met |
 | top static IR drop, bumps to lane pins | 2.0% | 1.52% VDD, 1.63% VSS | top run, ir, lanes at 70.0 mW | met |
-| block power at SS, merged phase | estimate 300 mW | 449.0 mW: the top's own cells 29.0 mW and six lanes at 70.0 mW (the run's power report) | top run, power | estimate |
-| top DRC | no marker | not yet reported by the run; 2,796 M4.W.3 markers on the SRAM supply pins in release 1.3 | top run; `make checks-sram-pins` | open, `tool:` |
-| top's own cells | plan: 47,000; ceiling 48,000 | 47,679 synthesized | top run, size | met |
-| flat timing, every mode, SS and FF | not negative | setup +1.9 ps (SS, func and mbist), hold +3.5 ps (FF), on the sign-off runs' parasitics | checks, `make checks-flat-timing` | met |
+| block power at SS, merged phase | estimate 300 mW | 448.1 mW: the top's own cells 27.9 mW and six lanes at 70.0 mW (the run's power report) | top run, power | estimate |
+| top DRC | no marker | 2,796 M4.W.3 markers, all on the SRAMs' supply pins inside the lanes (`make checks-sram-pins`: 2,796 of 2,796) | top run; `make checks-sram-pins` | open, `tool:` |
+| top's own cells | plan: 47,000; ceiling 48,000 | 47,498 synthesized | top run, size | met |
+| flat timing, every mode, SS and FF | not negative | setup +10.0 ps (SS, func and mbist), hold +9.3 ps (FF), on the sign-off runs' parasitics | checks, `make checks-flat-timing` | met |
 | scan shift with capture, final netlists | every chain intact, scan_en rule held | lane 8 chains, top 6, through load, capture and unload | checks, `make checks-scan-shift` | met |
 | March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | checks, `make checks-bist-netlists` | met |
 | X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | checks, `make checks-xprop-netlists` | met |
 | channels between partitions | at most 12 um | 10.8 um | checks, `make checks-channels` | met |
-| SLVT share | at most 25% | lane 0.64%, top 7.44% | checks, `make checks-slvt` | met |
-| hold buffers | under 8% of cell area | lane 4.12%, top 6.30% | checks, `make checks-hold` | met |
-| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,566 to 2,567 flops each | checks, `make checks-scan` | met |
+| SLVT share | at most 25% | lane 0.64%, top 4.87% | checks, `make checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 4.12%, top 5.25% | checks, `make checks-hold` | met |
+| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,542 flops each | checks, `make checks-scan` | met |
 | SRAM clock arrival in the lane | about 40 ps ahead of the registers | 6.8 to 69.9 ps ahead; the upper SRAM of the odd column 6.8 ps | lane run's SS parasitics, `make lane-sram-arrival` | open, three attempts (`runs/lane_macro_clock.rst`) |
 | lane starting utilisation | 50% within 5 points | 48.07% | checks, `make checks-utilisation` | met |
-| hand-off views read back, SDC stands alone | pins agree, slacks follow, every port within 0.0000 ps | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 13.5 ps of the netlists (`cpl_in[351]`, slow setup) | `make handoff handoff-readback` | met |
+| hand-off views read back, SDC stands alone | pins agree, slacks follow, every port within 0.0000 ps | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 14.8 ps of the netlists (`cpl_in[351]`, slow setup) | `make handoff handoff-readback` | met |
 
 ## Status
 
@@ -207,10 +214,21 @@ Closed: specification, reference model, RTL of both levels, the
 self-checking testbench with coverage and mutants, constraints for the
 three modes, both lanes' sign-offs, equivalence and the RTL comparison,
 the drive DMA latency bound of the merged rate (700 core cycles,
-`runs/command_depth.rst`), the rate on commands whose runs differ, the
-end of a run at its last beat's acceptance, the ports' opening after
-the core reset, the hand-off views with stand-alone SDC and the
-integration notes.
+`runs/command_depth.rst`), the rate on commands whose runs differ, with
+four and five drives and with a lane fenced off, the end of a run at
+its last beat's acceptance, the ports' opening after the core reset, the
+hand-off views with stand-alone SDC and the integration notes.
+
+Not signed off: both tops. Each top's last run passed 28 checks. The
+`drc` check is open on its `tool:` row, and `record` failed on one
+figure, the count of excepted endpoints, 6,176 against the 6,320 and
+6,324 recorded for release 1.3, which the RTL has moved since. The
+count is renewed in `runs/signoff.csv` by `make record ONLY=exceptions`,
+a run of the `exceptions` check alone with `--record`, whose audit of
+every mode takes over an hour at the top. Runs of it on both tops were
+started after the whole runs and stopped unfinished, so the record
+still holds release 1.3's counts, and no whole run has passed `record`
+on these layouts.
 
 **RTL changes after the freeze at `92f6bb0`.** The command table holds
 16 open commands (`3e9aebf`), because design review R1's own case,
@@ -219,36 +237,48 @@ cycles per drive sector with eight. Both tables then went to 32 entries
 with 5-bit run ids (`0103772`), because 16 run slots held the merged
 rate only up to 110 cycles of drive DMA latency (`runs/command_depth.rst`).
 Release 1.2's IDCODE stands in the RTL from `ee990b3`. The repair of
-`a0fce09` to `c989b2e` (above) adds the home lanes, the run ends at
-`dwr_` and the port enables; the top then synthesizes to 47,679 cells
+`a0fce09` to `c989b2e` adds the home lanes, the run ends at `dwr_` and
+the port enables, and `2906281` takes the home lanes by rank among the
+enabled lanes. The top synthesizes to 47,498 cells (47,616 at 1.15 GHz)
 against the ceiling of 48,000.
 
 Open, each in `signoff/pending` with its figure:
 
-- The tops' DRC (`tool:`): in release 1.3, 2,796 (1.06 GHz) and 2,716 (1.15 GHz) M4.W.3 markers, all on the
-  SRAMs' supply pins inside the lanes. The SRAM's cell is empty in both
-  levels' GDS, pins included. The lane's own sign-off takes it as its
-  LEF pins, but the top's does not, so the M4 enclosures of the lane's
-  via stacks on the SRAMs' supply pins stand alone under M4.W.3. Naming
-  the SRAM's LEF and Liberty under the top's `[[macro]]` left every
-  marker in place (`runs/top_drc_probe.rst`).
-  `scripts/check_sram_pins.py` (`make checks-sram-pins`) stands in and
-  places every marker on an SRAM supply pin. The retry with sign-off
-  1.6d on these layouts was running when this was written.
-- The 1.15 GHz top misses setup by 3.3 ps in func and mbist on four
-  endpoints from its lockup latch `scan_lockup_0` to lane 0's
-  `scan_in[0]`, a shift path that these modes time with `scan_en` at 0
-  (flat timing: -5.1 ps on the same hop). Three layouts missed
-  (`runs/rate_run_end_reset.rst`).
+- The tops' DRC (`tool:`): 2,796 (1.06 GHz) and 2,716 (1.15 GHz) M4.W.3
+  markers in the runs of these layouts, all on the SRAMs' supply pins
+  inside the lanes. The SRAM's cell is empty in both levels' GDS, pins
+  included. The lane's own sign-off takes it as its LEF pins, but the
+  top's does not, so the M4 enclosures of the lane's via stacks on the
+  SRAMs' supply pins stand alone under M4.W.3. Naming the SRAM's LEF
+  and Liberty under the top's `[[macro]]` left every marker in place
+  (`runs/top_drc_probe.rst`). `scripts/check_sram_pins.py`
+  (`make checks-sram-pins`) stands in and places every marker on an
+  SRAM supply pin.
+- Flat timing of the 1.15 GHz top misses setup by 27.9 ps at
+  `hst_tready[0]` (24.0 ps at `hst_tready[1]`), from
+  `u_bist_control.running`, in func and mbist. The top's own sign-off
+  meets these paths (+3.9 ps worst), since its output budgets count from
+  the top's registers, whose clock arrives 33 ps after the lanes' (409
+  against 376 ps); flat timing counts them from the register nearest the
+  mean of both. The layouts before missed by 5.1 ps on a scan hop, after
+  three that missed (`runs/rate_run_end_reset.rst`).
+- Commands whose runs differ in length run at 339.1 cycles per drive
+  sector while fewer lanes than drives are enabled (six drives, one lane
+  off, in a probe); four other lane rules missed too
+  (`runs/rate_lane_rank.rst`).
 - The 1.15 GHz lane's hold buffers take 8.43% of its cell area, against
   under 8%; the cause of the rise from 7.97% is not isolated.
 - The upper SRAM of each lane's odd column is clocked 6.8 ps (1.06 GHz)
   and 0.1 ps (1.15 GHz) ahead of the registers instead of about 40 ps.
   Three layouts that moved them early were not kept
   (`runs/lane_macro_clock.rst`).
-- The thinnest margins that pass: the 1.06 GHz top's setup (+1.4 ps),
-  its hold (+3.4 ps) and its flat timing (+1.9 ps).
-- The new dispatch rule gives a descriptor within 30 cycles only while a
+- The thinnest margins that pass: the 1.15 GHz top's setup (+3.9 ps),
+  the 1.06 GHz top's hold (+9.3 ps), and the bench's 12 runs, which took
+  39.7 s of simulation against 40 s in the 1.15 GHz top's sign-off
+  beside the other top's, 37.0 s in the lane's beside three other
+  sign-offs, and 28.9 s alone. The cases with a fenced lane measure
+  260.0, the lanes' own rate and the limit.
+- The dispatch rule gives a descriptor within 30 cycles only while a
   lane that may take the next run has a free slot; with drives chosen at
   random, a run can wait for its home lane while other lanes have slots
   (interface specification sections 2.5 and 7).
