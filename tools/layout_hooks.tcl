@@ -27,9 +27,10 @@ proc build_clock_tree {skew args} {
 # Repair
 # ---------------------------------------------------------------------
 # Hold repair of the endpoints that miss, without padding those that
-# already meet by less than the margin
-proc repair_hold_misses {margin} {
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+# already meet by less than the margin; it leaves setup_margin of setup
+# slack
+proc repair_hold_misses {margin {setup_margin 0.0}} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $setup_margin
 }
 
 # Rounds of repair on extracted parasitics of the routed database, each
