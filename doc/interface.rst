@@ -307,7 +307,8 @@ A lane has a free run slot while fewer than four of its runs wait for
 ingress. A run waits for ingress until the lane has taken every host
 beat of its earlier runs. While ``cmd_run_ready`` is high, a lane that
 may take the next run has a free run slot (a home lane of its drive, or
-any enabled lane while fewer lanes than drives are enabled, section 7),
+the next enabled lane in turn while fewer lanes than drives are enabled,
+section 7),
 no hazard holds the next run, fewer than 16 earlier runs of its drive
 have a last beat not yet accepted on ``dwr_``, and, for a run that
 reads old sectors, fewer than 16 earlier runs of its drive read old
@@ -686,11 +687,14 @@ lanes below it. The home lanes of drive ``d`` are the enabled lanes
 whose rank modulo ``D`` is ``d``, which is lane ``d`` alone with six
 drives and every lane enabled. While at least ``D`` lanes are enabled,
 every drive has a home lane, and a run goes to a home lane of its drive
-with a free run slot, or waits until one has a free run slot. While
-fewer than ``D`` lanes are enabled, a run goes to any enabled lane with
-a free run slot. Where several lanes may take a run, they are taken
-round robin. The round-robin order is free for a testbench, which must
-follow ``cmd_run_lane``. Each lane holds up to eight issued runs: four
+with a free run slot, or waits until one has a free run slot. Where
+several home lanes may take a run, they are taken round robin, and the
+round-robin order is free for a testbench, which must follow
+``cmd_run_lane``. While fewer than ``D`` lanes are enabled, the runs go
+to the enabled lanes in strict turn: a run goes to the next enabled lane
+above the lane of the previous run, wrapping from lane 5 to lane 0, and
+waits until that lane has a free run slot. The first run after a reset
+goes to the lowest enabled lane. Each lane holds up to eight issued runs: four
 that wait for ingress, one in ingress, and up to three that have
 finished ingress and wait for egress or are in it. Runs are issued in
 order. A run that waits (merge hazard, no lane that may take it with a

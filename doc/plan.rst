@@ -120,10 +120,13 @@ slot. Ranking the enabled lanes gives every drive a home lane whenever
 at least as many lanes as drives are enabled, so a fenced lane moves
 its drive to another lane rather than spreading it. With fewer enabled
 lanes than drives, some lane would serve two drives at twice the load,
-so every run goes round robin to any enabled lane, and equal runs then
-reach each channel in issue order. Commands whose runs differ in length
-on fewer lanes than drives are the one case where neither choice holds
-the lane rate.
+so the runs go to the enabled lanes in strict turn, each waiting for the
+next lane rather than skipping a full one. Every lane then takes the same
+share of runs in issue order, and a lane with a long run holds back the
+issue until its queue frees, so the lanes stay within a queue's depth of
+each other. A drive's next run is then reached only after its previous
+run has left another lane, whether the runs are equal or differ in
+length.
 
 2.2 Buffers
 -----------
