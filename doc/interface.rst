@@ -307,7 +307,7 @@ A lane has a free run slot while fewer than four of its runs wait for
 ingress. A run waits for ingress until the lane has taken every host
 beat of its earlier runs. While ``cmd_run_ready`` is high, a lane that
 may take the next run has a free run slot (a home lane of its drive, or
-the next enabled lane in turn while fewer lanes than drives are enabled,
+the lane planned for the run while fewer lanes than drives are enabled,
 section 7),
 no hazard holds the next run, fewer than 16 earlier runs of its drive
 have a last beat not yet accepted on ``dwr_``, and, for a run that
@@ -690,11 +690,24 @@ every drive has a home lane, and a run goes to a home lane of its drive
 with a free run slot, or waits until one has a free run slot. Where
 several home lanes may take a run, they are taken round robin, and the
 round-robin order is free for a testbench, which must follow
-``cmd_run_lane``. While fewer than ``D`` lanes are enabled, the runs go
-to the enabled lanes in strict turn: a run goes to the next enabled lane
-above the lane of the previous run, wrapping from lane 5 to lane 0, and
-waits until that lane has a free run slot. The first run after a reset
-goes to the lowest enabled lane. Each lane holds up to eight issued runs: four
+``cmd_run_lane``.
+
+While fewer than ``D`` lanes are enabled, the dispatcher plans the runs
+in rounds of one drive sector. Each enabled lane and each drive has the
+round from which it is free, all 0 after a reset. A run of ``n`` drive
+sectors goes to the enabled lane free first (lowest round, then lowest
+lane number) among those free no earlier than the run's drive. If every
+enabled lane is free earlier than the drive, it goes to the lane free
+last (highest round, then highest lane number). The run starts at the
+later of the two rounds, and the lane and the drive are then free from
+that start plus ``n``. The run waits until its lane has a free run slot.
+At each issue, a lane that is free earlier than every drive is taken as
+free from the earliest drive's round, a drive that is free earlier than
+every enabled lane is taken as free from the earliest lane's round, and
+a lane that is not enabled is taken as free from the run's start. Rounds
+count modulo 2\ :sup:`16` and compare as signed differences.
+
+Each lane holds up to eight issued runs: four
 that wait for ingress, one in ingress, and up to three that have
 finished ingress and wait for egress or are in it. Runs are issued in
 order. A run that waits (merge hazard, no lane that may take it with a

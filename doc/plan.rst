@@ -119,14 +119,13 @@ modulo the drive count, and a run waits for a home lane with a free run
 slot. Ranking the enabled lanes gives every drive a home lane whenever
 at least as many lanes as drives are enabled, so a fenced lane moves
 its drive to another lane rather than spreading it. With fewer enabled
-lanes than drives, some lane would serve two drives at twice the load,
-so the runs go to the enabled lanes in strict turn, each waiting for the
-next lane rather than skipping a full one. Every lane then takes the same
-share of runs in issue order, and a lane with a long run holds back the
-issue until its queue frees, so the lanes stay within a queue's depth of
-each other. A drive's next run is then reached only after its previous
-run has left another lane, whether the runs are equal or differ in
-length.
+lanes than drives, some lane would serve two drives at twice the load.
+The dispatcher then plans the runs in rounds of one drive sector: a run
+goes to the lane that is free first among those free no earlier than its
+drive, and waits for that lane rather than skipping to one with a free
+slot. The lanes take equal shares of the work, and a drive's next run is
+planned on a lane that reaches it only after the drive's previous run
+has ended, whether the runs are equal or differ in length.
 
 2.2 Buffers
 -----------
