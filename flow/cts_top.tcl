@@ -159,17 +159,17 @@ estimate_parasitics -placement
 # A register that launches to an output port counts its path from its
 # own clock, while flat timing counts the port's budget from the mean of
 # the top's and the lanes' registers. Of the registers that launch to
-# early_launch_ports, those whose paths there have more than
-# early_launch_hold of hold slack take their clock from the input of
-# their leaf buffer, one stage earlier; hold repair below makes up their
-# inputs' hold.
+# early_launch_ports and match early_launch_cells, those whose paths
+# there have more than early_launch_hold of hold slack take their clock
+# from the input of their leaf buffer, one stage earlier; hold repair
+# below makes up their inputs' hold.
 if {[info exists early_launch_ports]} {
     set moved {}
     foreach start [get_fanin -to [get_ports $early_launch_ports] -startpoints_only -flat] {
         set cell [get_cells -of_objects $start]
         if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
         set name [get_full_name $cell]
-        if {$name in $moved} continue
+        if {$name in $moved || ![string match $early_launch_cells $name]} continue
         set path [find_timing_paths -from $cell -to [get_ports $early_launch_ports] -path_delay min]
         if {![llength $path] || [get_property [lindex $path 0] slack] <= $early_launch_hold} continue
         set clock_pin [lindex [get_pins -of_objects $cell -filter "is_register_clock"] 0]
@@ -193,7 +193,7 @@ if {[info exists early_launch_ports]} {
 
 repair_timing -setup -setup_margin $setup_margin
 with_delay_cells {
-    repair_hold_misses $hold_margin
+    repair_hold_misses $hold_margin $setup_margin
 }
 fence_bus_columns
 detailed_placement

@@ -21,7 +21,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 read_budgets
 with_delay_cells {
-    repair_routed $eco_rounds $eco_hold_margin $rules $route_time_limit
+    repair_routed $eco_rounds $eco_hold_margin $rules $route_time_limit $setup_margin
 }
 
 extract_exact $rules

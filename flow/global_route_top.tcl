@@ -23,7 +23,7 @@ repair_timing -setup -setup_margin $setup_margin
 # thousands of cells for endpoints that the routes had moved by a few
 # picoseconds, which the extracted repair after routing judges better.
 with_delay_cells {
-    repair_hold_misses 0.0
+    repair_hold_misses 0.0 $setup_margin
 }
 fence_bus_columns
 detailed_placement

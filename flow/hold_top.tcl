@@ -29,11 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # One picosecond of margin for what the reroute of the repaired nets
-# moves.
+# moves. The setup margin keeps delay cells off paths that the router's
+# extraction reads a few picoseconds better than sign-off does.
 set final_hold_margin 1.0
 global_route -start_incremental
 with_delay_cells {
-    repair_hold_misses $final_hold_margin
+    repair_hold_misses $final_hold_margin $setup_margin
 }
 
 set touched {}
