@@ -228,9 +228,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr count
     }
 
-    # Into the lane, through its chains in series, and out.
+    # Into the lane, through its chains in series, and out. With
+    # lockup_at_lane set, the latch stands below the lane's first scan
+    # input, so that its half period holds only the few microns to the
+    # pin, and the segment's last flop reaches it on a whole period.
     lassign [lockup $block $from $clock] latch from
-    lassign [centre [lindex [lindex $order end] 0]] x y
+    if {[info exists lockup_at_lane] && $lockup_at_lane} {
+        set box [[$lane findITerm "scan_in\[0\]"] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {[[$lane getBBox] yMin] - [[$latch getMaster] getHeight]}]
+    } else {
+        lassign [centre [lindex [lindex $order end] 0]] x y
+    }
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     for {set part 0} {$part < 8} {incr part} {

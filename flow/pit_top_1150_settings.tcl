@@ -28,6 +28,10 @@ set scan_out_gate {AND2x2_ASAP7_75t_R test_mode}
 # constraints hold at 0, and the sign-off's electrical check found them
 # meeting the gate directly.
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# The latch ahead of each lane stands below the lane's first scan input.
+# Beside the segment's last flop, up to 200 um from the pin, its half
+# period into the lane's first scan flop missed flat timing by 0.7 ps.
+set lockup_at_lane 1
 
 # ---------------------------------------------------------------------
 # Spare cells
@@ -72,8 +76,10 @@ set spare_tie_loads 24
 # u_bist_control.running gates every hst_tready port and, routed, stood
 # 45 ps after the top registers' mean clock, so flat timing, whose
 # budgets count from the mean of top and lanes together, missed
-# hst_tready[0] by 16.5 ps (flow parasitics). The registers far enough
-# from these ports to keep 60 ps of hold take their clock one stage
-# earlier.
+# hst_tready[0] by 16.5 ps (flow parasitics). It takes its clock one
+# stage earlier if it keeps 60 ps of hold there. The port slices'
+# registers stay on their leaves, since a whole stage took them 60 ps
+# ahead of the mean, past the 5% port skew that sign-off allows.
 set early_launch_ports {hst_tready[*]}
+set early_launch_cells {u_bist_control.running*}
 set early_launch_hold  60.0
