@@ -21,6 +21,37 @@ foreach inst [$block getInsts] {
 }
 
 build_clock_tree $clock_skew -buf_list $clock_buffers -root_buf $clock_root
+
+# ---------------------------------------------------------------------
+# Clock input buffer
+# ---------------------------------------------------------------------
+# A level's settings may stand one buffer at the clock pin, which then
+# drives all that the port drove. A timing view lumps the port net's
+# load on its pin, where a driver outside the level does not see the
+# wire's resistance, so behind a long port net the view put the
+# registers' clock later than the netlist did.
+if {[info exists clock_input_buffer]} {
+    set port [$block findBTerm $clock_port]
+    set port_net [$port getNet]
+    set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_input_buffer] clock_input_buffer]
+    set input_net [odb::dbNet_create $block clock_input_net]
+    $input_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    [$input_buffer findITerm A] connect $port_net
+    [$input_buffer findITerm Y] connect $input_net
+
+    set core  [$block getCoreArea]
+    set pin   [$port getBBox]
+    set width [[$input_buffer getMaster] getWidth]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$input_buffer getMaster] getHeight])}]
+    $input_buffer setLocation $x $y
+    $input_buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------
@@ -36,14 +67,14 @@ estimate_parasitics -placement
 # the relay's 28 ps.
 #
 # A second root beside the tree's root serves SRAMs that the tree's
-# upper buffers reach too late, and the clock port itself those that it
-# reaches too late. Each buffer on the port delays the whole tree (seven
-# of them put it 39 ps later), so every choice is judged against the
-# registers' mean arrival that it leaves. The buffer is picked among
-# these roots, the upper tree buffers and the leaves nearest to the
-# SRAM, with and without the relay, by timing each choice, as the one
-# that brings the clock pin closest to macro_early ahead of the
-# registers' mean.
+# upper buffers reach too late, and the clock port itself (the input
+# buffer's net, where there is one) those that it reaches too late.
+# Each buffer on the port delays the whole tree (seven of them put it
+# 39 ps later), so every choice is judged against the registers' mean
+# arrival that it leaves. The buffer is picked among these roots, the
+# upper tree buffers and the leaves nearest to the SRAM, with and
+# without the relay, by timing each choice, as the one that brings the
+# clock pin closest to macro_early ahead of the registers' mean.
 proc arrival {pin} {
     get_property $pin arrival_max_rise
 }
@@ -63,6 +94,9 @@ proc mean_arrival {} {
 }
 
 set clock_net [[$block findBTerm $clock_port] getNet]
+if {[info exists input_net]} {
+    set clock_net $input_net
+}
 set upper {}
 set leaves {}
 foreach inst [$block getInsts] {

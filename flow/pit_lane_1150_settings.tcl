@@ -96,3 +96,13 @@ set lockup_at_pin 1
 # 2.29 mV; two rows away from the tree buffer, another still drew
 # 2.59 mV (0.41%).
 set macro_buffer_at_strap 1
+
+# The clock port drives one buffer at its pin. With the tree's root,
+# the second root and four SRAM buffers on it, the port net ran about
+# 62 um north to 13.5 fF of buffer pins through 1.3 to 1.5 kohm. The
+# views lump all of its 24.6 fF on the clock pin, so under the same
+# driver the hand-off read-back found the lane's registers clocked 7 to
+# 11 ps later in the views than in the netlist, and the top's views,
+# which are timed on the lane's, 5 ps later at its held scan outputs.
+# With the buffer the pin carries 2.5 fF.
+set clock_input_buffer BUFx16f_ASAP7_75t_L
