@@ -700,12 +700,13 @@ lane number) among those free no earlier than the run's drive. If every
 enabled lane is free earlier than the drive, it goes to the lane free
 last (highest round, then highest lane number). The run starts at the
 later of the two rounds, and the lane and the drive are then free from
-that start plus ``n``. The run waits until its lane has a free run slot.
+that start plus ``n``, where ``n`` counts as at most 512. The run waits
+until its lane has a free run slot.
 At each issue, a lane that is free earlier than every drive is taken as
 free from the earliest drive's round, a drive that is free earlier than
 every enabled lane is taken as free from the earliest lane's round, and
 a lane that is not enabled is taken as free from the run's start. Rounds
-count modulo 2\ :sup:`16` and compare as signed differences.
+count modulo 2\ :sup:`12` and compare as signed differences.
 
 Each lane holds up to eight issued runs: four
 that wait for ingress, one in ingress, and up to three that have
