@@ -514,15 +514,6 @@ The table below lists each open row of ``signoff/pending``.
                                        are clocked 60.0 ps before the registers' mean, over the
                                        43.45 ps allowed. The grade moved them one tree stage earlier
                                        so that flat timing meets at ``hst_tready``.
-   ``readback_1150``                   The 1.15 GHz lane's timing views read up to 7.3 ps better than
-                                       its netlist, and the top's held ``scan_out[2]`` and ``[3]``
-                                       5.1 and 5.0 ps better on shift hold, against 5 ps allowed.
-   ``rate_unequal_fewer_lanes``        Commands whose runs differ in length run below the lane rate
-                                       while fewer lanes than drives are enabled (339 cycles per
-                                       drive sector with six drives and one lane off, seven-strip
-                                       commands, ``runs/rate_lane_rank.rst``). Equal runs hold 260
-                                       there, and unequal runs held it in every case run with at
-                                       least as many lanes as drives enabled.
    ==================================  ===============================================================
 
 The drive DMA bounds the merged rate (interface specification, section
@@ -530,7 +521,8 @@ The drive DMA bounds the merged rate (interface specification, section
 plain and merged sectors, for commands of one run as well as of
 several, whose runs may differ in length, with one to six drives and
 with lanes fenced off, since each drive's runs stay on its home lanes
-(interface specification, section 7), while the drive DMA's read
+or, with fewer lanes than drives, go to the lanes that the dispatcher
+plans in rounds (interface specification, section 7), while the drive DMA's read
 latency and acknowledgement latency add up to at most 700 core cycles
 (660 ns). The read latency counts from
 a run's ``cmd_run`` transfer to the first ``drd_tvalid`` of its old
