@@ -192,5 +192,6 @@ The records below each cover a run that decided something.
    ``grade_1150.rst``          the 1.15 GHz grade's lane and top runs
    ``rate_run_end_reset.rst``  the rate, run-end and reset repairs and layouts
    ``rate_lane_rank.rst``      the lane choice by rank among the enabled lanes
+   ``rate_lane_rounds.rst``    the lane plan in rounds on fewer lanes than drives
    ``flat_timing_1150.txt``    flat timing of the 1.15 GHz grade, top and lanes
    ==========================  ================================================
