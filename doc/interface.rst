@@ -693,20 +693,17 @@ round-robin order is free for a testbench, which must follow
 ``cmd_run_lane``.
 
 While fewer than ``D`` lanes are enabled, the dispatcher plans the runs
-in rounds of one drive sector. Each enabled lane and each drive has the
-round from which it is free, all 0 after a reset. A run of ``n`` drive
-sectors goes to the enabled lane free first (lowest round, then lowest
-lane number) among those free no earlier than the run's drive. If every
+in rounds of one drive sector. Each lane and each drive has the round
+from which it is free, all 0 after a reset. A run of ``n`` drive sectors
+goes to the enabled lane free first (lowest round, then lowest lane
+number) among those free no earlier than the run's drive. If every
 enabled lane is free earlier than the drive, it goes to the lane free
 last (highest round, then highest lane number). The run starts at the
 later of the two rounds, and the lane and the drive are then free from
-that start plus ``n``, where ``n`` counts as at most 512. The run waits
-until its lane has a free run slot.
-At each issue, a lane that is free earlier than every drive is taken as
-free from the earliest drive's round, a drive that is free earlier than
-every enabled lane is taken as free from the earliest lane's round, and
-a lane that is not enabled is taken as free from the run's start. Rounds
-count modulo 2\ :sup:`12` and compare as signed differences.
+that start plus ``n``, where ``n`` counts as at most 3. A lane that is
+not enabled is taken as free from the run's start. Rounds count modulo
+16 and compare as signed 4-bit differences. The run waits until its
+lane has a free run slot.
 
 Each lane holds up to eight issued runs: four
 that wait for ingress, one in ingress, and up to three that have
