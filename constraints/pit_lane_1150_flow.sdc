@@ -36,3 +36,10 @@ set_case_analysis 0 [get_ports test_mode]
 # last flop of each chain, so they keep nearly the whole period.
 set scan_share 0.05
 source constraints/pit_lane_ports.sdc
+
+# The top joins each chain's scan_out to the next chain's scan_in, on
+# half a period from the falling edge of the chain's end latch. Each side
+# keeps a quarter of the period here, so that the two fit together; with
+# the whole period each, the hop missed the top's setup by 0.1 ps.
+set_output_delay {*}$outside -max [expr {0.25 * $period}] [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max [expr {0.75 * $period}] [get_ports {scan_in[*]}]
