@@ -73,16 +73,41 @@ The dispatcher keeps the round from which each lane and each drive is
 free, one drive sector a round (``a7c68b9``). A run goes to the lane
 free first among those free no earlier than its drive, or to the lane
 free last, and waits for that lane's free slot. The interface
-specification (section 7) gives the rule in full. Laid out at 1.15 GHz,
-the round update missed setup by 174 ps at global route, so the issued
-run's start is registered and the rounds are updated a cycle later
-(``deb2a0d``). The figures did not change.
+specification (section 7) gives the rule in full.
 
-The built rule gives 257.9 to 260.0 on every case of both probes but
-one. Two drives on lane 2 alone with three-strip commands measure 260.0
-and fail the bench's check, whose figure exceeds 260.0 by a rounding of
-the floating-point slope (260.0000 to four places). One lane leaves no
-choice, and the RTL before the repair gives the same figure.
+The first build kept 16-bit rounds and moved lanes and drives up to the
+earliest drive and lane at each issue. Laid out at 1.15 GHz, the round
+update missed setup by 174 ps at global route, and after registering
+the update (``deb2a0d``) the choice of the next lane missed by 24.7 ps
+after routing (``9890cb6`` registers the lanes free after the drive and
+narrows the rounds to 12 bits).
+The tops' sign-off then counted 49,870 and 50,046 cells against at most
+48,000, since the rounds took about 2,600 cells. The built rule
+(``7b0ccfa``) counts rounds modulo 16 with signed 4-bit differences, a
+run as at most three rounds, and moves no lane or drive. The table
+below gives the top's synthesized cells (buffers and ties aside) at each
+step.
+
+.. table:: Top cells after synthesis
+
+   ===================================  ===========  ===========
+   Dispatcher                           1.06 GHz     1.15 GHz
+   ===================================  ===========  ===========
+   round robin (``87b11ad``)            47,276       47,487
+   12-bit rounds (``9890cb6``)          49,870       50,046
+   4-bit rounds, moves to the issued    47,762       48,133
+   run's start (tried)
+   4-bit rounds (``7b0ccfa``, built)    47,533       47,958
+   ===================================  ===========  ===========
+
+Moving every lane and drive up to the issued run's start, the variant
+tried, put the commands of 72 host sectors at 288.9. The built rule
+gives the same figures as ``a7c68b9`` on every case of both probes:
+257.9 to 260.0, but one. Two drives on lane 2 alone with three-strip
+commands measure 260.0 and fail the bench's check, whose figure exceeds
+260.0 by a rounding of the floating-point slope (260.0000 to four
+places). One lane leaves no choice, and the RTL before the repair gives
+the same figure.
 
 4. Testbench
 ============
@@ -101,10 +126,13 @@ fewer lanes than drives are enabled.
    lane 4 off, 50 commands of 72 sectors    352.0        260.0         260.0
    lane 2 off, 270 merged one-run commands  281.4        257.9         257.9
    at read latency 692
-   ``run_lane_rule`` failures               544          120           0
+   ``run_lane_rule`` failures               547          120           0
    =======================================  ===========  ============  =======
 
 The 1.15 GHz lane's sign-off on the built RTL passed the bench (14 of
 14) with ``bench_sector_cycles`` 260 and ``bench_merged_sector_cycles``
-260 (``pit_lane_1150_signoff.txt``). The testbench was not run on runs
-longer than 512 drive sectors, which the plan counts as 512 rounds.
+260 (``pit_lane_1150_signoff.txt``). Runs of more than three drive
+sectors count as three rounds. The probes hold such runs only in equal
+lengths (eight drive sectors on strips of 64), where the plan is the
+same; unequal runs longer than three drive sectors on fewer lanes than
+drives were not run.
