@@ -270,3 +270,61 @@ differ by -12.8 ps at most (slow) and hold by +2.8 ps
 (``handoff_readback_1150.txt``); with 50 ps more setup uncertainty in
 the netlist's shift sessions it fails on all six, which
 ``make GRADE=1150 handoff-readback-bad`` now checks.
+
+4. Lane clock pin, scan hop and the top's repairs
+=================================================
+
+The layouts of ``56c8c0a`` (lane of ``cf7b5d9``) left four items at
+1.15 GHz: the top's setup (-1.8 ps on three host inputs into
+``g_port[0].u_host_slice``, padded by the top's hold repair), its port
+skew (five port-slice registers behind ``hst_tready`` 60.0 ps ahead of
+the registers' mean, moved there by ``early_launch_ports``), flat timing
+(-0.7 ps from ``scan_lockup_2`` and ``scan_lockup_6`` into lanes 2 and
+5), and the hand-off read-back (the lane's views 7.3 ps better than its
+netlist). The changes below were laid out together with the dispatcher
+of ``rate_lane_rounds.rst``.
+
+- Every hold repair of the top and its routed rounds keep the flow's
+  setup margin of 5 ps (``1e3753c``, with the hook of ``cc5a61e``).
+- Only ``u_bist_control.running`` takes the earlier clock
+  (``early_launch_cells``), and the lockup latch ahead of each lane
+  stands below the lane's first scan input (``lockup_at_lane``,
+  ``c8297c2``).
+- The lane's clock pin drives one buffer (``clock_input_buffer``,
+  ``a2d29a6``). The port net had run 62 um to the tree's root, the
+  second root and four SRAM buffers (24.6 fF); the views lump that load
+  on the pin, where the driving cell sees none of the wire's resistance.
+- The lane's flow gives each side of the hop between its chains a
+  quarter of the period (``29a3a6c``).
+
+The table below gives the flow's figures of each layout (router's
+extraction; the top's at its final stage, SS and FF).
+
+.. table:: Layouts at 869 ps, flow figures
+
+   ==========  =================  ============  =====================================
+   Commit      Lane (final.def)   Lane          Top
+   ==========  =================  ============  =====================================
+   ``c8297c2`` ``b47367fa``       --            dispatcher missed 174 ps at global
+                                                route, stopped
+   ``deb2a0d`` ``f5cc1f95``       +36.0 / +12.5 -24.7 / +6.6 (``chosen_lane``)
+   ``9890cb6`` ``f5cc1f95``       +36.0 / +12.5 +7.0 / +9.3; 50,046 cells
+   ``7b0ccfa`` ``f5cc1f95``       +36.0 / +12.5 -0.1 / +3.4 (``u_lane2/scan_out[2]`` to
+                                                ``scan_in[3]``)
+   ``29a3a6c`` ``b2c12668``       +11.0 / +3.2  +10.6 / +5.9; 47,819 cells
+   ==========  =================  ============  =====================================
+
+With the buffer at the lane's clock pin the lane's clock came 23 ps
+later behind its pins, and the top's half-period hop between the lane's
+chains, which the views time through the lane's arcs (331.1 ps from the
+clock pin to ``scan_out[2]``, 50.4 ps of setup at ``scan_in[3]``), missed
+by 0.1 ps. Each scan input had three hold buffers for the flow's
+minimum input delay of 0; with the quarter-period budgets the lane's
+view reads -41 to -36 ps of setup at ``scan_in[3]`` (27 to 40 ps
+before) and 104 ps of hold, which the hop's half period covers. A
+revert of that change (``6a9b973``) had misread the arcs and was undone
+before it was laid out.
+
+On the layouts of ``29a3a6c`` flat timing on the flow's parasitics reads
++15.2 ps setup (SS, func and mbist), and the hand-off read-back of the
+lane of ``a2d29a6`` passed (``handoff_readback_1150.txt``).

@@ -21,18 +21,18 @@ pit_lane_1150,bench_merged_power_to_ns,20041
 pit_lane_1150,bench_merged_sector_cycles,260
 pit_lane_1150,bench_merged_sector_cycles_slow_dma,258
 pit_lane_1150,bench_sector_cycles,260
-pit_lane_1150,cell_area_um2,3605.65
+pit_lane_1150,cell_area_um2,3578.49
 pit_lane_1150,core_area_um2,17545.3
 pit_lane_1150,die_area_um2,18175.9
 pit_lane_1150,excepted_endpoints,0
 pit_lane_1150,exceptions,5
-pit_lane_1150,hold_slack_ns,0.012243
+pit_lane_1150,hold_slack_ns,0.003544
 pit_lane_1150,period_ns,0.869
-pit_lane_1150,power_mw,73.1456
-pit_lane_1150,setup_slack_ns,0.03624
+pit_lane_1150,power_mw,73.0124
+pit_lane_1150,setup_slack_ns,0.028193
 pit_lane_1150,synth_cells,18797
 pit_lane_1150,timed_endpoints,37742
-pit_lane_1150,wire_length_um,245084
+pit_lane_1150,wire_length_um,244092
 pit_top,bench_merged_power_from_ns,14984
 pit_top,bench_merged_power_to_ns,21730
 pit_top,bench_merged_sector_cycles,260
