@@ -38,19 +38,19 @@ pit_top,bench_merged_power_to_ns,21730
 pit_top,bench_merged_sector_cycles,260
 pit_top,bench_merged_sector_cycles_slow_dma,258
 pit_top,bench_sector_cycles,260
-pit_top,cell_area_um2,10952.6
+pit_top,cell_area_um2,10963.8
 pit_top,core_area_um2,157388
 pit_top,die_area_um2,159244
-pit_top,excepted_endpoints,6184
+pit_top,excepted_endpoints,6380
 pit_top,exceptions,34
-pit_top,hold_slack_ns,0.008985
+pit_top,hold_slack_ns,0.010937
 pit_top,max_delays_ns,10.943
 pit_top,period_ns,0.943
-pit_top,power_mw,448.346
-pit_top,setup_slack_ns,0.017298
-pit_top,synth_cells,47276
-pit_top,timed_endpoints,131176
-pit_top,wire_length_um,927163
+pit_top,power_mw,447.59
+pit_top,setup_slack_ns,0.014703
+pit_top,synth_cells,47658
+pit_top,timed_endpoints,131561
+pit_top,wire_length_um,914932
 pit_top_1150,bench_merged_power_from_ns,13825
 pit_top_1150,bench_merged_power_to_ns,20041
 pit_top_1150,bench_merged_sector_cycles,260
