@@ -71,17 +71,18 @@ direction (1,688 at the lane, 4,168 at the top). The view puts each port
 net's whole capacitance on the pin, so it reads setup slightly worse and
 hold slightly better than the netlist. The largest differences at one
 port are given in the table below (``build/handoff/readback/report.txt``,
-``make handoff-readback`` on the hand-off of the release run of ``164ad2c``).
+``make handoff-readback`` on the hand-off of the lane of ``cf7b5d9`` and
+the top of ``7b0ccfa``, ``runs/handoff_readback.txt``).
 
 .. table:: View against netlist, largest difference at one port
 
    ============  ======  ==============================  ======================  ======================
    Level         Check   Port (SS, FF)                   SS                      FF
    ============  ======  ==============================  ======================  ======================
-   ``pit_lane``  setup   ``cpl_in[164]``, ``[102]``      view 12.8 ps worse      view 6.3 ps worse
-   ``pit_lane``  hold    ``cpl_in[102]``                 view 10.1 ps better     view 5.3 ps better
-   ``pit_top``   setup   ``cpl_in[164]``                 view 12.9 ps worse      view 6.2 ps worse
-   ``pit_top``   hold    ``cpl_in[164]``, ``[37]``       view 7.7 ps better      view 4.0 ps better
+   ``pit_lane``  setup   ``cpl_in[95]``, ``scan_out[2]`` view 8.1 ps worse       view 5.5 ps worse
+   ``pit_lane``  hold    ``cpl_in[470]``, ``drd_tdata``  view 5.2 ps better      view 4.7 ps worse
+   ``pit_top``   setup   ``cpl_in[95]``                  view 8.4 ps worse       view 6.7 ps worse
+   ``pit_top``   hold    ``cpl_in[95]``                  view 6.0 ps better      view 4.9 ps better
    ============  ======  ==============================  ======================  ======================
 
 Hold at ``cpl_in`` should therefore be checked with the netlist and its
@@ -125,17 +126,17 @@ which means that the chip's tree reaches the block's clock ports earlier
 than the neighbouring registers by the block's insertion delay. The
 hand-off Liberty carries that insertion as clock-tree-path arcs. The
 table below gives them for a rising edge at 0 ps input transition
-(``pit_top_slow.lib``, ``pit_top_fast.lib``, hand-off of the release run of ``164ad2c``).
+(``pit_top_slow.lib``, ``pit_top_fast.lib``, hand-off of the top of ``7b0ccfa``).
 
 .. table:: Insertion delay at the top's clock ports
 
    ==============  ======================  ======================
    Clock port      SS, min to max (ps)     FF, min to max (ps)
    ==============  ======================  ======================
-   ``core_clk``    306.9 to 432.9          196.2 to 267.8
-   ``apb_pclk``    60.3 to 94.8            36.7 to 52.7
-   ``jtag_tck``    99.7 to 106.1           61.8 to 66.1
-   ``scan_clk``    340.1 to 467.1          215.9 to 288.1
+   ``core_clk``    304.3 to 449.8          202.5 to 268.3
+   ``apb_pclk``    60.1 to 95.8            36.7 to 52.4
+   ``jtag_tck``    114.5 to 118.7          64.2 to 66.7
+   ``scan_clk``    359.5 to 506.3          230.5 to 297.0
    ==============  ======================  ======================
 
 No run record states the mean register arrival of the handed-off top.
@@ -278,24 +279,24 @@ resets. The top has six chains. Top chain ``j`` runs from
 to ``scan_out[j]``. The TAP and both stages of each reset synchroniser
 are not scanned. The table below gives the chains as
 ``build/handoff/pit_top/pit_top_chains.tsv`` lists them in the hand-off
-of the release run of ``164ad2c``.
+of the top of ``7b0ccfa``.
 
 .. table:: Top scan chains
 
    =======  ===========  ==========  ===============  ==========
    Chain    Length       Top flops   Lockup latches   Polarity
    =======  ===========  ==========  ===============  ==========
-   0        7,326        2,512       1                true
-   1        7,326        2,512       1                true
-   2        7,326        2,512       1                true
-   3        7,326        2,512       2                true
-   4        7,326        2,512       1                true
-   5        7,326        2,512       1                true
+   0        7,376        2,551       1                true
+   1        7,376        2,551       1                true
+   2        7,376        2,551       1                true
+   3        7,376        2,551       2                true
+   4        7,376        2,551       1                true
+   5        7,377        2,552       1                inverted
    =======  ===========  ==========  ===============  ==========
 
-Each lane holds eight chains of 601 flops (chains 0 and 4) and 602
-flops (chains 1 to 3 and 5 to 7), each ending on a lockup latch
-(``pit_lane_chains.tsv``). A top chain therefore holds 4,814 lane flops.
+Each lane holds eight chains of 603 flops (chains 0 to 6) and 604
+flops (chain 7), each ending on a lockup latch (``pit_lane_chains.tsv``).
+A top chain therefore holds 4,825 lane flops.
 The top's own lockup latches sit at each lane entry, and chain 3 has a
 second one where it passes from the core domain to the APB domain. The
 latches are transparent while the clock is low, add no shift cycle and
@@ -319,11 +320,11 @@ A scan test is run as follows.
   ``jtag_trst_n``, as the shift simulation does.
 
 The shift simulation of the final netlists loads every chain, captures
-once and unloads, and passes on both levels (1,935 shift clock cycles on
-the lane alone, 22,107 on the top, ``pit_lane_scan_shift.log`` and
-``pit_top_scan_shift.log``, hand-off of the release run of ``164ad2c``). At the top a
-capture leaves 3,072 of the 43,956 flops unknown (512 of 4,814 in the
-lane alone), so patterns must not expect a value from them.
+once and unloads, and passes on both levels (1,941 shift clock cycles on
+the lane alone, 22,260 on the top, ``pit_lane_scan_shift.log`` and
+``pit_top_scan_shift.log``, hand-off of the top of ``7b0ccfa``). At the
+top a capture leaves 3,072 of the 44,257 flops unknown (512 of 4,825 in
+the lane alone), so patterns must not expect a value from them.
 
 6. Memory BIST
 ==============
@@ -365,8 +366,8 @@ simulation (``tests/checks.rst``, section 9).
    APB. They must agree with ``BIST_STATUS``.
 
 Each lane's engine is busy for 2,562 core cycles, about 2.42 us at
-943 ps (``pit_top_bist.log``, on the final netlists of the hand-off of
-``164ad2c``). The table below gives the results of a passing run.
+943 ps (``pit_top_bist.log``, on the final netlists of the hand-off of the
+top of ``7b0ccfa``). The table below gives the results of a passing run.
 
 .. table:: Results of a passing run
 
@@ -409,9 +410,8 @@ between the testbench's ``merged_power_from_ns`` and
 of two-run commands while all six lanes are busy. The specification's IR limit is 3% per rail at 1.25
 times that power, which is 2.4% at it, shared as 2.0% for the top grid
 and 0.4% for each lane (block specification, section 6). The "lane run"
-and the "top run" are the sign-offs of the lane and the top in the
-release run, the clean-clone ``make signoff`` of release 1.2 at
-``164ad2c`` (``runs/release_1.2.rst``, ``runs/pit_lane_signoff.txt``,
+and the "top run" are the sign-offs of the lane of ``cf7b5d9`` and the
+top of ``7b0ccfa`` (``runs/pit_lane_signoff.txt``,
 ``runs/pit_top_signoff.txt``). The table below gives the figures.
 
 .. table:: Power and static IR drop
@@ -419,18 +419,18 @@ release run, the clean-clone ``make signoff`` of release 1.2 at
    ===========================  ================================  ===========  ==========
    Figure                       Value                             Limit        Run
    ===========================  ================================  ===========  ==========
-   lane power, merged phase     70.1 mW                                        lane run
-   block power, merged phase    449.0 mW, 420.6 mW of it in the                top run
-                                six lanes at 70.1 mW each
-   lane IR drop                 0.33% VDD, 0.35% VSS              0.4%         lane run
-   top IR drop                  1.52% VDD, 1.63% VSS, bumps to    2.0%         top run
+   lane power, merged phase     69.8 mW                                        lane run
+   block power, merged phase    447.6 mW, 418.9 mW of it in the                top run
+                                six lanes at 69.8 mW each
+   lane IR drop                 0.3998% VDD, 0.365% VSS           0.4%         lane run
+   top IR drop                  1.51% VDD, 1.63% VSS, bumps to    2.0%         top run
                                 lane pins
    ===========================  ================================  ===========  ==========
 
 The lanes' timing views carry no power, so the top counts each lane
 with the lane run's figure (``signoff/pit_top.lane_power.toml``). The
-drops of the two levels add, so the worst rail drops 1.98% at the
-merged phase's power and 2.48% at 1.25 times it. The power figures rest
+drops of the two levels add, so the worst rail drops 1.99% at the
+merged phase's power and 2.49% at 1.25 times it. The power figures rest
 on the SRAM's typical-only Liberty view and are estimates. The block
 specification, section 6, estimated 300 mW.
 
@@ -507,13 +507,6 @@ The table below lists each open row of ``signoff/pending``.
                                        and mbist at SS on the half-period hop from the lockup latches
                                        ``scan_lockup_2`` and ``scan_lockup_6`` to the first scan flop
                                        of lanes 2 and 5. The sign-off times that hop in func as well.
-   ``pit_top_1150:slack``              The 1.15 GHz top misses setup by 1.8 ps at SS in func and mbist
-                                       on three host inputs into ``g_port[0].u_host_slice``, whose
-                                       registers are clocked 83 ps before the registers' mean.
-   ``pit_top_1150:clocks``             Five port registers behind ``hst_tready`` of the 1.15 GHz top
-                                       are clocked 60.0 ps before the registers' mean, over the
-                                       43.45 ps allowed. The grade moved them one tree stage earlier
-                                       so that flat timing meets at ``hst_tready``.
    ==================================  ===============================================================
 
 The drive DMA bounds the merged rate (interface specification, section
@@ -573,17 +566,17 @@ those of section 2. The table below gives the insertion delays of the
 grade's top as its hand-off Liberty states them, for a rising edge at
 0 ps input transition (``pit_top_slow.lib``, ``pit_top_fast.lib`` in
 ``build/handoff_1150/pit_top``, built by ``make GRADE=1150 handoff`` on
-the grade's top of its run 10, ``runs/grade_1150.rst``).
+the grade's top of ``29a3a6c``, ``runs/grade_1150.rst`` section 4).
 
 .. table:: Insertion delay at the grade top's clock ports
 
    ==============  ======================  ======================
    Clock port      SS, min to max (ps)     FF, min to max (ps)
    ==============  ======================  ======================
-   ``core_clk``    313.0 to 436.7          203.0 to 264.1
-   ``apb_pclk``    88.9 to 140.3           55.0 to 82.0
-   ``jtag_tck``    78.1 to 82.7            49.8 to 52.7
-   ``scan_clk``    343.0 to 467.9          220.2 to 282.0
+   ``core_clk``    321.6 to 450.7          210.5 to 268.0
+   ``apb_pclk``    91.3 to 123.6           55.2 to 70.5
+   ``jtag_tck``    112.6 to 116.9          63.9 to 66.5
+   ``scan_clk``    357.0 to 488.2          232.5 to 291.2
    ==============  ======================  ======================
 
 The grade's core tree is about as deep as release 1.2's (section 2); the
@@ -659,14 +652,15 @@ read them back (``runs/handoff_readback_1150.txt``): the pins agree by
 name and direction (1,688 at the lane, 4,168 at the top), each mode's
 hand-off SDC gives every port's slack as the constraints do (largest
 difference 0.0000 ps at both levels in all three modes), and the views
-time each port within 11.5 ps of the netlist (lane ``bist_start``, hold,
-SS) and 9.7 ps at the top (``cpl_out[126]``, setup, SS) under the func
-constraints. The top's six ``scan_out`` ports are the exception there:
+time each port within 1.2 ps of the netlist (lane ``scan_in[0]``, setup,
+SS) and 3.8 ps at the top (``cpl_out[381]``, setup, SS) under the func
+constraints. The lane's clock pin drives one buffer, so that the views'
+lumped pin load does not move the lane's clock. The top's six ``scan_out`` ports are the exception there:
 the view, written with the test pins free, times them, while the
 netlist under the func constraints holds them at 0 through the scan
 output gates. The read-back compares such held outputs under the shift
-constraints instead, where view and netlist agree within 12.8 ps
-(setup, SS, ``scan_out[3]``; the view is the more pessimistic). A chip
+constraints instead, where view and netlist agree within 6.4 ps
+(setup, SS, ``scan_out[5]``; the view is the more pessimistic). A chip
 that times ``scan_out`` in func from the view sees a path that the
 block holds constant; in shift both time it alike.
 

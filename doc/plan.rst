@@ -462,7 +462,11 @@ The flow's constraints hold ``test_mode`` at 0 and leave ``scan_en``
 free, so that repair sees the scan paths at core speed as well as the
 functional ones. At the top the flow also reads the shift constraints
 from the clock tree on, so the shift paths and the capture paths between
-the core and APB domains get hold repair on ``scan_clk``.
+the core and APB domains get hold repair on ``scan_clk``. Every hold
+repair, and the routed repair's rounds, keep the flow's setup margin
+(5 ps, and 20 ps in the 1.15 GHz lane), so that delay cells
+do not take paths down to a few picoseconds that sign-off's extraction
+reads worse than the router's.
 
 At the top, ``scan_en``'s paths into core-clock registers get a setup
 multicycle of 10 (hold 9) in the flow's constraints, and its paths into
@@ -610,12 +614,28 @@ added run by run, each for the paths that it served.
                                    straps, one drew 0.43% on a VSS rail node against the
                                    lane's 0.4% share. A relay stands over the second pair
                                    from its SRAM: against the SRAM's edge one drew 0.480%.
-   top ``early_launch_ports``      The registers that launch to ``hst_tready`` with more than
-                                   60 ps of hold slack there take their clock one tree stage
-                                   earlier. ``u_bist_control.running`` gates every port and
-                                   stood 45 ps after the top registers' mean once routed,
-                                   which flat timing, with budgets from the mean of top and
-                                   lanes, missed by 16.5 ps.
+   lane ``clock_input_buffer``     The clock port drives one buffer at its pin. With the tree's
+                                   root, the second root and four SRAM buffers on the port
+                                   (24.6 fF over 62 um), the views lumped that load on the pin,
+                                   and the hand-off read-back found the views' clock 7 to 11 ps
+                                   later than the netlist's.
+   lane scan budgets               The flow gives each side of the hop between chains a quarter
+                                   of the period (``scan_out`` 0.25, ``scan_in`` 0.75), since
+                                   the top joins the chains on half a period from the end
+                                   latch's falling edge; with nearly a whole period each, the
+                                   hop missed the top's setup by 0.1 ps.
+   top ``early_launch_ports``,     ``u_bist_control.running``, which gates every
+   ``early_launch_cells``          ``hst_tready`` port and stood 45 ps after the top
+                                   registers' mean once routed, takes its clock one tree stage
+                                   earlier if it keeps 60 ps of hold there. Flat timing, with
+                                   budgets from the mean of top and lanes, had missed
+                                   ``hst_tready[0]`` by 16.5 ps. The port slices' registers
+                                   stay on their leaves: moved with it, they stood 60.0 ps
+                                   ahead of the mean, past the 5% port skew.
+   top ``lockup_at_lane``          The lockup latch ahead of each lane stands below the lane's
+                                   first scan input. Beside the segment's last flop, up to
+                                   200 um from the pin, its half period into the lane's first
+                                   scan flop missed flat timing by 0.7 ps.
    top ``scan_out_gate``           Each top chain reaches its ``scan_out`` port through an
                                    AND gate with ``test_mode`` beside the port, so that
                                    outside test ``scan_out`` is 0, as the RTL ties it, and no
