@@ -56,19 +56,19 @@ pit_top_1150,bench_merged_power_to_ns,20041
 pit_top_1150,bench_merged_sector_cycles,260
 pit_top_1150,bench_merged_sector_cycles_slow_dma,258
 pit_top_1150,bench_sector_cycles,260
-pit_top_1150,cell_area_um2,10948.1
+pit_top_1150,cell_area_um2,10874.2
 pit_top_1150,core_area_um2,157388
 pit_top_1150,die_area_um2,159244
-pit_top_1150,excepted_endpoints,6176
+pit_top_1150,excepted_endpoints,6372
 pit_top_1150,exceptions,34
-pit_top_1150,hold_slack_ns,0.003648
+pit_top_1150,hold_slack_ns,0.005475
 pit_top_1150,max_delays_ns,10.869
 pit_top_1150,period_ns,0.869
-pit_top_1150,power_mw,468.016
-pit_top_1150,setup_slack_ns,-0.001837
-pit_top_1150,synth_cells,47487
-pit_top_1150,timed_endpoints,131160
-pit_top_1150,wire_length_um,919666
+pit_top_1150,power_mw,467.526
+pit_top_1150,setup_slack_ns,0.013182
+pit_top_1150,synth_cells,47918
+pit_top_1150,timed_endpoints,131545
+pit_top_1150,wire_length_um,885514
 pit_top_eco,bench_merged_power_from_ns,14984
 pit_top_eco,bench_merged_power_to_ns,21730
 pit_top_eco,bench_merged_sector_cycles,260
