@@ -481,11 +481,8 @@ the LEF puts them.
 =============================
 
 The block is not signed off. The lanes of both grades give SIGNOFF PASS
-in all three modes. The 1.06 GHz top's run gives SIGNOFF OPEN:
-28 checks pass and only ``drc`` is open, on the ``tool:`` row below. The
-1.15 GHz top's run gives SIGNOFF FAIL: setup misses by 1.8 ps on three
-host inputs, and five port registers behind ``hst_tready`` are clocked
-60 ps before the registers' mean, over the 43 ps of port skew allowed.
+in all three modes. Both tops' runs give SIGNOFF OPEN: 28 checks pass
+and only ``drc`` is open, on the ``tool:`` row below.
 
 The table below lists each open row of ``signoff/pending``.
 
@@ -503,10 +500,6 @@ The table below lists each open row of ``signoff/pending``.
                                        ``scripts/check_sram_pins.py`` (``make checks-sram-pins``)
                                        places every marker on an SRAM supply pin. With the real SRAM
                                        layout merged the enclosures join the pins.
-   ``flat_timing_1150``                Flat timing of the 1.15 GHz top misses setup by 0.7 ps in func
-                                       and mbist at SS on the half-period hop from the lockup latches
-                                       ``scan_lockup_2`` and ``scan_lockup_6`` to the first scan flop
-                                       of lanes 2 and 5. The sign-off times that hop in func as well.
    ==================================  ===============================================================
 
 The drive DMA bounds the merged rate (interface specification, section
@@ -620,27 +613,28 @@ arise in the grade. ``test_mode`` is 1 for a whole scan test (section
 
 Power is taken as in section 7, over the merged phase of the testbench
 run ``workload`` at the grade's clock (13,825 to 20,041 ns), at SS,
-from the grade's lane and top runs (``runs/pit_lane_1150_signoff.txt``,
-``runs/pit_top_1150_signoff.txt``). The limits are those of section 7.
+from the grade's lane and top runs on the layouts of ``29a3a6c``
+(``runs/pit_lane_1150_signoff.txt``, ``runs/pit_top_1150_signoff.txt``).
+The limits are those of section 7.
 
 .. table:: Power and static IR drop of the grade
 
    ===========================  ================================  ===========
    Figure                       Value                             Limit
    ===========================  ================================  ===========
-   lane power, merged phase     73.8 mW
-   block power, merged phase    473.4 mW, 442.8 mW of it in the
-                                six lanes at 73.8 mW each
+   lane power, merged phase     73.0 mW
+   block power, merged phase    467.5 mW, 438.1 mW of it in the
+                                six lanes at 73.0 mW each
    lane IR drop                 0.346% VDD, 0.359% VSS            0.4%
-   top IR drop                  1.60% VDD, 1.72% VSS, bumps to    2.0%
+   top IR drop                  1.58% VDD, 1.70% VSS, bumps to    2.0%
                                 lane pins
    ===========================  ================================  ===========
 
-The drops of the two levels add, so the worst rail drops 2.08% at the
-merged phase's power and 2.60% at 1.25 times it, within 3%. The SRAM's
-Liberty power, mostly its clock pin (1.345 pJ on each edge), is 26.1 mW
-of each lane's 73.8 mW, and the 4 mW allowance of each macro 32.0 mW
-(block specification, section 9.5). The figures rest on the SRAM's
+The drops of the two levels add, so the worst rail drops 2.06% at the
+merged phase's power and 2.58% at 1.25 times it, within 3%. The SRAM's
+Liberty power, mostly its clock pin (1.345 pJ on each edge), was
+26.1 mW of each lane's 73.8 mW in the release 1.3 run, and the 4 mW
+allowance of each macro is 32.0 mW (block specification, section 9.5). The figures rest on the SRAM's
 typical-only view and are estimates.
 
 10.4 Views
