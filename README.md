@@ -28,36 +28,42 @@ completion-bus buffer columns at the west and east edges.
 ## Current design
 
 The four configurations are the lane and top at 1.06 GHz and at
-1.15 GHz, built from the RTL of commit `2906281` with `make THREADS=8`
-and signed off on their own with the testbench of `75e06e3`. The lanes
-are laid out by the flow of `cf7b5d9`, the tops by that of `56c8c0a`,
-whose later commits change no stage input of these layouts.
+1.15 GHz, built from the RTL of commit `7b0ccfa` with `make THREADS=8`
+and signed off on their own with its testbench. The 1.06 GHz lane is
+laid out by the flow of `cf7b5d9` (rebuilt at `b098f91` to the same
+DEF), the 1.15 GHz lane by that of `29a3a6c`, and the tops by the flow
+of `7b0ccfa` (1.06 GHz) and `29a3a6c` (1.15 GHz), whose later commits
+change no stage input of these layouts.
 
 | Configuration | Layout (final DEF) | Sign-off |
 |---|---|---|
 | `pit_lane` | `03c2589f`, built at `cf7b5d9` | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) |
-| `pit_top` | `3dbfc19c`, built at `56c8c0a` | SIGNOFF OPEN: 28 checks passed; `drc` open on its `tool:` row (2,560 M4.W.3 markers, all on SRAM supply pins) |
-| `pit_lane_1150` | `b47367fa`, built at `cf7b5d9` | SIGNOFF PASS, 28 checks |
-| `pit_top_1150` | `b0d44395`, built at `56c8c0a` | SIGNOFF FAIL: 26 checks passed; `slack` failed (-1.8 ps on three host inputs) and `clocks` failed on port skew; `drc` open on its `tool:` row (2,664 M4.W.3 markers, all on SRAM supply pins) |
+| `pit_top` | `512d2146`, built at `7b0ccfa` | SIGNOFF OPEN: 28 checks passed; `drc` open on its `tool:` row (2,664 M4.W.3 markers, all on SRAM supply pins) |
+| `pit_lane_1150` | `b2c12668`, built at `29a3a6c` | SIGNOFF PASS, 28 checks |
+| `pit_top_1150` | `b5ce0410`, built at `29a3a6c` | SIGNOFF OPEN: 28 checks passed; `drc` open on its `tool:` row (2,848 M4.W.3 markers, all on SRAM supply pins) |
 
 Each was signed off in a run of its own with `--record` (`make record`),
-the lanes side by side and then the tops side by side, so
-`runs/signoff.csv` holds these runs' figures. A whole `make signoff` of
-the four configurations from a clean clone was not run.
+the 1.06 GHz lane and top side by side and then the 1.15 GHz lane beside
+the two tops, so `runs/signoff.csv` holds these runs' figures. A whole
+`make signoff` of the four configurations from a clean clone was not
+run.
 
 The rules below are those that the latest records
-(`runs/rate_lane_rank.rst`, `runs/rate_run_end_reset.rst`) cover:
+(`runs/rate_lane_rounds.rst`, `runs/rate_lane_rank.rst`,
+`runs/rate_run_end_reset.rst`) cover:
 
 - Lane choice. Each drive's runs go to its home lanes, the enabled
   lanes whose rank among the enabled lanes equals the drive modulo the
   drive count, and a run waits for a home lane with a free run slot.
-  While fewer lanes than drives are enabled, a run goes to any enabled
-  lane (interface specification section 7). The testbench's workload
-  run holds 260 cycles per drive sector per lane for commands whose runs
-  differ in length on six drives, for four and five drives, and for six
-  drives with lane 0, 3 or 5 fenced off (`runs/rate_lane_rank.rst`).
-  Commands whose runs differ in length while fewer lanes than drives
-  are enabled stay below that rate (339.1 in a probe, a pending row).
+  While fewer lanes than drives are enabled, the dispatcher plans the
+  runs in rounds of one drive sector and gives each run to the lane free
+  first among those free no earlier than its drive (interface
+  specification section 7). The testbench's workload run holds 260
+  cycles per drive sector per lane for commands whose runs differ in
+  length on six drives, for four and five drives, for six drives with
+  lane 0, 3 or 5 fenced off, for seven- and nine-strip commands with
+  lane 1 or 4 off, and for merged one-run commands at 692 cycles of read
+  latency with lane 2 off (`runs/rate_lane_rounds.rst`).
 - End of run. A run's slot is reused, and its command's status sent,
   only once its last beat (PI of the last sector, or the abort beat) has
   been accepted on `dwr_`, and a lane reads busy until then (sections 7
@@ -104,9 +110,14 @@ the stage region and repair hold with the data 30 ps early, so that the
 top's bus columns hold the top's share of hold buffers; the lanes'
 lockup latches stand at their scan outputs; each SRAM clock buffer
 stands over the strap pair next to its tree buffer's, and each relay
-over the second pair from its SRAM (IR); the registers behind
-`hst_tready` that keep 60 ps of hold there take their clock one tree
-stage earlier (flat timing); the top's
+over the second pair from its SRAM (IR); the lane's clock pin drives
+one buffer, so that its timing views put the registers' clock where the
+netlist does (hand-off read-back); the lane's flow gives each side of
+the top's half-period hop between its chains a quarter of the period;
+`u_bist_control.running`, which gates
+every `hst_tready`, takes its clock one tree stage earlier (flat timing);
+the top's lockup latch ahead of each lane stands below the lane's first
+scan input (flat timing); the top's
 scan outputs pass an AND gate with `test_mode` and a buffer, so that no
 functional path reaches them; and both levels carry spare-cell groups
 for metal-only ECOs (lane 5 groups of 45 cells, top 4 groups of 54
@@ -126,29 +137,29 @@ the runs on the layouts named above.
 
 | Target | Limit | Measured at 869 ps | Commit, run | State |
 |---|---|---|---|---|
-| drive sector rate, plain and merged | at most 260 cycles | 260 and 260, the worst over every workload, unequal runs, four and five drives and a fenced lane included; 258 at the stated DMA latency | `75e06e3`, lane run, bench | met |
+| drive sector rate, plain and merged | at most 260 cycles | 260 and 260, the worst over every workload, unequal runs, four and five drives, fenced lanes, and unequal and merged runs on five lanes included; 258 at the stated DMA latency | `7b0ccfa`, lane run, bench | met |
 | merged rate per lane | about 18 GB/s | 4096 bytes x 1.15 GHz / 260 = 18.1 GB/s | lane run, bench | met |
-| testbench, coverage, mutants | as at 1.06 GHz | pass, 44.9 s of simulation beside the 1.06 GHz top's sign-off; lines 99.2%, branches 98.7%; 27 of 30 and 19 of 20 mutants caught | lane run | met |
+| testbench, coverage, mutants | as at 1.06 GHz | pass, 27.2 s of simulation for the 11 runs beside both tops' sign-offs; lines 99.2%, branches 98.7%; 27 of 30 and 19 of 20 mutants caught | lane run | met |
 | lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | lane run | met |
-| lane setup and hold | not negative | +32.0 ps (SS), +13.9 ps (FF) | lane run | met |
-| lane static IR drop, merged power | 0.4% | 0.359% at 72.9 mW | lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; `slack` failed (-1.8 ps, below) and `clocks` failed on port skew (five registers behind `hst_tready` 60.0 ps before the mean against 43.45 ps allowed, moved one tree stage earlier by `early_launch_ports`); `drc` open on its `tool:` row (2,664 M4.W.3 markers, all on SRAM supply pins) | top run | open |
-| top setup and hold | not negative | -1.8 ps setup (SS, func and mbist, three host inputs into `g_port[0].u_host_slice`), +3.6 ps hold (FF) | top run, slack | open |
-| top static IR drop, bumps to lane pins | 2.0% | 1.58% VDD, 1.70% VSS | top run, ir, lanes at 72.9 mW | met |
-| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | 468.0 mW: the top's own cells 30.6 mW and six lanes at 72.9 mW (the run's power report) | top run, power | estimate |
-| top DRC | no marker | 2,664 M4.W.3 markers, all on the SRAMs' supply pins inside the lanes (`make GRADE=1150 checks-sram-pins`: 2,664 of 2,664) | top run; `make GRADE=1150 checks-sram-pins` | open, `tool:` |
-| flat timing, every mode, SS and FF | not negative | setup -0.7 ps (SS, func and mbist, on the half-period hop from `scan_lockup_2` and `scan_lockup_6` to the first scan flop of lanes 2 and 5; `hst_tready` now meets, +11.1 ps on the worst host path); hold +3.8 ps (FF); registers' mean clock 429.5 ps (top) and 411.8 ps (lanes) (`runs/flat_timing_1150.txt`) | checks, `checks-flat-timing` | open |
-| top's own cells | ceiling 48,000 | 47,487 synthesized | top run, size | met |
-| SLVT share | at most 25% | lane 6.57%, top 8.16% | checks, `checks-slvt` | met |
-| hold buffers | under 8% of cell area | lane 4.11%, top 6.18% (with the port buffers that hold repair made delay cells, lane 5.51%) | checks, `checks-hold` | met |
-| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,542 flops each | checks, `checks-scan` | met |
+| lane setup and hold | not negative | +28.2 ps (SS), +3.5 ps (FF) | lane run | met |
+| lane static IR drop, merged power | 0.4% | 0.359% (VSS; VDD 0.346%) at 73.0 mW | lane run | met |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `record` written (not compared); `drc` open on its `tool:` row (2,848 M4.W.3 markers, all on SRAM supply pins) | top run | open, `tool:` |
+| top setup and hold | not negative | +13.2 ps setup (SS, func and mbist, `drd_tvalid[2]` into a read slice's clock gate), +5.5 ps hold (FF); port skew 27.4 ps against 43.45 ps | top run, slack and clocks | met |
+| top static IR drop, bumps to lane pins | 2.0% | 1.58% VDD, 1.70% VSS | top run, ir, lanes at 73.0 mW | met |
+| block power at SS, merged phase | corrected estimate 470.6 mW (doc/plan.rst 9.5) | 467.5 mW with six lanes at 73.0 mW (the run's power report) | top run, power | estimate |
+| top DRC | no marker | 2,848 M4.W.3 markers, all on the SRAMs' supply pins inside the lanes (`make GRADE=1150 checks-sram-pins`: 2,848 of 2,848) | top run; `make GRADE=1150 checks-sram-pins` | open, `tool:` |
+| flat timing, every mode, SS and FF | not negative | setup +21.1 ps (SS, func and mbist), hold +5.5 ps (FF); registers' mean clock 435.2 ps (top) and 424.8 ps (lanes) (`runs/flat_timing_1150.txt`) | checks, `checks-flat-timing` | met |
+| top's own cells | ceiling 48,000 | 47,819 synthesized | top run, size | met |
+| SLVT share | at most 25% | lane 8.81%, top 5.48% | checks, `checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 3.60%, top 5.46% | checks, `checks-hold` | met |
+| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,551 to 2,552 flops each | checks, `checks-scan` | met |
 | scan shift with capture, final netlists | every chain intact | lane 8 chains, top 6, through load, capture and unload | checks, `checks-scan-shift` | met |
 | March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | checks, `checks-bist-netlists` | met |
 | X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | checks, `checks-xprop-netlists` | met |
 | channels | at most 12 um | 10.8 um | checks, `checks-channels` | met |
 | lane starting utilisation | 50% within 5 points | 48.12% | checks, `checks-utilisation` | met |
-| SRAM clock arrival in the lane | about 40 ps ahead of the registers (check: 20 to 80) | 32.2 to 58.0 ps ahead, all eight | `make GRADE=1150 checks-sram-arrival` on the lane run's SS parasitics | met |
-| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists (at most 5 ps better) | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; the lane's views up to 7.3 ps better than its netlist; the top's held `scan_out[2]` and `[3]` 5.1 and 5.0 ps better on shift hold (`runs/handoff_readback_1150.txt`) | `make GRADE=1150 handoff handoff-readback` at `86e5a71` | open |
+| SRAM clock arrival in the lane | about 40 ps ahead of the registers (check: 20 to 80) | 33.3 to 59.5 ps ahead, all eight | `make GRADE=1150 checks-sram-arrival` on the lane run's SS parasitics | met |
+| hand-off of the grade, read back | pins agree, SDC stands alone, views agree with the netlists (at most 5 ps better) | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; the lane's views within 0.4 ps of its netlist at the worst slacks, the top's within 3.0 ps, its held `scan_out` within 0.9 ps on shift hold (`runs/handoff_readback_1150.txt`) | `make GRADE=1150 handoff handoff-readback` on these layouts, excerpt of `a17a807` | met |
 
 Power by group over the merged phase (`scripts/power_groups.py` on each
 sign-off folder) explains the block's power against the first estimate
@@ -166,8 +177,9 @@ Liberty clock-pin charge (doc/plan.rst section 9.5):
 | total | 70.06 | 73.80 | 449.0 with six lanes | 473.4 with six lanes |
 
 The 1.06 GHz columns are from the release run of `164ad2c`, the grade's
-from the release 1.3 run of `c613f3a`. The lanes of `cf7b5d9` draw 69.8
-and 72.9 mW; their groups were not split again.
+from the release 1.3 run of `c613f3a`. In the runs of the layouts above
+the lanes draw 69.8 and 73.0 mW and the tops 447.6 and 467.5 mW; their
+groups were not split again.
 
 ## Targets and measured results at 1.06 GHz
 
@@ -182,32 +194,32 @@ of the table above (excerpts in `runs/pit_lane_signoff.txt` and
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| drive sector rate, plain | at most 260 cycles | 260, the worst over long, one-sector and one-run commands, seven- and nine-strip commands on six drives, four drives (259.4), five drives (260.0) and six drives with lane 0, 3 or 5 fenced off (260.0) | `75e06e3`, lane run, `bench_sector_cycles` | met |
-| drive sector rate, merged | at most 260 cycles | 260, the worst over every merged workload: 258.0 for one-run commands of two merged sectors of 12 and 6 host sectors in turn, 259.5 for six-run commands whose first run is merged at both ends | same run, `bench_merged_sector_cycles` | met |
+| drive sector rate, plain | at most 260 cycles | 260, the worst over long, one-sector and one-run commands, seven- and nine-strip commands on six drives, four drives (259.4), five drives (260.0), six drives with lane 0, 3 or 5 fenced off (260.0), and seven- and nine-strip commands with lane 1 or 4 off (260.0) | `7b0ccfa`, lane run, `bench_sector_cycles` | met |
+| drive sector rate, merged | at most 260 cycles | 260, the worst over every merged workload: 258.0 for one-run commands of two merged sectors of 12 and 6 host sectors in turn, 259.5 for six-run commands whose first run is merged at both ends, 257.9 for merged one-run commands at 692 cycles of read latency with lane 2 off | same run, `bench_merged_sector_cycles` | met |
 | merged rate at the stated DMA latency | 260 cycles at read + acknowledgement of 700 cycles | 258, at 692 + 8 and at 400 + 300 | same run, `bench_merged_sector_cycles_slow_dma` | met |
-| testbench | every run passes | 12 runs pass (34.9 s of simulation in the lane run beside two other sign-offs, 28.9 s in a bench run alone at `9a53b59`), and both runs of the late-synchroniser bench (`make bench-reset-skew`, run at `9a53b59`) | same run, bench; `make bench-reset-skew` | met |
-| coverage | 90% lines and branches | lines 99.2%, branches 98.7% | same run | met |
-| mutants | 85% of 30, 70% of 20 control | 90% and 95% (27 of 30, 19 of 20); survivors in the run's report | same run | met |
+| testbench | every run passes | 12 runs pass (39.3 s of simulation for the lane run's 11 beside the 1.06 GHz top's sign-off, 37.6 s for the 12 in a bench run at `deb2a0d`), and both runs of the late-synchroniser bench (`make bench-reset-skew`, run at `9a53b59`) | same run, bench; `make bench-reset-skew` | met |
+| coverage | 90% lines and branches | lane run: lines 99.2%, branches 98.7%; top run: lines 99.1%, branches 95.7% | lane and top runs | met |
+| mutants | 85% of 30, 70% of 20 control | lane run 90% and 95% (27 of 30, 19 of 20); top run 93% and 100% (28 of 30, 20 of 20); survivors in the runs' reports | lane and top runs | met |
 | lane sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | lane run | met |
 | lane setup and hold | not negative | +6.6 ps, +11.3 ps | lane run | met |
 | lane static IR drop, merged power | 0.4% | 0.39984% at 69.8 mW | lane run | met |
-| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `record` written (not compared); `drc` open on its `tool:` row (2,560 M4.W.3 markers, all on SRAM supply pins) | top run | open, `tool:` |
-| top setup and hold | not negative | +17.3 ps setup (SS, func and mbist), +9.0 ps hold (FF) | top run, slack | met |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `record` written (not compared); `drc` open on its `tool:` row (2,664 M4.W.3 markers, all on SRAM supply pins) | top run | open, `tool:` |
+| top setup and hold | not negative | +14.7 ps setup (SS, func and mbist), +10.9 ps hold (FF) | top run, slack | met |
 | top static IR drop, bumps to lane pins | 2.0% | 1.51% VDD, 1.63% VSS | top run, ir, lanes at 69.8 mW | met |
-| block power at SS, merged phase | estimate 300 mW | 448.3 mW: the top's own cells 29.5 mW and six lanes at 69.8 mW (the run's power report) | top run, power | estimate |
-| top DRC | no marker | 2,560 M4.W.3 markers, all on the SRAMs' supply pins inside the lanes (`make checks-sram-pins`: 2,560 of 2,560) | top run; `make checks-sram-pins` | open, `tool:` |
-| top's own cells | plan: 47,000; ceiling 48,000 | 47,276 synthesized | top run, size | met |
-| flat timing, every mode, SS and FF | not negative | setup +25.1 ps (SS, func and mbist), hold +7.1 ps (FF), on the sign-off runs' parasitics | checks, `make checks-flat-timing` | met |
+| block power at SS, merged phase | estimate 300 mW | 447.6 mW: the top's own cells and six lanes at 69.8 mW (the run's power report) | top run, power | estimate |
+| top DRC | no marker | 2,664 M4.W.3 markers, all on the SRAMs' supply pins inside the lanes (`make checks-sram-pins`: 2,664 of 2,664) | top run; `make checks-sram-pins` | open, `tool:` |
+| top's own cells | plan: 47,000; ceiling 48,000 | 47,533 synthesized | top run, size | met |
+| flat timing, every mode, SS and FF | not negative | setup +22.7 ps (SS, func and mbist), hold +10.9 ps (FF), on the sign-off runs' parasitics | checks, `make checks-flat-timing` | met |
 | scan shift with capture, final netlists | every chain intact, scan_en rule held | lane 8 chains, top 6, through load, capture and unload | checks, `make checks-scan-shift` | met |
 | March C- BIST over the TAP, both final netlists | passes, 48 macros | all 48 pass, 2,562 core cycles | checks, `make checks-bist-netlists` | met |
 | X after reset, final netlists | no control output unknown | 13 outputs known in 2,000 samples | checks, `make checks-xprop-netlists` | met |
 | channels between partitions | at most 12 um | 10.8 um | checks, `make checks-channels` | met |
-| SLVT share | at most 25% | lane 3.66%, top 8.28% | checks, `make checks-slvt` | met |
-| hold buffers | under 8% of cell area | lane 2.35%, top 5.56% (with the port buffers that hold repair made delay cells, lane 3.39%) | checks, `make checks-hold` | met |
-| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,542 flops each | checks, `make checks-scan` | met |
-| SRAM clock arrival in the lane | about 40 ps ahead of the registers (check: 20 to 80) | 38.6 to 72.3 ps ahead, all eight (`runs/lane_macro_clock.rst`) | lane run's SS parasitics, `make checks-sram-arrival` | met |
+| SLVT share | at most 25% | lane 3.66%, top 5.44% | checks, `make checks-slvt` | met |
+| hold buffers | under 8% of cell area | lane 2.35%, top 6.24% (with the port buffers that hold repair made delay cells, lane 3.39%) | checks, `make checks-hold` | met |
+| scan chains | 8 per lane, 6 at top, within 3% | lane 603 to 604, top 2,551 to 2,552 flops each | checks, `make checks-scan` | met |
+| SRAM clock arrival in the lane | about 40 ps ahead of the registers (check: 20 to 80) | 38.6 to 72.3 ps ahead, all eight | lane run's SS parasitics, `make checks-sram-arrival` | met |
 | lane starting utilisation | 50% within 5 points | 48.07% | checks, `make checks-utilisation` | met |
-| hand-off views read back, SDC stands alone | pins agree, slacks follow, every port within 0.0000 ps | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; views within 8.1 ps of the netlists (lane, `cpl_in[95]`, slow setup) and 7.9 ps (top) | `make handoff handoff-readback` at `86e5a71` | met |
+| hand-off views read back, SDC stands alone | pins agree, slacks follow, every port within 0.0000 ps | pins agree (1,688 and 4,168); hand-off SDC within 0.0000 ps in every mode at both levels; worst slacks of the views within 5.1 ps of the netlists, 8.1 ps (lane) and 8.4 ps (top) at the worst single port, `cpl_in[95]` (`runs/handoff_readback.txt`) | `make handoff handoff-readback` on these layouts, excerpt of `f75694e` | met |
 
 ## Status
 
@@ -216,17 +228,15 @@ self-checking testbench with coverage and mutants, constraints for the
 three modes, both lanes' sign-offs, equivalence and the RTL comparison,
 the drive DMA latency bound of the merged rate (700 core cycles,
 `runs/command_depth.rst`), the rate on commands whose runs differ, with
-four and five drives and with a lane fenced off, the end of a run at
-its last beat's acceptance, the ports' opening after the core reset,
-the lanes' SRAM clock arrival and hold-buffer share
-(`runs/lane_macro_clock.rst`), the 1.06 GHz hand-off views with
-stand-alone SDC, and the integration notes.
+one to six drives and with lanes fenced off, merged or not
+(`runs/rate_lane_rounds.rst`), the end of a run at its last beat's
+acceptance, the ports' opening after the core reset, the lanes' SRAM
+clock arrival and hold-buffer share, the hand-off views of both grades
+with stand-alone SDC, and the integration notes.
 
-Not signed off: both tops. The 1.06 GHz top's run gives SIGNOFF OPEN:
-28 checks pass and only `drc` is open, on its `tool:` row. The 1.15 GHz
-top's run gives SIGNOFF FAIL: 26 checks pass, `slack` and `clocks` fail
-(below), and `drc` is open on its `tool:` row. Both runs renewed
-`runs/signoff.csv`.
+Not signed off: both tops. Each top's run gives SIGNOFF OPEN: 28 checks
+pass and only `drc` is open, on its `tool:` row. Both tops' runs, and
+both lanes', renewed `runs/signoff.csv`.
 
 **RTL changes after the freeze at `92f6bb0`.** The command table holds
 16 open commands (`3e9aebf`), because design review R1's own case,
@@ -236,14 +246,15 @@ with 5-bit run ids (`0103772`), because 16 run slots held the merged
 rate only up to 110 cycles of drive DMA latency (`runs/command_depth.rst`).
 Release 1.2's IDCODE stands in the RTL from `ee990b3`. The repair of
 `a0fce09` to `c989b2e` adds the home lanes, the run ends at `dwr_` and
-the port enables, and `2906281` takes the home lanes by rank among the
-enabled lanes. The top synthesizes to 47,276 cells (47,487 at 1.15 GHz)
-against the ceiling of 48,000.
+the port enables, `2906281` takes the home lanes by rank among the
+enabled lanes, and `a7c68b9` to `7b0ccfa` plan the runs in rounds while
+fewer lanes than drives are enabled. The top synthesizes to 47,533
+cells (47,819 at 1.15 GHz) against the ceiling of 48,000.
 
 Open, each in `signoff/pending` with its figure:
 
-- The tops' DRC (`tool:`): 2,560 (1.06 GHz) and 2,664 (1.15 GHz) M4.W.3
-  markers in the runs of these layouts, all on the SRAMs' supply pins
+- The tops' DRC (`tool:`): 2,664 M4.W.3 markers in the top's run of
+  these layouts at 1.06 GHz and 2,848 at 1.15 GHz, all on the SRAMs' supply pins
   inside the lanes. The SRAM's cell is empty in both levels' GDS, pins
   included. The lane's own sign-off takes it as its LEF pins, but the
   top's does not, so the M4 enclosures of the lane's via stacks on the
@@ -252,43 +263,24 @@ Open, each in `signoff/pending` with its figure:
   (`runs/top_drc_probe.rst`). `scripts/check_sram_pins.py`
   (`make checks-sram-pins`) stands in and places every marker on an
   SRAM supply pin.
-- The 1.15 GHz top misses setup by 1.8 ps at SS in func and mbist on
-  three host inputs into `g_port[0].u_host_slice`, whose registers stand
-  behind the slice's clock gate 83 ps before the registers' mean clock.
-  The top's hold repair padded those inputs with delay cells down to
-  +0.7 ps in the router's extraction, which reads 2.5 ps better than the
-  sign-off's. Keeping a setup margin in the top's hold repair, as the
-  lane now does, was not laid out.
-- The 1.15 GHz top clocks five of its port registers 60.0 ps before the
-  registers' mean, against the 43.45 ps (5% of the period) that
-  sign-off's port skew allows. They are registers behind `hst_tready`
-  that the grade's `early_launch_ports` setting moved one tree stage
-  earlier so that flat timing meets at `hst_tready`. A move that keeps
-  each port register within the limit was not laid out.
-- Flat timing of the 1.15 GHz top misses setup by 0.7 ps in func and
-  mbist on the half-period hop from the lockup latches `scan_lockup_2`
-  and `scan_lockup_6` to the first scan flop of lanes 2 and 5
-  (`runs/flat_timing_1150.txt`). The `hst_tready` paths that missed by
-  27.9 ps now meet. The same hop missed by 5.1 ps on the layouts of
-  `66de0b7` and met by 0.8 ps in release 1.3.
-- The 1.15 GHz hand-off read-back: the lane's timing views read up to
-  7.3 ps better than its netlist, and the top's held `scan_out[2]` and
-  `[3]` 5.1 and 5.0 ps better on shift hold, against 5 ps allowed
-  (`runs/handoff_readback_1150.txt`). The cause is not isolated.
-- Commands whose runs differ in length run at 339.1 cycles per drive
-  sector while fewer lanes than drives are enabled (six drives, one lane
-  off, in a probe); four other lane rules missed too
-  (`runs/rate_lane_rank.rst`).
 - The thinnest margins that pass: the 1.06 GHz lane's setup (+6.6 ps)
-  and IR drop (0.39984% against 0.4%), the 1.06 GHz top's hold (+9.0 ps), the 1.15 GHz top's hold (+3.6 ps), and the bench's 12
-  runs, which took 44.9 s of simulation in the 1.15 GHz lane's sign-off
-  beside the 1.06 GHz top's, over the 40 s that the sign-off's guide
-  asks for all runs together (34.9 s in the 1.06 GHz lane's, 28.9 s in
-  a bench run alone at `9a53b59`). The cases with a fenced lane measure
-  260.0, the lanes' own rate and the limit.
+  and IR drop (0.39984% against 0.4%), the 1.15 GHz lane's hold
+  (+3.5 ps at FF, from +12.2 ps before its scan inputs took the
+  quarter-period budgets), the 1.15 GHz top's hold (+5.5 ps) and the 12 bench runs, which
+  took 37.6 s of simulation together in a bench run at `deb2a0d`
+  against the 40 s that the sign-off's guide asks for (the lanes' 11
+  runs 39.3 s and 27.2 s in their sign-offs). The cases with a fenced
+  lane measure 260.0, the lanes' own rate and the limit.
+- Runs of more than three drive sectors count as three rounds in the
+  lane plan; unequal runs longer than that on fewer lanes than drives
+  were not run (`runs/rate_lane_rounds.rst`). Two drives on one lane
+  with three-strip commands measure exactly 260.0, and the testbench's
+  check reads the floating-point slope as over 260.0 there; that case
+  is in a probe only.
 - `make checks-hold` counts the cells that hold repair names. Port
   buffers that hold repair turned into delay cells are not counted:
-  with them the lanes' shares are 3.39% and 5.51%.
+  with them the 1.06 GHz lane's share is 3.39%; the 1.15 GHz lane's was
+  not counted again.
 - The dispatch rule gives a descriptor within 30 cycles only while a
   lane that may take the next run has a free slot; with drives chosen at
   random, a run can wait for its home lane while other lanes have slots
