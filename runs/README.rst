@@ -105,6 +105,9 @@ router moved four neighbours, and the second, the layout of release
    cf7b5d9    pit_lane   routed, final   +30.2       0            +14.5       --         0     --
    56c8c0a    pit_top    routed, final   +14.0       0            +9.4        --         0     --
    56c8c0a    pit_top    routed, final   +0.7        0            +6.5        --         0     --
+   7b0ccfa    pit_top    routed, final   +11.7       0            +11.5       --         0     --
+   29a3a6c    pit_lane   routed, final   +11.0       0            +3.2        --         0     --
+   29a3a6c    pit_top    routed, final   +10.6       0            +5.9        --         0     --
    =========  =========  ==============  ==========  ===========  ==========  =========  ====  ==========
 
 The rows at bbc3ecb and bdaa60c are the 1.15 GHz grade (``make
@@ -140,6 +143,18 @@ open on its ``tool:`` row (+17.3 ps), the 1.15 GHz top SIGNOFF FAIL on
 folder, with ``make top-gds`` at 8 threads, redid the 1.06 GHz lane from
 its floorplan and the top from its synthesis, and gave the same final
 DEFs and lane views.
+
+The row at 7b0ccfa is the 1.06 GHz top with the lane plan in rounds
+(``rate_lane_rounds.rst``) on the lane of cf7b5d9, whose rebuild at
+b098f91 gave the same DEF. The rows at 29a3a6c are the 1.15 GHz lane
+with the buffer at its clock pin and the quarter-period scan budgets,
+and the 1.15 GHz top on it (``grade_1150.rst`` section 4). Their
+sign-offs, each with ``--record``: both lanes SIGNOFF PASS (+6.6 and
++28.2 ps setup), both tops SIGNOFF OPEN with only ``drc`` open on its
+``tool:`` row (+14.7 and +13.2 ps setup, +10.9 and +5.5 ps hold). A top
+sign-off took about 3 h 10 min beside another top's, and memory ran out
+once with two tops, a lane and a fourth run started beside them: the
+1.15 GHz top's run was killed and run again.
 
 A whole ``make signoff`` of both grades builds five layouts and signs
 off five configurations. Release 1.2's run of three took 3 h 01 min,
