@@ -152,7 +152,7 @@ and the 1.15 GHz top on it (``grade_1150.rst`` section 4). Their
 sign-offs, each with ``--record``: both lanes SIGNOFF PASS (+6.6 and
 +28.2 ps setup), both tops SIGNOFF OPEN with only ``drc`` open on its
 ``tool:`` row (+14.7 and +13.2 ps setup, +10.9 and +5.5 ps hold). A top
-sign-off took about 3 h 10 min beside another top's, and memory ran out
+sign-off took 2 h 13 min to 2 h 23 min beside another top's, and memory ran out
 once with two tops, a lane and a fourth run started beside them: the
 1.15 GHz top's run was killed and run again.
 

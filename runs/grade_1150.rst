@@ -328,3 +328,15 @@ before it was laid out.
 On the layouts of ``29a3a6c`` flat timing on the flow's parasitics reads
 +15.2 ps setup (SS, func and mbist), and the hand-off read-back of the
 lane of ``a2d29a6`` passed (``handoff_readback_1150.txt``).
+
+Sign-offs of the layouts of ``29a3a6c``, each with ``--record``: the
+lane SIGNOFF PASS, 28 checks, +28.2 ps setup and +3.5 ps hold, IR
+0.359%, 73.0 mW (``pit_lane_1150_signoff.txt``); the top SIGNOFF OPEN,
+28 checks and only ``drc`` open on its ``tool:`` row (2,848 M4.W.3
+markers, all on SRAM supply pins), +13.2 ps setup, +5.5 ps hold, port
+skew 27.4 ps against 43.45 ps, 467.5 mW (``pit_top_1150_signoff.txt``).
+Flat timing on the sign-offs' parasitics gives +21.1 ps setup and
++5.5 ps hold (``flat_timing_1150.txt``). A first run of that top's
+sign-off failed ``slack`` only on the pending rows of the earlier
+misses, which nothing failed under any more; the rows were removed and
+the top signed off again.
